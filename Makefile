@@ -1,0 +1,31 @@
+# Sualocin-LRE build: bench, models, flow stages and sign-off.
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tests/tests.mk
+include model/model.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/lre.toml
+
+.PHONY: help test signoff-function signoff-early signoff
+
+help:
+	@echo "make test             CI: .ci/run"
+	@echo "make bench            testbench runs in Verilator"
+	@echo "make cases            regenerate tests/cases from the reference model"
+	@echo "make model            Murphi model checks (outside CI)"
+	@echo "make place            flow through global placement"
+	@echo "make signoff          clean rebuild to GDS and the whole sign-off run"
+
+test:
+	bash .ci/run
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place/lre.odb --out build/signoff-early
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lre

@@ -1,0 +1,677 @@
+======================
+Sualocin-LRE interface
+======================
+
+This is what the block shows at its ports and registers. The design behind it is described in *Sualocin-LRE
+specification*. The top module is lre with the parameter BITMAP_BANKS, which must be 8.
+
+Ports
+=====
+
+The ports are listed in the order of the module header. Edge is the clock edge on which the block launches an output
+or samples an input. Every transfer on a valid/ready pair happens at a rising edge at which both are 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 12 12 10 34
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Side
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     -
+     -
+     - south
+     - 1.125 GHz from the chip PLL, at the middle of the edge
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - low
+     - south
+     - core domain reset
+   * - rst_cfg_n
+     - in
+     - 1
+     - async
+     - low
+     - south
+     - AXI slave reset
+   * - rst_rx0_n, rst_rx1_n
+     - in
+     - 1
+     - async
+     - low
+     - west
+     - inbound lane resets, each beside its lane
+   * - rx_fclk0
+     - in
+     - 1
+     -
+     -
+     - west
+     - lane 0 forwarded clock, 1.0 GHz, in the middle of lane 0's pins
+   * - rx0_valid
+     - in
+     - 1
+     - rx_fclk0
+     - rising
+     - west
+     - a record is present
+   * - rx0_data
+     - in
+     - 40
+     - rx_fclk0
+     - rising
+     - west
+     - inbound record, north half of the edge
+   * - rx_fclk1, rx1_valid, rx1_data
+     - in
+     - 1, 1, 40
+     - rx_fclk1
+     - rising
+     - west
+     - lane 1, as lane 0, south half of the edge
+   * - tx_fclk0
+     - out
+     - 1
+     - core_clk
+     -
+     - east
+     - lane 0 forwarded clock, in the middle of lane 0's pins
+   * - tx0_data
+     - out
+     - 72
+     - tx_fclk0
+     - rising
+     - east
+     - outbound beat, captured by the receiver on the falling edge of tx_fclk0
+   * - tx_fclk1, tx1_data
+     - out
+     - 1, 72
+     - tx_fclk1
+     - rising
+     - east
+     - lane 1, as lane 0, below lane 0
+   * - desc_valid
+     - in
+     - 1
+     - core_clk
+     - rising
+     - south
+     - a descriptor is offered
+   * - desc_data
+     - in
+     - 128
+     - core_clk
+     - rising
+     - south
+     - descriptor
+   * - desc_ready
+     - out
+     - 1
+     - core_clk
+     - rising
+     - south
+     - the input buffer has room, from a flop
+   * - s_axi_awvalid, s_axi_awaddr / s_axi_awready
+     - in / out
+     - 1, 12 / 1
+     - cfg_clk
+     - rising
+     - north
+     - write address channel
+   * - s_axi_wvalid, s_axi_wdata, s_axi_wstrb / s_axi_wready
+     - in / out
+     - 1, 32, 4 / 1
+     - cfg_clk
+     - rising
+     - north
+     - write data channel
+   * - s_axi_bvalid, s_axi_bresp / s_axi_bready
+     - out / in
+     - 1, 2 / 1
+     - cfg_clk
+     - rising
+     - north
+     - write response channel
+   * - s_axi_arvalid, s_axi_araddr / s_axi_arready
+     - in / out
+     - 1, 12 / 1
+     - cfg_clk
+     - rising
+     - north
+     - read address channel
+   * - s_axi_rvalid, s_axi_rdata, s_axi_rresp / s_axi_rready
+     - out / in
+     - 1, 32, 2 / 1
+     - cfg_clk
+     - rising
+     - north
+     - read data channel
+   * - cfg_phase
+     - out
+     - 1
+     - core_clk
+     - rising
+     - north
+     - phase of cfg_clk, from a flop
+   * - test_mode, scan_en
+     - in
+     - 1
+     - static
+     -
+     - north
+     - 0 in func, 1 in shift, at the west end
+   * - scan_in
+     - in
+     - 10
+     - chain clock
+     - rising
+     - north
+     - chain inputs, unread until the chains are stitched
+   * - scan_out
+     - out
+     - 10
+     - chain clock
+     - rising
+     - north
+     - chain outputs, 0 until the chains are stitched
+
+Bits 7 to 0 of scan_in and scan_out serve the eight chains of core_clk and cfg_clk, bit 8 the chain of inbound lane 0
+and bit 9 that of lane 1. The block has no AXI protection ports.
+
+Port timing
+===========
+
+Input and output delays of the descriptor and AXI ports are counted from the mean clock arrival at the block's port
+registers. The lanes are timed against their forwarded clock at the pin. Setup uncertainty is 3% of the period and
+hold uncertainty 8 ps, except on tx_fclk0 and tx_fclk1 (8 ps both ways, because clock and data there leave on the same
+edge and share its jitter).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Ports
+     - Outside
+     - Inside budget
+   * - rx0_*, rx1_*
+     - valid from 320 ps before to 320 ps after the rising edge of rx_fclkN at the pins (input delay 0.320 ns min,
+       0.680 ns max)
+     - setup 1000 - 680 - 30 = 290 ps plus the lane clock's insertion to the capture flops (150 ps), less setup, for
+       the data path from pin to flop. Hold 320 - 150 - 8 = 162 ps plus the data path, less hold.
+   * - tx0_*, tx1_*
+     - every data pin within 30 ps of tx_fclkN at the pins, on the same edge (output delay 0.030 ns min, -0.030 ns
+       max)
+     - 30 - 8 = 22 ps each way for the difference between the clock and data paths from their common leaf net
+   * - desc_*
+     - 400 ps input and output delay on core_clk
+     - 888.9 - 400 - 26.7 = 462.2 ps from pin to flop and from flop to pin. A path from pin to pin would have
+       888.9 - 400 - 400 - 26.7 = 62.2 ps, less than the port buffers, so none exists.
+   * - s_axi_*
+     - 890 ps input and output delay on cfg_clk
+     - 1777.8 - 890 - 53.3 = 834.4 ps each way. A path from pin to pin would have 1777.8 - 890 - 890 - 53.3 = -55.5 ps,
+       so every AXI output comes from a flop.
+   * - cfg_phase
+     - output delay on core_clk of (figure pending)
+     - the period less that delay and 26.7 ps of uncertainty, from a flop
+
+The receiver of an outbound lane captures on the falling edge of tx_fclkN. Data settles at most 30 ps after the rising
+edge and changes at the earliest 30 ps before the next one, so the receiver sees 444.4 - 30 = 414.4 ps of setup and of
+hold at its pins.
+
+The resets are asynchronous and each goes to a reset synchronizer. test_mode and scan_en are static in each mode.
+
+Formats
+=======
+
+Inbound record
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Value
+   * - 39:31
+     - connection
+     - 0 to 511
+   * - 30:7
+     - PSN
+     - 24 bits, wrapping
+   * - 6:4
+     - type
+     - 1 TRIM, 2 TRIM_RETX, 3 LANDED, 4 PULL, 5 ACK, 0, 6 and 7 reserved
+   * - 3:1
+     - reserved
+     - 0
+   * - 0
+     - parity
+     - the XOR of all 40 bits is 0
+
+A record is taken when rxN_valid is 1 at a rising edge of rx_fclkN. A record with bad parity is dropped and counted as a
+parity error. A record with good parity and a reserved type or a nonzero reserved bit is dropped and counted as a
+format error.
+
+Outbound beat
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Value
+   * - 71
+     - parity
+     - the XOR of all 72 bits is 0
+   * - 70:67
+     - sequence
+     - valid beats of this lane so far, modulo 16, starting from 0 after a core reset
+   * - 66:65
+     - kind
+     - 0 pull, 1 first descriptor beat, 2 second descriptor beat, 3 never sent
+   * - 64
+     - valid
+     - 1 for a pull or descriptor beat
+   * - 63:0
+     - payload
+     - as below
+
+An idle beat is all zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kind
+     - Payload
+   * - pull
+     - [63:55] connection, [54:31] PSN, [30] retrim (1 when the pull came from a TRIM_RETX), [29:0] zero
+   * - first descriptor beat
+     - descriptor bits 127 to 64
+   * - second descriptor beat
+     - descriptor bits 63 to 0, on the same lane in the next cycle
+
+Descriptor
+----------
+
+Bits 127 to 119 hold the connection and bits 118 to 95 the PSN. Bits 94 to 0 are carried unchanged. A descriptor is
+accepted when desc_valid and desc_ready are both 1 at a rising edge of core_clk. Once the source raises desc_valid, it
+holds desc_valid and desc_data until the transfer.
+
+cfg_phase
+---------
+
+cfg_phase is 1 in each core_clk cycle whose starting rising edge is also a rising edge of cfg_clk, and 0 in the other
+cycles. It is 0 while the core domain is in reset. Its exact relation to the cfg_clk edges at the port registers, and
+its first value after a core reset, is (figure pending).
+
+Registers
+=========
+
+Addresses are byte addresses of 32-bit registers. Bits 1 and 0 of the address are ignored, and byte strobes are
+honoured. A read of an unmapped address returns 0 and a write to one is ignored. Every response is OKAY. Fields not
+listed read 0 and ignore writes. Registers are reset by rst_core_n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C524501
+     -
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000003
+     - lane enables, sweep start, counter clear
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x00000007 after the sweep
+     - sweep done, descriptor port, pull queue, indirect access
+   * - 0x00C
+     - DEFAULT_LIMIT
+     - RW
+     - 0x00000010
+     - credit limit written by the sweep
+   * - 0x010
+     - IND_ADDR
+     - RW
+     - 0x00000000
+     - indirect address and target
+   * - 0x014
+     - IND_DATA_LO
+     - RW
+     - 0x00000000
+     - indirect data, bits 31 to 0
+   * - 0x018
+     - IND_DATA_HI
+     - RW
+     - 0x00000000
+     - indirect data, bits 63 to 32
+   * - 0x01C
+     - IND_CMD
+     - RW
+     - 0x00000000
+     - indirect command and busy flag
+   * - 0x100 to 0x170
+     - counters
+     - RO
+     - 0
+     - see Counters
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 8 50
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Meaning
+   * - CONTROL
+     - 0
+     - LANE0_EN
+     - RW
+     - lane 0 writes records into its FIFO
+   * - CONTROL
+     - 1
+     - LANE1_EN
+     - RW
+     - lane 1 writes records into its FIFO
+   * - CONTROL
+     - 4
+     - REINIT
+     - W1, reads 0
+     - 1 starts a new sweep
+   * - CONTROL
+     - 8
+     - COUNTER_CLEAR
+     - W1, reads 0
+     - 1 clears every counter at 0x100 to 0x170
+   * - STATUS
+     - 0
+     - INIT_DONE
+     - RO
+     - both sweeps have ended, the engine is ready
+   * - STATUS
+     - 1
+     - DESC_READY
+     - RO
+     - the value of desc_ready
+   * - STATUS
+     - 2
+     - PULL_QUEUE_EMPTY
+     - RO
+     - the pull queue, its write stage and its prefetch stage hold no pull
+   * - STATUS
+     - 3
+     - IND_BUSY
+     - RO
+     - an indirect access is in progress
+   * - DEFAULT_LIMIT
+     - 7:0
+     - LIMIT
+     - RW
+     - credit and limit for every pacer word at the next sweep
+   * - IND_ADDR
+     - 11:0
+     - ADDRESS
+     - RW
+     - word address within the target
+   * - IND_ADDR
+     - 17:16
+     - TARGET
+     - RW
+     - 0 bitmap, 1 pacer, 2 replay ring, 3 none
+   * - IND_DATA_LO
+     - 31:0
+     - DATA
+     - RW
+     - bits 31 to 0 of the word to write or of the word read
+   * - IND_DATA_HI
+     - 31:0
+     - DATA
+     - RW
+     - bits 63 to 32 of the word to write or of the word read
+   * - IND_CMD
+     - 0
+     - READ
+     - W1, reads 0
+     - 1 starts a read
+   * - IND_CMD
+     - 1
+     - WRITE
+     - W1, reads 0
+     - 1 starts a write, and wins when READ is also 1
+   * - IND_CMD
+     - 31
+     - BUSY
+     - RO
+     - the access has not finished
+
+A disabled lane writes nothing into its FIFO and counts nothing. Records already in its FIFO are still read. A lane
+enable crosses into the lane's clock through a synchronizer, so it acts a few lane cycles after the write.
+
+Indirect access
+---------------
+
+Software writes IND_ADDR, then for a write IND_DATA_LO and IND_DATA_HI, and then IND_CMD. BUSY rises with the command
+and falls when the unit has made the access. A read places the word in IND_DATA_LO and IND_DATA_HI before BUSY falls.
+Software must not change IND_ADDR or the data registers while BUSY is 1, because the access takes them when it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Target
+     - Address
+     - Word
+   * - 0 bitmap
+     - [9:7] bank, [6:0] word, [11:10] ignored
+     - bits 16s+15 to 16s hold the slot of connection 4 x word + s. Bit i of a slot stands for the PSNs with bits 6
+       to 4 equal to the bank and bits 3 to 0 equal to i. A write replaces all 64 bits.
+   * - 1 pacer
+     - [8:0] connection, [11:9] ignored
+     - [7:0] credit, [15:8] limit, [31:16] pulls released, [47:32] pulls deferred, [63:48] credits returned. The three
+       counts wrap. A write replaces all 64 bits as written, even a credit above the limit.
+   * - 2 replay ring
+     - [9:8] bank, [7:0] set, [11:10] ignored
+     - a read gives [63] occupied, [32:24] the stored connection and [23:0] the stored PSN, other bits 0. A write of
+       any value frees the entry.
+   * - 3
+     - any
+     - the command ends at once, a read gives 0 and a write does nothing
+
+The pacer word's counts advance when a pull of that connection is released, when one is deferred and when a credit
+return for that connection reaches the word, whether or not the limit clips it.
+
+Counters
+--------
+
+Every counter is 32 bits wide, wraps and is cleared by rst_core_n and by CONTROL.COUNTER_CLEAR. A clear takes effect in
+one core cycle, and events in that cycle are not counted. A counter that sees two events in one cycle advances by two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Address
+     - Name
+     - Counts
+   * - 0x100
+     - RX0_TRIM
+     - TRIM records accepted from lane 0 (good parity and format)
+   * - 0x104
+     - RX0_TRIM_RETX
+     - TRIM_RETX records accepted from lane 0
+   * - 0x108
+     - RX0_LANDED
+     - LANDED records accepted from lane 0
+   * - 0x10C
+     - RX0_PULL
+     - PULL records accepted from lane 0
+   * - 0x110
+     - RX0_ACK
+     - ACK records accepted from lane 0
+   * - 0x114 to 0x124
+     - RX1_TRIM to RX1_ACK
+     - the same five for lane 1
+   * - 0x128
+     - RX0_PARITY_ERRORS
+     - lane 0 records with bad parity
+   * - 0x12C
+     - RX1_PARITY_ERRORS
+     - lane 1 records with bad parity
+   * - 0x130
+     - RX0_FORMAT_ERRORS
+     - lane 0 records with good parity and a reserved type or reserved bit
+   * - 0x134
+     - RX1_FORMAT_ERRORS
+     - the same for lane 1
+   * - 0x138
+     - RX0_FIFO_DROPS
+     - records that reached lane 0 while it was enabled and its FIFO was full
+   * - 0x13C
+     - RX1_FIFO_DROPS
+     - the same for lane 1
+   * - 0x140
+     - DUPLICATES
+     - TRIM records that found their bit set
+   * - 0x144
+     - STALE_LANDINGS
+     - LANDED records that found their bit clear
+   * - 0x148
+     - PULLS_DROPPED
+     - pulls not queued because the queue was full
+   * - 0x14C
+     - PULLS_RELEASED
+     - pulls handed by the pacer to the outbound lanes
+   * - 0x150
+     - PULLS_DEFERRED
+     - pulls sent back to the queue for lack of credit, once per requeue
+   * - 0x154
+     - DESCRIPTORS_WRITTEN
+     - descriptors accepted at the descriptor port
+   * - 0x158
+     - PULLS_SERVED
+     - PULLs that found their descriptor and resent it
+   * - 0x15C
+     - STALE_PULLS
+     - PULLs that found no descriptor
+   * - 0x160
+     - STALE_ACKS
+     - ACKs that found no descriptor
+   * - 0x164
+     - DESC_READY_LOW_CYCLES
+     - core cycles with desc_ready low while the engine is ready
+   * - 0x168
+     - SET_FULL_WAITS
+     - descriptors that waited for want of a free place or a one-step move, once per descriptor
+   * - 0x16C
+     - RELOCATIONS
+     - entries moved to make room for a new descriptor
+   * - 0x170
+     - MERGE_STALLS
+     - cycles in which a lane's record was held because its merge entry was reserved for another connection, per lane
+
+AXI4-Lite
+=========
+
+The slave accepts the write address and write data channels independently, in either order or together. It makes the
+write once it holds both and then raises bvalid, and it accepts no further address or data until the response has been
+taken. Reads are served one at a time in the same way. bresp and rresp are always 0 (OKAY).
+
+s_axi_awready, s_axi_wready and s_axi_arready stay low until rst_cfg_n and rst_core_n have been released and the sweep
+after the core reset has ended. An access offered in the first cfg_clk cycle after they rise is accepted. A sweep started
+by CONTROL.REINIT does not lower them.
+
+Meeting points
+==============
+
+The table gives the outcome wherever two requests can meet on one address or resource in one cycle, or says that the
+order is free. "Before" means that the second request sees the first one's result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - two lanes on one bitmap bank
+     - lane 0's record is taken in this cycle and lane 1's in the next, and lane 1 sees lane 0's result
+   * - two lanes on one bitmap word, or a record on a word updated in the previous cycle
+     - as above, and the later update takes the earlier one's word by forwarding. Two TRIMs of one PSN give one pull
+       and one duplicate, lane 0's being the pull.
+   * - one connection from both lanes
+     - records of one lane are processed in order. Records of the two lanes in one cycle go lane 0 before lane 1, and
+       their pulls enter the queue in that order. Between cycles the order is that in which the decoder pops the two
+       FIFOs, which the asynchronous crossing leaves free. Credit returns from both lanes are all applied.
+   * - a LANDED or TRIM_RETX whose lane's merge entry for its pacer bank is reserved for another connection
+     - that lane holds the record before its bitmap update and reads no further records until the entry is free. Each
+       held cycle adds one to MERGE_STALLS. The other lane goes on. Records of the same connection share the entry and
+       add their returns.
+   * - a credit return and a release on one pacer bank or word
+     - the return is applied first and the release waits. A release of the same connection sees the returned credit,
+       clipped at the limit.
+   * - returns from both lanes' merge entries on one pacer word
+     - both are applied and the order is free, because clipping after the sum gives the same credit
+   * - a requeue and two new pulls in one cycle
+     - all three are accepted, in the order requeue, lane 0, lane 1
+   * - a new pull when the queue is full
+     - the pull is dropped as the hole decision says (see *Sualocin-LRE specification*, section Bitmap engine) and
+       PULLS_DROPPED counts it. A requeue is never dropped.
+   * - a pull of a connection that is deferred while a later pull of it is released
+     - the later pull leaves first. Pulls of one connection otherwise leave in queue order.
+   * - a PULL or ACK and a descriptor write on one replay set
+     - the lookup goes first and the write waits. The lookup sees the descriptor whether it is in the input buffer,
+       being written or in the ring.
+   * - an ACK for a descriptor still in the input buffer
+     - the descriptor is deleted from the buffer and never written. The ACK counts as found, not stale.
+   * - a PULL for a descriptor still in the input buffer
+     - the descriptor is resent from the buffer and stays held. PULLS_SERVED counts it.
+   * - a lookup during a relocation
+     - the moving entry is found exactly once, at its old or its new place
+   * - PULLs or ACKs of both lanes waiting for the ring
+     - one lookup per cycle. Each lane's PULLs and ACKs are looked up in order, and the order between the lanes is
+       free. A PULL and an ACK of one descriptor on different lanes may therefore resend it or find it stale.
+   * - two held descriptors with the same connection and PSN
+     - outside the transport contract. Which one a lookup acts on is free.
+   * - a descriptor offered while the input buffer is full, or while its set is full with no one-step move
+     - desc_ready stays low and the descriptor waits. SET_FULL_WAITS counts a descriptor once, however long it
+       waits, and DESC_READY_LOW_CYCLES counts the cycles.
+   * - a pull and a resend for one free lane
+     - the pull takes it, so a pull waits at most two beats. With two free lanes the pull takes the lower-numbered one.
+   * - an indirect access against traffic
+     - the unit holds new records out, drains and then makes the access, so the access comes after every record the
+       unit accepted before it and before every record it accepts after it. On the pacer the drain includes the merge
+       entries.
+   * - an indirect command while BUSY is 1
+     - ignored
+   * - an indirect command during a sweep
+     - made after the sweep ends, with BUSY high meanwhile
+   * - an AXI read and an AXI write in one cycle
+     - the order is free, as in AXI4-Lite
+   * - a write to DEFAULT_LIMIT during a sweep
+     - each pacer word takes the old or the new value, so the order is free. Write the limit before REINIT.
+   * - CONTROL.COUNTER_CLEAR in a cycle with events
+     - the counters read 0 after the clear, and the events of that cycle are lost
