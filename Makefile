@@ -29,3 +29,10 @@ signoff-early: place
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lre
+
+# Committed cases must equal what the generator makes now
+.PHONY: check-cases
+check-cases:
+	rm -rf build/cases-check
+	python3 model/gen_cases.py --out build/cases-check
+	diff -r tests/cases build/cases-check

@@ -313,8 +313,8 @@ holds desc_valid and desc_data until the transfer.
 cfg_phase
 ---------
 
-cfg_phase is 1 in each core_clk cycle whose starting rising edge is also a rising edge of cfg_clk, and 0 in the other
-cycles. It is 0 while the core domain is in reset. Its exact relation to the cfg_clk edges at the port registers, and
+cfg_phase is 1 in each core_clk cycle that ends with a rising edge of cfg_clk, and 0 in the other cycles. A master that
+samples it on a core_clk rising edge therefore reads 1 exactly on the edges that are also cfg_clk rising edges. It is 0 while the core domain is in reset. Its exact relation to the cfg_clk edges at the port registers, and
 its first value after a core reset, is (figure pending).
 
 Registers

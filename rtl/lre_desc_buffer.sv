@@ -1,0 +1,118 @@
+// Two-entry descriptor input buffer in front of the replay ring.
+module lre_desc_buffer (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              engine_ready,
+    input  logic              hold,
+    input  logic              desc_valid,
+    input  logic [127:0]      desc_data,
+    output logic              desc_ready,
+    output logic [1:0]        entry_valid,
+    output logic [1:0]        entry_try,
+    output logic [1:0]        entry_quiet,
+    output logic [1:0][127:0] entry_data,
+    input  logic [1:0]        issue,
+    input  logic [1:0]        commit,
+    input  logic [1:0]        remove,
+    input  logic [1:0]        release_entry,
+    input  logic [1:0]        full_wait,
+    input  logic              freed,
+    input  logic [1:0]        pin_next,
+    output logic              ev_descriptors_written,
+    output logic              ev_desc_ready_low,
+    output logic              ev_set_full_waits
+);
+
+  logic       load;
+  logic       load_sel;
+  logic [1:0] busy;
+  logic [1:0] waiting;
+  logic [1:0] armed;
+  logic [1:0] counted;
+  logic [1:0] loaded;
+  logic [1:0] valid_next;
+  logic [1:0] busy_next;
+  logic [1:0] free_next;
+  logic [1:0] first_wait;
+  logic       engine_ready_q;
+
+  assign load = desc_valid & desc_ready;
+
+  // ENTRY STATE
+  // An entry stays busy after an ACK removes it until its write operation has ended, so that a
+  // relocation still in flight never writes a newer descriptor to the old descriptor's sets.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      loaded[e] = load && (load_sel == e[0]);
+      valid_next[e] = loaded[e] || (entry_valid[e] && !commit[e] && !remove[e]);
+      busy_next[e] = issue[e] || (busy[e] && !commit[e] && !release_entry[e] && !full_wait[e]);
+      free_next[e] = !valid_next[e] && !busy_next[e] && !pin_next[e];
+      first_wait[e] = full_wait[e] && !counted[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+      busy <= 2'b00;
+      waiting <= 2'b00;
+      armed <= 2'b00;
+      counted <= 2'b00;
+      desc_ready <= 1'b0;
+      load_sel <= 1'b0;
+    end else begin
+      entry_valid <= valid_next;
+      busy <= busy_next;
+      for (int e = 0; e < 2; e++) begin
+        if (loaded[e]) begin
+          waiting[e] <= 1'b0;
+          armed[e] <= 1'b0;
+          counted[e] <= 1'b0;
+        end else begin
+          if (full_wait[e]) begin
+            waiting[e] <= 1'b1;
+            counted[e] <= 1'b1;
+          end else if (release_entry[e]) begin
+            waiting[e] <= 1'b0;
+          end
+          armed[e] <= !issue[e] && (armed[e] || freed);
+        end
+      end
+      desc_ready <= engine_ready && !hold && (free_next != 2'b00);
+      load_sel <= !free_next[0];
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (loaded[e]) begin
+        entry_data[e] <= desc_data;
+      end
+    end
+  end
+
+  // WRITE CANDIDATES
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_try[e] = entry_valid[e] && !busy[e] && (!waiting[e] || armed[e]);
+      entry_quiet[e] = !entry_valid[e] || (waiting[e] && !armed[e] && !busy[e]);
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_descriptors_written <= 1'b0;
+      ev_desc_ready_low <= 1'b0;
+      ev_set_full_waits <= 1'b0;
+      engine_ready_q <= 1'b0;
+    end else begin
+      ev_descriptors_written <= load;
+      ev_desc_ready_low <= engine_ready_q && !desc_ready;
+      engine_ready_q <= engine_ready;
+      ev_set_full_waits <= first_wait != 2'b00;
+    end
+  end
+
+endmodule

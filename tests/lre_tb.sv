@@ -1,0 +1,932 @@
+`timescale 1ns/1ps
+
+module lre_tb;
+
+  // Core cycles from the rx capture edge to the decoder's pop, as the
+  // specification states for the lane FIFO crossing.
+  localparam int FIFO_CROSSING_CYCLES = 4;
+
+  // cfg_phase as sampled on a core edge that is a cfg_clk rising edge. It is
+  // 1 in the cycle that ends with a cfg_clk edge.
+  localparam logic CFG_EDGE_PHASE = 1'b1;
+
+  localparam real DRIVE_NS = 0.1;
+  localparam int AXI_TIMEOUT_CYCLES = 4000;
+  localparam int QUIET_TIMEOUT_CYCLES = 40000;
+  localparam int ERROR_LIMIT = 40;
+
+  typedef struct {
+    logic [39:0] record;
+    int gap;
+    bit timed;
+  } lane_item_t;
+
+  typedef struct {
+    logic [127:0] data;
+    int gap;
+  } desc_item_t;
+
+  // CLOCKS
+  int core_ps = 889;
+  int rx_ps [2] = '{1000, 1000};
+  int rx_phase_ps [2] = '{130, 610};
+  bit rx_running [2] = '{1'b1, 1'b1};
+  bit clocks_on = 1'b0;
+
+  logic core_clk = 1'b0;
+  logic rx_fclk0 = 1'b0;
+  logic rx_fclk1 = 1'b0;
+  longint core_cycle = 0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #((core_ps / 2) * 1ps);
+      core_clk = 1'b1;
+      #((core_ps - core_ps / 2) * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  initial begin
+    wait (clocks_on);
+    #(rx_phase_ps[0] * 1ps);
+    forever begin
+      #((rx_ps[0] / 2) * 1ps);
+      rx_fclk0 = rx_running[0] ? 1'b1 : 1'b0;
+      #((rx_ps[0] - rx_ps[0] / 2) * 1ps);
+      rx_fclk0 = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(rx_phase_ps[1] * 1ps);
+    forever begin
+      #((rx_ps[1] / 2) * 1ps);
+      rx_fclk1 = rx_running[1] ? 1'b1 : 1'b0;
+      #((rx_ps[1] - rx_ps[1] / 2) * 1ps);
+      rx_fclk1 = 1'b0;
+    end
+  end
+
+  // DESIGN
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_rx0_n = 1'b0;
+  logic rst_rx1_n = 1'b0;
+  logic rx0_valid = 1'b0;
+  logic [39:0] rx0_data = '0;
+  logic rx1_valid = 1'b0;
+  logic [39:0] rx1_data = '0;
+  logic tx_fclk0;
+  logic [71:0] tx0_data;
+  logic tx_fclk1;
+  logic [71:0] tx1_data;
+  logic desc_valid = 1'b0;
+  logic [127:0] desc_data = '0;
+  logic desc_ready;
+  logic s_axi_awvalid = 1'b0;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awready;
+  logic s_axi_wvalid = 1'b0;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wready;
+  logic s_axi_bvalid;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bready = 1'b0;
+  logic s_axi_arvalid = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arready;
+  logic s_axi_rvalid;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rready = 1'b0;
+  logic cfg_phase;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  lre dut (
+    .core_clk(core_clk),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .rst_rx0_n(rst_rx0_n),
+    .rst_rx1_n(rst_rx1_n),
+    .rx_fclk0(rx_fclk0),
+    .rx0_valid(rx0_valid),
+    .rx0_data(rx0_data),
+    .rx_fclk1(rx_fclk1),
+    .rx1_valid(rx1_valid),
+    .rx1_data(rx1_data),
+    .tx_fclk0(tx_fclk0),
+    .tx0_data(tx0_data),
+    .tx_fclk1(tx_fclk1),
+    .tx1_data(tx1_data),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .desc_ready(desc_ready),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rready(s_axi_rready),
+    .cfg_phase(cfg_phase),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ERRORS
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // EXPECTED OUTBOUND ITEMS
+  // Pulls and descriptors are kept as multisets, because the lane arbiter,
+  // the order between the inbound lanes and the pull queue's rotation leave
+  // their order and their lane free. Optional items may appear or not; those
+  // that appear are counted and their pulls kept for landing.
+  int expected_mandatory [logic [129:0]];
+  int expected_optional [logic [129:0]];
+  int tracked_count = 0;
+  logic [63:0] tracked_pulls [$];
+
+  function automatic logic [129:0] item_key(input int kind, input logic [127:0] value);
+    return {kind[1:0], value};
+  endfunction
+
+  task automatic expect_item(input int kind, input logic [127:0] value, input bit optional);
+    logic [129:0] key = item_key(kind, value);
+    if (optional) begin
+      if (expected_optional.exists(key)) expected_optional[key]++;
+      else expected_optional[key] = 1;
+    end else begin
+      if (expected_mandatory.exists(key)) expected_mandatory[key]++;
+      else expected_mandatory[key] = 1;
+    end
+  endtask
+
+  // LATENCY SAMPLES
+  bit latency_active = 1'b0;
+  bit latency_seen = 1'b0;
+  logic [63:0] latency_payload;
+  longint latency_capture_cycle;
+  longint latency_launch_cycle;
+  int latency_max = -1;
+  int latency_samples = 0;
+
+  task automatic observe(input int lane, input int kind, input logic [127:0] value);
+    logic [129:0] key = item_key(kind, value);
+    if (expected_mandatory.exists(key)) begin
+      expected_mandatory[key]--;
+      if (expected_mandatory[key] == 0) expected_mandatory.delete(key);
+    end else if (expected_optional.exists(key)) begin
+      expected_optional[key]--;
+      if (expected_optional[key] == 0) expected_optional.delete(key);
+      tracked_count++;
+      if (kind == 0) tracked_pulls.push_back(value[63:0]);
+    end else if (kind == 0) begin
+      fail($sformatf("lane %0d: unexpected pull, connection %0d PSN %06x retrim %0d",
+                     lane, value[63:55], value[54:31], value[30]));
+    end else begin
+      fail($sformatf("lane %0d: unexpected descriptor %032x", lane, value));
+    end
+    if (kind == 0 && latency_active && !latency_seen && value[63:0] == latency_payload) begin
+      latency_seen = 1'b1;
+      latency_launch_cycle = core_cycle;
+    end
+  endtask
+
+  // OUTBOUND LANE MONITORS
+  // Beats are sampled on the falling edge of the forwarded clock, where the
+  // receiver captures them.
+  bit tx_check = 1'b0;
+  int tx_sequence [2] = '{0, 0};
+  bit tx_first_pending [2] = '{1'b0, 1'b0};
+  logic [63:0] tx_first_half [2];
+  longint last_beat_cycle = 0;
+  longint beats_seen = 0;
+
+  task automatic check_beat(input int lane, input logic [71:0] beat);
+    logic [1:0] kind = beat[66:65];
+    logic [3:0] sequence_number = beat[70:67];
+    if (!tx_check) return;
+    if (^beat !== 1'b0) fail($sformatf("lane %0d: parity error in beat %018x", lane, beat));
+    if (!beat[64]) begin
+      if (beat !== '0) fail($sformatf("lane %0d: idle beat not all zero: %018x", lane, beat));
+      if (tx_first_pending[lane]) begin
+        fail($sformatf("lane %0d: first descriptor beat without the second in the next cycle", lane));
+        tx_first_pending[lane] = 1'b0;
+      end
+      return;
+    end
+    last_beat_cycle = core_cycle;
+    beats_seen++;
+    if (sequence_number != tx_sequence[lane][3:0])
+      fail($sformatf("lane %0d: sequence number %0d, expected %0d", lane, sequence_number, tx_sequence[lane]));
+    tx_sequence[lane] = (sequence_number + 1) % 16;
+    case (kind)
+      2'd0: begin
+        if (tx_first_pending[lane]) begin
+          fail($sformatf("lane %0d: pull between the two beats of a descriptor", lane));
+          tx_first_pending[lane] = 1'b0;
+        end
+        if (beat[29:0] != '0) fail($sformatf("lane %0d: pull payload bits 29 to 0 not zero: %016x", lane, beat[63:0]));
+        observe(lane, 0, {64'b0, beat[63:0]});
+      end
+      2'd1: begin
+        if (tx_first_pending[lane]) fail($sformatf("lane %0d: two first descriptor beats in a row", lane));
+        tx_first_pending[lane] = 1'b1;
+        tx_first_half[lane] = beat[63:0];
+      end
+      2'd2: begin
+        if (!tx_first_pending[lane]) begin
+          fail($sformatf("lane %0d: second descriptor beat without a first", lane));
+        end else begin
+          observe(lane, 1, {tx_first_half[lane], beat[63:0]});
+        end
+        tx_first_pending[lane] = 1'b0;
+      end
+      default: fail($sformatf("lane %0d: beat of kind 3", lane));
+    endcase
+  endtask
+
+  initial forever begin
+    @(negedge tx_fclk0);
+    check_beat(0, tx0_data);
+  end
+
+  initial forever begin
+    @(negedge tx_fclk1);
+    check_beat(1, tx1_data);
+  end
+
+  // INBOUND LANE DRIVERS
+  // Records are driven on the falling edge of the lane clock, centred on the
+  // rising edge that captures them.
+  lane_item_t lane_queue [2][$];
+  bit lane_busy [2] = '{1'b0, 1'b0};
+  bit lane_flush [2] = '{1'b0, 1'b0};
+  longint lane_sent [2] = '{0, 0};
+
+  task automatic drive_lane(input int lane);
+    lane_item_t item;
+    int idle_left = 0;
+    bit holding = 1'b0;
+    forever begin
+      if (lane == 0) @(negedge rx_fclk0);
+      else @(negedge rx_fclk1);
+      if (lane_flush[lane]) begin
+        lane_flush[lane] = 1'b0;
+        holding = 1'b0;
+        lane_busy[lane] = 1'b0;
+      end
+      if (!lane_busy[lane] && !holding && lane_queue[lane].size() > 0) begin
+        item = lane_queue[lane].pop_front();
+        idle_left = item.gap;
+        holding = 1'b1;
+        lane_busy[lane] = 1'b1;
+      end
+      if (holding && idle_left == 0) begin
+        if (lane == 0) begin
+          rx0_valid = 1'b1;
+          rx0_data = item.record;
+        end else begin
+          rx1_valid = 1'b1;
+          rx1_data = item.record;
+        end
+        holding = 1'b0;
+        lane_sent[lane]++;
+        if (item.timed) begin
+          if (lane == 0) @(posedge rx_fclk0);
+          else @(posedge rx_fclk1);
+          latency_capture_cycle = core_cycle;
+        end
+        if (lane_queue[lane].size() > 0) begin
+          item = lane_queue[lane].pop_front();
+          idle_left = item.gap;
+          holding = 1'b1;
+        end else begin
+          lane_busy[lane] = 1'b0;
+        end
+      end else begin
+        if (holding) idle_left--;
+        if (lane == 0) begin
+          rx0_valid = 1'b0;
+          rx0_data = {$urandom, $urandom};
+        end else begin
+          rx1_valid = 1'b0;
+          rx1_data = {$urandom, $urandom};
+        end
+      end
+    end
+  endtask
+
+  initial drive_lane(0);
+  initial drive_lane(1);
+
+  function automatic bit lanes_idle();
+    return lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !lane_busy[0] && !lane_busy[1];
+  endfunction
+
+  // DESCRIPTOR DRIVER
+  desc_item_t desc_queue [$];
+  desc_item_t desc_urgent [$];
+  bit desc_holding = 1'b0;
+  desc_item_t desc_next;
+  int desc_wait = 0;
+  longint desc_transfers = 0;
+
+  initial forever begin
+    bit accepted;
+    @(posedge core_clk);
+    accepted = desc_valid && desc_ready;
+    #(DRIVE_NS);
+    if (accepted) begin
+      desc_valid = 1'b0;
+      desc_transfers++;
+    end
+    if (!desc_valid) begin
+      if (!desc_holding && desc_urgent.size() > 0) begin
+        desc_next = desc_urgent.pop_front();
+        desc_next.gap = 0;
+        desc_wait = 0;
+        desc_holding = 1'b1;
+      end else if (!desc_holding && desc_queue.size() > 0) begin
+        desc_next = desc_queue.pop_front();
+        desc_wait = desc_next.gap;
+        desc_holding = 1'b1;
+      end
+      if (desc_holding) begin
+        if (desc_wait == 0) begin
+          desc_valid = 1'b1;
+          desc_data = desc_next.data;
+          desc_holding = 1'b0;
+        end else begin
+          desc_wait--;
+        end
+      end
+      if (!desc_valid) desc_data = {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  function automatic bit desc_idle();
+    return desc_queue.size() == 0 && desc_urgent.size() == 0 && !desc_holding && !desc_valid;
+  endfunction
+
+  // RESET AND PORT MONITORS
+  bit started = 1'b0;
+  int core_reset_cycles = 0;
+  int cfg_reset_cycles = 0;
+  int core_run_cycles = 0;
+  int cfg_run_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_reset_cycles <= rst_core_n ? 0 : core_reset_cycles + 1;
+    cfg_reset_cycles <= rst_cfg_n ? 0 : cfg_reset_cycles + 1;
+    core_run_cycles <= rst_core_n ? core_run_cycles + 1 : 0;
+    cfg_run_cycles <= rst_cfg_n ? cfg_run_cycles + 1 : 0;
+    // Ports are judged in a reset only once the first reset has acted
+    if (started && core_reset_cycles >= 4 && desc_ready === 1'b1)
+      fail("desc_ready high while the core is in reset");
+    if (started && core_reset_cycles >= 4 && cfg_phase === 1'b1)
+      fail("cfg_phase high while the core is in reset");
+    if (started && (core_reset_cycles >= 4 || cfg_reset_cycles >= 8) &&
+        (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1))
+      fail("AXI ready high while the core or the AXI side is in reset");
+  end
+
+  // AXI outputs come from cfg_clk flops, so they change only on cfg_clk edges
+  initial forever begin
+    logic phase_before;
+    logic [36:0] outputs_before;
+    logic [36:0] outputs_after;
+    @(posedge core_clk);
+    phase_before = cfg_phase;
+    outputs_before = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+                      s_axi_rvalid ? s_axi_rdata : 32'h0};
+    #(core_ps * 1ps / 3);
+    outputs_after = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+                     s_axi_rvalid ? s_axi_rdata : 32'h0};
+    if (core_run_cycles > 8) begin
+      if (cfg_phase === phase_before)
+        fail($sformatf("cfg_phase held %0b for two core cycles", cfg_phase));
+      if (cfg_run_cycles > 8 && phase_before !== CFG_EDGE_PHASE && outputs_after !== outputs_before)
+        fail("AXI outputs changed on a core edge that cfg_phase marks as no cfg_clk edge");
+    end
+  end
+
+  // Port trace for diagnosis, +trace_from=CYCLE +trace_cycles=N
+  longint trace_from = -1;
+  longint trace_cycles = 0;
+
+  initial begin
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_cycles=%d", trace_cycles));
+  end
+
+  always @(posedge core_clk) begin
+    if (trace_from >= 0 && core_cycle >= trace_from && core_cycle < trace_from + trace_cycles)
+      $display("trace %0d: phase %b aw %b/%b w %b/%b b %b/%b ar %b/%b r %b/%b %08x desc %b/%b tx %018x %018x",
+               core_cycle, cfg_phase, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+               s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready,
+               s_axi_rdata, desc_valid, desc_ready, tx0_data, tx1_data);
+  end
+
+  // AXI MASTER
+  // The master runs on core_clk and launches and captures only on core edges
+  // that cfg_phase marks as cfg_clk edges.
+  bit axi_abort = 1'b0;
+  longint axi_cycle;
+
+  task automatic cfg_edge();
+    int guard = 0;
+    do begin
+      @(posedge core_clk);
+      guard++;
+    end while (cfg_phase !== CFG_EDGE_PHASE && guard < 4);
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           input bit abortable);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int cycles = 0;
+    cfg_edge();
+    #(DRIVE_NS);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = addr;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_bready = 1'b1;
+    while (1) begin
+      cfg_edge();
+      if (abortable && axi_abort) break;
+      if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
+      if (address_done && data_done && s_axi_bvalid) begin
+        if (s_axi_bresp != 2'b00) fail($sformatf("write to %03x: response %0d", addr, s_axi_bresp));
+        break;
+      end
+      if (s_axi_bvalid && !(address_done && data_done)) fail($sformatf("write to %03x: response before the transfer", addr));
+      #(DRIVE_NS);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      cycles++;
+      if (cycles > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("write to %03x timed out", addr));
+        break;
+      end
+    end
+    #(DRIVE_NS);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, input bit abortable);
+    bit address_done = 1'b0;
+    int cycles = 0;
+    data = '0;
+    cfg_edge();
+    #(DRIVE_NS);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = addr;
+    s_axi_rready = 1'b1;
+    while (1) begin
+      cfg_edge();
+      if (abortable && axi_abort) break;
+      if (s_axi_arvalid && s_axi_arready) address_done = 1'b1;
+      if (s_axi_rvalid) begin
+        if (!address_done) fail($sformatf("read of %03x: data before the address", addr));
+        if (s_axi_rresp != 2'b00) fail($sformatf("read of %03x: response %0d", addr, s_axi_rresp));
+        data = s_axi_rdata;
+        axi_cycle = core_cycle;
+        break;
+      end
+      #(DRIVE_NS);
+      if (address_done) s_axi_arvalid = 1'b0;
+      cycles++;
+      if (cycles > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("read of %03x timed out", addr));
+        break;
+      end
+    end
+    #(DRIVE_NS);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // RESETS
+  task automatic flush_core_state();
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+    lane_flush[0] = 1'b1;
+    lane_flush[1] = 1'b1;
+    desc_queue.delete();
+    desc_urgent.delete();
+    desc_holding = 1'b0;
+    expected_mandatory.delete();
+    expected_optional.delete();
+    tracked_pulls.delete();
+    tracked_count = 0;
+    latency_active = 1'b0;
+  endtask
+
+  task automatic apply_reset(input int which, input int cycles);
+    @(posedge core_clk);
+    #(core_ps * 1ps / 3);
+    case (which)
+      0: begin
+        rst_core_n = 1'b0;
+        tx_check = 1'b0;
+        flush_core_state();
+        @(negedge core_clk);
+        desc_valid = 1'b0;
+      end
+      1: begin
+        rst_cfg_n = 1'b0;
+        axi_abort = 1'b1;
+      end
+      2: rst_rx0_n = 1'b0;
+      default: rst_rx1_n = 1'b0;
+    endcase
+    repeat (cycles) @(posedge core_clk);
+    #(core_ps * 1ps / 3);
+    case (which)
+      0: begin
+        rst_core_n = 1'b1;
+        tx_sequence[0] = 0;
+        tx_sequence[1] = 0;
+        tx_first_pending[0] = 1'b0;
+        tx_first_pending[1] = 1'b0;
+        tx_check = 1'b1;
+      end
+      1: begin
+        rst_cfg_n = 1'b1;
+        axi_abort = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+      2: rst_rx0_n = 1'b1;
+      default: rst_rx1_n = 1'b1;
+    endcase
+  endtask
+
+  // COMMAND INTERPRETER
+  logic [31:0] snap_value [8];
+  longint snap_cycle [8];
+  int watchdog_us = 30;
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    int guard = 0;
+    longint idle_since;
+    while (!(lanes_idle() && desc_idle()) && guard < QUIET_TIMEOUT_CYCLES) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    idle_since = core_cycle;
+    while ((core_cycle - last_beat_cycle < cycles || core_cycle - idle_since < cycles) &&
+           guard < QUIET_TIMEOUT_CYCLES) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (guard >= QUIET_TIMEOUT_CYCLES) fail("traffic did not come to rest");
+  endtask
+
+  task automatic check_expected();
+    int shown = 0;
+    foreach (expected_mandatory[key]) begin
+      if (shown < 8) begin
+        if (key[129:128] == 2'd0)
+          fail($sformatf("missing pull, connection %0d PSN %06x retrim %0d (x%0d)",
+                         key[63:55], key[54:31], key[30], expected_mandatory[key]));
+        else
+          fail($sformatf("missing descriptor %032x (x%0d)", key[127:0], expected_mandatory[key]));
+      end
+      shown++;
+    end
+    if (shown > 8) fail($sformatf("%0d more expected items missing", shown - 8));
+    expected_mandatory.delete();
+  endtask
+
+  task automatic check_read(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    axi_read(addr, data, 1'b0);
+    if (((data ^ expected) & mask) != 0)
+      fail($sformatf("register %03x read %08x, expected %08x under mask %08x", addr, data, expected, mask));
+  endtask
+
+  task automatic start_engine();
+    clocks_on = 1'b1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_rx0_n = 1'b0;
+    rst_rx1_n = 1'b0;
+    wait_cycles(16);
+    #(core_ps * 1ps / 3);
+    rst_rx0_n = 1'b1;
+    rst_rx1_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_core_n = 1'b1;
+    wait_cycles(2);
+    tx_check = 1'b1;
+    started = 1'b1;
+  endtask
+
+  task automatic run_case(input string path);
+    int file;
+    string line;
+    string op;
+    int count;
+    int lane;
+    int gap;
+    int value_a;
+    int value_b;
+    int value_c;
+    int value_d;
+    logic [127:0] wide;
+    logic [39:0] record;
+    logic [31:0] addr;
+    logic [31:0] addr_b;
+    logic [31:0] data;
+    logic [31:0] data_b;
+    logic [31:0] mask;
+    int line_number = 0;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      line_number++;
+      if (line.len() < 2 || line.substr(0, 1) == "//") continue;
+      count = $sscanf(line, "%s", op);
+      if (count < 1) continue;
+      case (op)
+        "clock": begin
+          void'($sscanf(line, "%s %d %d %d %d", op, rx_ps[0], rx_ps[1], rx_phase_ps[0], rx_phase_ps[1]));
+        end
+        "watchdog": begin
+          void'($sscanf(line, "%s %d", op, watchdog_us));
+          fork
+            begin
+              #(watchdog_us * 1us);
+              $display("BENCH ERROR watchdog: %0d us passed at line %0d of %s", watchdog_us, line_number, path);
+              $display("BENCH FAIL");
+              $finish;
+            end
+          join_none
+        end
+        "start": start_engine();
+        "note": $display("note: %s", line.substr(5, line.len() - 2));
+        "rec": begin
+          lane_item_t item;
+          void'($sscanf(line, "%s %d %h %d", op, lane, record, gap));
+          item.record = record;
+          item.gap = gap;
+          item.timed = 1'b0;
+          lane_queue[lane].push_back(item);
+        end
+        "desc": begin
+          desc_item_t item;
+          void'($sscanf(line, "%s %h %d", op, wide, gap));
+          item.data = wide;
+          item.gap = gap;
+          desc_queue.push_back(item);
+        end
+        "exp": begin
+          void'($sscanf(line, "%s %d %h %d", op, value_a, wide, value_b));
+          expect_item(value_a, wide, value_b != 0);
+        end
+        "wr": begin
+          void'($sscanf(line, "%s %h %h %h", op, addr, data, value_a));
+          axi_write(addr[11:0], data, value_a[3:0], 1'b0);
+        end
+        "rd": begin
+          void'($sscanf(line, "%s %h %h %h %d", op, addr, data, mask, value_a));
+          if (value_a == 1) data = data + tracked_count;
+          if (value_a == 2) data = data - tracked_count;
+          check_read(addr[11:0], data, mask);
+        end
+        "rdsum": begin
+          logic [31:0] first;
+          logic [31:0] second;
+          void'($sscanf(line, "%s %h %h %h", op, addr, addr_b, data));
+          axi_read(addr[11:0], first, 1'b0);
+          axi_read(addr_b[11:0], second, 1'b0);
+          if (first + second != data)
+            fail($sformatf("registers %03x and %03x read %0d and %0d, expected a sum of %0d",
+                           addr, addr_b, first, second, data));
+        end
+        "rdmin": begin
+          logic [31:0] first;
+          void'($sscanf(line, "%s %h %h", op, addr, data));
+          axi_read(addr[11:0], first, 1'b0);
+          if (first < data) fail($sformatf("register %03x read %0d, expected at least %0d", addr, first, data));
+        end
+        "show": begin
+          logic [31:0] first;
+          string name;
+          void'($sscanf(line, "%s %h %s", op, addr, name));
+          axi_read(addr[11:0], first, 1'b0);
+          $display("note: %s = %0d", name, first);
+        end
+        "poll": begin
+          logic [31:0] first;
+          int tries = 0;
+          void'($sscanf(line, "%s %h %h %h %d", op, addr, mask, data, value_a));
+          do begin
+            axi_read(addr[11:0], first, 1'b0);
+            tries++;
+          end while (((first & mask) != data) && tries < value_a);
+          if ((first & mask) != data)
+            fail($sformatf("register %03x still %08x after %0d reads, waiting for %08x under %08x",
+                           addr, first, tries, data, mask));
+        end
+        "snap": begin
+          void'($sscanf(line, "%s %d %h", op, value_a, addr));
+          axi_read(addr[11:0], snap_value[value_a], 1'b0);
+          snap_cycle[value_a] = axi_cycle;
+        end
+        "figure_rate": begin
+          string name;
+          real rate;
+          void'($sscanf(line, "%s %s %d %d %d %d", op, name, value_a, value_b, value_c, value_d));
+          if (snap_cycle[value_c] <= snap_cycle[value_a] || snap_cycle[value_d] <= snap_cycle[value_b]) begin
+            fail($sformatf("%s: snapshots out of order", name));
+          end else begin
+            rate = real'(snap_value[value_c] - snap_value[value_a]) / real'(snap_cycle[value_c] - snap_cycle[value_a]);
+            rate += real'(snap_value[value_d] - snap_value[value_b]) / real'(snap_cycle[value_d] - snap_cycle[value_b]);
+            $display("note: %s from lane 0 %0d records in %0d cycles, lane 1 %0d in %0d", name,
+                     snap_value[value_c] - snap_value[value_a], snap_cycle[value_c] - snap_cycle[value_a],
+                     snap_value[value_d] - snap_value[value_b], snap_cycle[value_d] - snap_cycle[value_b]);
+            $display("FIGURE %s %0.3f", name, rate);
+          end
+        end
+        "lat": begin
+          lane_item_t item;
+          int guard = 0;
+          int cycles;
+          void'($sscanf(line, "%s %d %h", op, lane, record));
+          while (!lanes_idle()) @(posedge core_clk);
+          latency_payload = {record[39:31], record[30:7], 31'b0};
+          latency_seen = 1'b0;
+          latency_active = 1'b1;
+          item.record = record;
+          item.gap = 0;
+          item.timed = 1'b1;
+          lane_queue[lane].push_back(item);
+          while (!latency_seen && guard < 400) begin
+            @(posedge core_clk);
+            guard++;
+          end
+          latency_active = 1'b0;
+          if (!latency_seen) begin
+            fail($sformatf("no pull within 400 cycles of the record %010x", record));
+          end else begin
+            cycles = int'(latency_launch_cycle - latency_capture_cycle);
+            latency_samples++;
+            if (cycles - FIFO_CROSSING_CYCLES > latency_max) latency_max = cycles - FIFO_CROSSING_CYCLES;
+            $display("note: lane %0d record to pull beat %0d core cycles at the pins", lane, cycles);
+          end
+        end
+        "figure_lat": begin
+          if (latency_samples == 0) fail("no latency sample");
+          else $display("FIGURE trim_to_pull_cycles %0d", latency_max);
+        end
+        "quiet": begin
+          void'($sscanf(line, "%s %d", op, value_a));
+          wait_quiet(value_a);
+        end
+        "wait": begin
+          void'($sscanf(line, "%s %d", op, value_a));
+          wait_cycles(value_a);
+        end
+        "check": check_expected();
+        "optclr": expected_optional.delete();
+        "trkclr": begin
+          tracked_count = 0;
+          tracked_pulls.delete();
+        end
+        "land": begin
+          void'($sscanf(line, "%s %d %d", op, lane, gap));
+          while (tracked_pulls.size() > 0) begin
+            lane_item_t item;
+            logic [63:0] pull = tracked_pulls.pop_front();
+            item.record = {pull[63:55], pull[54:31], 3'd3, 3'd0, 1'b0};
+            item.record[0] = ^item.record;
+            item.gap = gap;
+            item.timed = 1'b0;
+            lane_queue[lane].push_back(item);
+          end
+        end
+        "descwait": begin
+          int guard = 0;
+          while (!desc_idle() && guard < QUIET_TIMEOUT_CYCLES) begin
+            @(posedge core_clk);
+            guard++;
+          end
+          if (!desc_idle()) fail("descriptors not taken");
+        end
+        "desc_first": begin
+          desc_item_t item;
+          void'($sscanf(line, "%s %h", op, wide));
+          item.data = wide;
+          item.gap = 0;
+          desc_urgent.push_back(item);
+        end
+        "reset": begin
+          void'($sscanf(line, "%s %d %d", op, value_a, value_b));
+          apply_reset(value_a, value_b);
+        end
+        "resetax": begin
+          void'($sscanf(line, "%s %d %d %d %d %h %h", op, value_a, value_b, value_c, value_d, addr, data));
+          fork
+            begin
+              logic [31:0] ignored;
+              if (value_d == 1) axi_write(addr[11:0], data, 4'hF, 1'b1);
+              else axi_read(addr[11:0], ignored, 1'b1);
+            end
+            begin
+              wait_cycles(value_c);
+              apply_reset(value_a, value_b);
+            end
+          join
+        end
+        "clkstop": begin
+          void'($sscanf(line, "%s %d", op, lane));
+          rx_running[lane] = 1'b0;
+        end
+        "clkrun": begin
+          void'($sscanf(line, "%s %d", op, lane));
+          rx_running[lane] = 1'b1;
+        end
+        "end": begin
+          check_expected();
+          $fclose(file);
+          return;
+        end
+        default: fail($sformatf("line %0d of %s: unknown command %s", line_number, path, op));
+      endcase
+    end
+    $fclose(file);
+    fail($sformatf("%s ends without an end command", path));
+  endtask
+
+  initial begin
+    string test;
+    string cases = "tests/cases";
+    real period_ns;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("cases=%s", cases));
+    if ($value$plusargs("period_ns=%f", period_ns)) core_ps = int'(period_ns * 1000.0 + 0.5);
+    $display("note: run %s, core_clk period %0d ps", test, core_ps);
+    run_case({cases, "/", test, ".txt"});
+    if (errors == 0) begin
+      $display("note: %0d beats checked, %0d descriptors sent, %0d and %0d records sent",
+               beats_seen, desc_transfers, lane_sent[0], lane_sent[1]);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
