@@ -20,6 +20,13 @@ RESET_NAMES = {"core": 0, "cfg": 1, "rx0": 2, "rx1": 3}
 DEPENDENCY_NS = 250.0
 
 
+def tag_descriptor(conn, psn, salt):
+    """Descriptor whose payload the bench can rebuild from its tag."""
+    psn &= lm.PSN_MASK
+    rest = psn | psn << 24 | psn << 48 | (psn & 0x7FFFFF) << 72
+    return lm.make_descriptor(conn, psn, rest ^ salt)
+
+
 class Case:
     def __init__(self, name, rx_ps=(1000, 1000), rx_phase_ps=(130, 610), watchdog_us=30):
         self.name = name
@@ -101,6 +108,29 @@ class Case:
 
     def rd_sum(self, addr_a, addr_b, total):
         self.emit(f"rdsum {addr_a:03x} {addr_b:03x} {total:08x}")
+
+    def rd_lin(self, total, terms):
+        """sum(sign * register) over up to four (name, sign) terms equals total."""
+        fields = []
+        for name, sign in terms:
+            fields.append(f"{lm.COUNTER_ADDR[name]:03x} {sign}")
+        fields += ["000 0"] * (4 - len(terms))
+        self.emit(f"rdlin {total & 0xFFFFFFFF:08x} " + " ".join(fields))
+
+    def write_stream(self, writes):
+        """Writes of (addr, data, strb, address delay, data delay, response delay) by the pipelined master."""
+        for addr, data, strb, address_delay, data_delay, response_delay in writes:
+            self.emit(f"aw {addr:03x} {data:08x} {strb:x} {address_delay} {data_delay} {response_delay}")
+        self.emit("awgo")
+        for addr, data, strb, _, _, _ in writes:
+            self.outputs(self.model.write(addr, data, strb))
+
+    def read_stream(self, reads):
+        """Reads of (addr, address delay, response delay) by the pipelined master."""
+        for addr, address_delay, response_delay in reads:
+            value, mask = self.model.read(addr)
+            self.emit(f"ar {addr:03x} {value & 0xFFFFFFFF:08x} {mask & 0xFFFFFFFF:08x} {address_delay} {response_delay}")
+        self.emit("argo")
 
     def rd_min(self, addr, minimum):
         self.emit(f"rdmin {addr:03x} {minimum:08x}")
@@ -657,6 +687,35 @@ def gen_reset_rx(directory, seed):
         lane_reset_phase(case, rng, lane, uncertain, traffic, stopped_clock=True)
         case.counters()
 
+    # Records that arrive while the lane is in reset leave no count, pull,
+    # resend or hole behind
+    for lane in (0, 1):
+        case.note(f"lane {lane} records during its reset")
+        case.counter_clear()
+        case.model.clear_counters()
+        key = (30 + lane, rng.randrange(1 << 24))
+        case.desc(lm.make_descriptor(key[0], key[1], rng.getrandbits(95)))
+        case.emit("descwait")
+        case.record(lane, 500 + lane, 0x40, TRIM, gap=2)
+        case.settle()
+        case.emit(f"rxhold {lane}")
+        for index in range(12):
+            case.record(lane, 500 + lane, 0x41 + index, TRIM, apply=False)
+            case.record(lane, 500 + lane, 0x40, LANDED, apply=False)
+            case.record(lane, key[0], key[1], PULL, apply=False)
+            case.record(lane, 500 + lane, 0x40, TRIM_RETX, apply=False)
+            case.record(lane, 502, index, TRIM, reserved=2, apply=False)
+            case.record(lane, 502, index, TRIM, flip_parity=True, apply=False)
+        case.emit(f"resetsend {RESET_NAMES[f'rx{lane}']} 150 {lane}")
+        case.settle()
+        case.counters()
+        case.ind_read(lm.TARGET_BITMAP, (4 << 7) | ((500 + lane) // 4))
+        case.ind_read(lm.TARGET_PACER, 500 + lane)
+        case.record(lane, 500 + lane, 0x40, LANDED, gap=2)
+        case.record(lane, key[0], key[1], ACK, gap=2)
+        case.settle()
+        case.counters()
+
     # Traffic on both lanes after the resets
     traffic.run(600.0)
     case.settle()
@@ -757,6 +816,31 @@ def gen_errors(directory, seed):
     case.rd_sum(lm.COUNTER_ADDR["rx0_pull"], lm.COUNTER_ADDR["rx0_fifo_drops"], flood)
     case.rd_sum(lm.COUNTER_ADDR["rx1_pull"], lm.COUNTER_ADDR["rx1_fifo_drops"], flood)
     case.counter("stale_pulls", value=0, mask=0xFFFFFFFF)
+    case.rd_lin(0, [("pulls_served", 1), ("stale_pulls", 1), ("rx0_pull", -1), ("rx1_pull", -1)])
+
+    # Lane 1 mixes PULLs with ACKs that find nothing, so that its queue fills
+    # with both kinds. Every record taken from a FIFO must be looked up.
+    case.note("send-side queue of lane 1 full of PULLs and ACKs")
+    case.counter_clear()
+    case.emit("trkclr")
+    for key in keys:
+        for _ in range(flood):
+            case.emit(f"exp 1 {case.model.replay[key]:032x} 1")
+    for index in range(flood):
+        key = keys[index % len(keys)]
+        case.record(0, key[0], key[1], PULL, apply=False)
+        if index % 3 == 1:
+            case.record(1, 160 + index % 7, 0x800000 + index, ACK, apply=False)
+        else:
+            key = keys[(index + 1) % len(keys)]
+            case.record(1, key[0], key[1], PULL, apply=False)
+    case.settle(400)
+    case.counter("pulls_served", value=0, mask=0xFFFFFFFF, adjust=1)
+    case.counter("stale_pulls", value=0, mask=0xFFFFFFFF)
+    case.rd_lin(0, [("pulls_served", 1), ("rx0_pull", -1), ("rx1_pull", -1)])
+    case.rd_lin(0, [("stale_acks", 1), ("rx1_ack", -1)])
+    case.rd_lin(flood, [("rx0_pull", 1), ("rx0_fifo_drops", 1)])
+    case.rd_lin(flood, [("rx1_pull", 1), ("rx1_ack", 1), ("rx1_fifo_drops", 1)])
     case.counter_clear()
     for key in keys:
         case.record(0, key[0], key[1], ACK, gap=2)
@@ -801,6 +885,24 @@ def gen_registers(directory, seed):
     case.rd(lm.REG_IND_DATA_HI)
     case.wr(lm.REG_DEFAULT_LIMIT, 0x10)
 
+    # The slave must take each write once and in order, with data ahead of its
+    # address, the next beat offered before the response and late responses
+    case.note("pipelined AXI master")
+    rng = random.Random(seed)
+    targets = (lm.REG_IND_DATA_LO, lm.REG_IND_DATA_HI, lm.REG_IND_ADDR, lm.REG_DEFAULT_LIMIT)
+    delays = [(3, 0, 0), (0, 3, 1), (0, 0, 0), (4, 0, 2), (2, 0, 0), (0, 0, 3), (5, 1, 0), (0, 2, 0),
+              (1, 0, 1), (3, 0, 0), (0, 0, 0), (6, 0, 4)]
+    writes = []
+    for index, (address_delay, data_delay, response_delay) in enumerate(delays):
+        addr = targets[index % len(targets)]
+        writes.append((addr, rng.getrandbits(32), 0xF if index % 5 else 0x5, address_delay, data_delay,
+                       response_delay))
+    case.write_stream(writes)
+    reads = [(addr, index % 3, (2 * index) % 5) for index, addr in enumerate(targets + (lm.REG_ID,) + targets)]
+    case.read_stream(reads)
+    case.wr(lm.REG_DEFAULT_LIMIT, 0x10)
+    case.wr(lm.REG_IND_ADDR, 0)
+
     case.note("pacer indirect access")
     case.ind_read(lm.TARGET_PACER, 0)
     case.ind_read(lm.TARGET_PACER, 511)
@@ -835,6 +937,52 @@ def gen_registers(directory, seed):
     case.ind_read(lm.TARGET_PACER, 45)
     case.ind_read(lm.TARGET_BITMAP, (2 << 7) | 11)
     case.ind_read(lm.TARGET_REPLAY, (1 << 8) | 0x33)
+
+    # Holes set by records read back at their own word only, and a word written
+    # by software acts on later records at that word only. Every bank is used,
+    # with word addresses that differ in every bit.
+    case.note("bitmap words of every bank")
+    words = [0x15, 0x2A, 0x4C, 0x33, 0x71, 0x0E, 0x58, 0x67]
+    for bank, word in enumerate(words):
+        slot = bank % 4
+        conn = 4 * word + slot
+        case.record(0, conn, 0x100 + 16 * bank + (3 * bank) % 16, TRIM, gap=3)
+        case.record(1, 4 * word + (slot + 1) % 4, 0x200 + 16 * bank + (5 * bank + 1) % 16, TRIM, gap=3)
+    case.settle()
+    for bank, word in enumerate(words):
+        other = word ^ 0x08
+        pattern = (0x8421 << (16 * (bank % 4))) | (0x0300 << (16 * ((bank + 2) % 4)))
+        case.ind_read(lm.TARGET_BITMAP, (bank << 7) | word)
+        case.ind_write(lm.TARGET_BITMAP, (bank << 7) | other, pattern)
+        case.ind_read(lm.TARGET_BITMAP, (bank << 7) | other)
+        case.ind_read(lm.TARGET_BITMAP, (bank << 7) | word)
+        case.ind_read(lm.TARGET_BITMAP, (bank << 7) | (word ^ 0x7F))
+    for bank, word in enumerate(words):
+        other = word ^ 0x08
+        conn = 4 * other + bank % 4
+        psn = 0x500 + 16 * bank
+        # Bits 0 and 5 were set by software, bit 1 was not
+        case.record(bank % 2, conn, psn + 0, LANDED, gap=3)
+        case.record(bank % 2, conn, psn + 5, TRIM, gap=3)
+        case.record(1 - bank % 2, conn, psn + 1, TRIM, gap=3)
+        case.record(1 - bank % 2, 4 * other + (bank + 2) % 4, psn + 8, LANDED, gap=3)
+    case.settle()
+    for bank, word in enumerate(words):
+        other = word ^ 0x08
+        case.ind_read(lm.TARGET_BITMAP, (bank << 7) | other)
+        case.ind_read(lm.TARGET_PACER, 4 * other + bank % 4)
+    for bank, word in enumerate(words):
+        other = word ^ 0x08
+        conn = 4 * other + bank % 4
+        case.record(bank % 2, conn, 0x500 + 16 * bank + 1, LANDED, gap=3)
+        case.ind_write(lm.TARGET_BITMAP, (bank << 7) | other, 0)
+        slot = bank % 4
+        case.record(0, 4 * word + slot, 0x100 + 16 * bank + (3 * bank) % 16, LANDED, gap=3)
+        case.record(1, 4 * word + (slot + 1) % 4, 0x200 + 16 * bank + (5 * bank + 1) % 16, LANDED, gap=3)
+    case.settle()
+    for bank, word in enumerate(words):
+        case.ind_read(lm.TARGET_BITMAP, (bank << 7) | word)
+    case.counters()
 
     case.note("lane enables")
     case.wr(lm.REG_CONTROL, 0x2)
@@ -1089,6 +1237,73 @@ def gen_replay(directory, seed):
     case.counter("descriptors_waiting", value=0, mask=0xFFFFFFFF)
     case.ind_read(lm.TARGET_REPLAY, 0x000)
     case.ind_read(lm.TARGET_REPLAY, 0x3FF)
+
+    # 1,024 consecutive PSNs of one connection fill every entry exactly, because
+    # the four PSNs that share bits 7 to 0 share their place in every bank and
+    # each such group takes the four places of its own sets. Any entry then holds
+    # a descriptor of the run, whose tag the bench reads back.
+    case.note("full ring, entries freed by software")
+    case.counter_clear()
+    case.model.clear_counters()
+    conn = 77
+    base = 0x3A5100
+    salt = rng.getrandbits(95)
+    for index in range(1024):
+        case.desc(tag_descriptor(conn, base + index, salt))
+    case.emit("descwait")
+    case.wait(40)
+    case.counter("descriptors_written")
+    case.counter("descriptors_waiting", value=0, mask=0xFFFFFFFF)
+    places = [(0, 0x00), (1, 0x5A), (2, 0xA5), (3, 0xFF), (1, 0x3C)]
+    for index, (bank, place) in enumerate(places):
+        lane = index % 2
+        address = (bank << 8) | place
+        case.note(f"replay bank {bank} set {place:02x}")
+        case.wr(lm.REG_IND_ADDR, (lm.TARGET_REPLAY << 16) | address)
+        case.wr(lm.REG_IND_CMD, 1)
+        case.ind_wait()
+        case.emit(f"tagrd 1 {conn} {base:06x} 4096")
+        case.emit(f"tagrec {lane} {PULL} 0 0")
+        case.emit(f"tagexp 0 {salt:024x}")
+        case.model.count(f"rx{lane}_pull")
+        case.model.count("pulls_served")
+        case.settle()
+
+        # Freed: the PULL finds nothing and the group has one place again. The
+        # model cannot name the freed descriptor, so the bench's tag stands in.
+        case.emit(f"wr {lm.REG_IND_CMD:03x} 00000002 f")
+        case.ind_wait()
+        case.wr(lm.REG_IND_CMD, 1)
+        case.ind_wait()
+        case.emit(f"tagrd 0 {conn} {base:06x} 4096")
+        case.emit(f"tagrec {lane} {PULL} 0 0")
+        case.model.count(f"rx{lane}_pull")
+        case.model.count("stale_pulls")
+        case.settle()
+        case.emit(f"tagdesc 1024 {salt:024x}")
+        case.model.count("descriptors_written")
+        case.emit("descwait")
+        case.wait(40)
+        case.counter("descriptors_waiting", value=index, mask=0xFFFFFFFF)
+
+        # The group is full again, so the next one waits until an ACK frees a place
+        case.emit(f"tagdesc 2048 {salt:024x}")
+        case.model.count("descriptors_written")
+        case.model.count("descriptors_waiting")
+        case.emit("descwait")
+        case.wait(60)
+        case.counter("descriptors_waiting", value=index + 1, mask=0xFFFFFFFF)
+        case.emit(f"tagrec {1 - lane} {ACK} 1024 0")
+        case.model.count(f"rx{1 - lane}_ack")
+        case.settle()
+        case.emit(f"tagrec {lane} {PULL} 2048 0")
+        case.emit(f"tagexp 2048 {salt:024x}")
+        case.emit(f"tagrec {lane} {PULL} 1024 4")
+        case.model.count(f"rx{lane}_pull", 2)
+        case.model.count("pulls_served")
+        case.model.count("stale_pulls")
+        case.settle()
+        case.counters(skip=("descriptors_waiting",))
     case.finish()
     case.write(directory)
 
@@ -1178,6 +1393,55 @@ def gen_credit(directory, seed):
     case.record(0, conn, 7, LANDED)
     case.settle()
     case.ind_read(lm.TARGET_PACER, conn)
+    case.rd(lm.REG_STATUS)
+    case.counters()
+
+    # Software writes state on every pacer bank, and a sweep in the middle of
+    # traffic that uses every bank must leave credit and limit at the new
+    # DEFAULT_LIMIT. Records still in the FIFOs when the sweep starts are taken
+    # after it, so traffic connections are left out of the exact checks.
+    case.note("sweep in mid-traffic")
+    written = [0, 4, 101, 202, 3, 7, 203, 403, 511]
+    for index, conn in enumerate(written):
+        case.ind_write(lm.TARGET_PACER, conn, case.pacer_word(index + 2, 40 + index, 0x1111 * (index + 1),
+                                                            0x0F0F + index, 0x7000 + index))
+    case.ind_read(lm.TARGET_PACER, 203)
+    case.wr(lm.REG_DEFAULT_LIMIT, 0x0B)
+    busy = list(range(320, 352))
+    for index in range(160):
+        conn = busy[index % len(busy)]
+        psn = 0x900 + index // len(busy)
+        case.expect_optional(conn, psn, 0)
+        case.expect_optional(conn, psn, 1)
+        case.record(0, conn, psn, TRIM, apply=False)
+        case.record(1, busy[(index + 5) % len(busy)], 0x900 + (index + 5) // len(busy) - 1, LANDED, apply=False)
+        if index % 8 == 0:
+            case.record(1, conn, psn, TRIM_RETX, apply=False)
+    case.wait(60)
+    case.wr(lm.REG_CONTROL, 0x13)
+    case.poll(lm.REG_STATUS, 0x1, 0x1)
+    case.quiet(200)
+    case.clear_optional()
+    case.emit("trkclr")
+    for conn in written + [1, 2, 254, 510]:
+        case.ind_read(lm.TARGET_PACER, conn)
+    for bank in range(8):
+        case.ind_read(lm.TARGET_BITMAP, (bank << 7) | 1)
+
+    # A quiet sweep brings the traffic connections back to a known state
+    case.reinit(0x0B)
+    case.counter_clear()
+    case.model.clear_counters()
+    for psn in range(12):
+        case.record(psn % 2, 3, 0x40 + psn, TRIM, gap=2)
+    case.quiet(100)
+    case.check()
+    case.ind_read(lm.TARGET_PACER, 3)
+    case.ind_read(lm.TARGET_PACER, 330)
+    for psn in range(12):
+        case.record(psn % 2, 3, 0x40 + psn, LANDED, gap=2)
+    case.settle()
+    case.ind_read(lm.TARGET_PACER, 3)
     case.rd(lm.REG_STATUS)
     case.counters()
     case.finish()

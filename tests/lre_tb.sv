@@ -2,9 +2,13 @@
 
 module lre_tb;
 
-  // Core cycles from the rx capture edge to the decoder's pop, as the
-  // specification states for the lane FIFO crossing.
-  localparam int FIFO_CROSSING_CYCLES = 4;
+  // A record captured at an rx_fclkN edge can be popped by the decoder at the
+  // third or fourth core_clk edge after it, depending on phase. The lower bound
+  // is subtracted so that the trim-to-pull figure is never understated.
+  localparam int FIFO_CROSSING_CYCLES = 3;
+
+  // cfg_phase first rises at this core_clk edge after rst_core_n rises
+  localparam int CFG_PHASE_FIRST_EDGE = 3;
 
   // cfg_phase as sampled on a core edge that is a cfg_clk rising edge. It is
   // 1 in the cycle that ends with a cfg_clk edge.
@@ -292,6 +296,7 @@ module lre_tb;
   lane_item_t lane_queue [2][$];
   bit lane_busy [2] = '{1'b0, 1'b0};
   bit lane_flush [2] = '{1'b0, 1'b0};
+  bit lane_hold [2] = '{1'b0, 1'b0};
   longint lane_sent [2] = '{0, 0};
 
   task automatic drive_lane(input int lane);
@@ -306,7 +311,7 @@ module lre_tb;
         holding = 1'b0;
         lane_busy[lane] = 1'b0;
       end
-      if (!lane_busy[lane] && !holding && lane_queue[lane].size() > 0) begin
+      if (!lane_busy[lane] && !holding && !lane_hold[lane] && lane_queue[lane].size() > 0) begin
         item = lane_queue[lane].pop_front();
         idle_left = item.gap;
         holding = 1'b1;
@@ -327,7 +332,7 @@ module lre_tb;
           else @(posedge rx_fclk1);
           latency_capture_cycle = core_cycle;
         end
-        if (lane_queue[lane].size() > 0) begin
+        if (lane_queue[lane].size() > 0 && !lane_hold[lane]) begin
           item = lane_queue[lane].pop_front();
           idle_left = item.gap;
           holding = 1'b1;
@@ -441,6 +446,70 @@ module lre_tb;
     end
   end
 
+  // cfg_phase stays 0 after a core reset until its first rise at a fixed edge
+  int core_edges_run = 0;
+
+  initial forever begin
+    @(posedge core_clk);
+    core_edges_run = rst_core_n ? core_edges_run + 1 : 0;
+    #(DRIVE_NS);
+    if (core_edges_run >= 1 && core_edges_run <= CFG_PHASE_FIRST_EDGE &&
+        cfg_phase !== (core_edges_run == CFG_PHASE_FIRST_EDGE))
+      fail($sformatf("cfg_phase %b after core_clk edge %0d of the core reset release, expected its first rise at edge %0d",
+                     cfg_phase, core_edges_run, CFG_PHASE_FIRST_EDGE));
+  end
+
+  // AXI4-LITE RULES
+  // Sampled on cfg_clk edges. The slave takes one write address and one write
+  // data beat and then nothing more on either channel until the response has
+  // been taken, and reads work alike. A response waits for its requests, and a
+  // raised bvalid or rvalid holds with its payload until its handshake.
+  bit axi_aw_open = 1'b0;
+  bit axi_w_open = 1'b0;
+  bit axi_ar_open = 1'b0;
+  bit axi_b_pending = 1'b0;
+  bit axi_r_pending = 1'b0;
+  logic [1:0] axi_b_resp;
+  logic [33:0] axi_r_payload;
+
+  always @(posedge core_clk) begin
+    if (!rst_cfg_n) begin
+      axi_aw_open <= 1'b0;
+      axi_w_open <= 1'b0;
+      axi_ar_open <= 1'b0;
+      axi_b_pending <= 1'b0;
+      axi_r_pending <= 1'b0;
+    end else if (rst_core_n && cfg_phase === CFG_EDGE_PHASE) begin
+      if (s_axi_awvalid && s_axi_awready && axi_aw_open)
+        fail("AXI write address accepted before the previous write's response was taken");
+      if (s_axi_wvalid && s_axi_wready && axi_w_open)
+        fail("AXI write data accepted before the previous write's response was taken");
+      if (s_axi_arvalid && s_axi_arready && axi_ar_open)
+        fail("AXI read address accepted before the previous read's data was taken");
+      if (s_axi_bvalid && !(axi_aw_open && axi_w_open))
+        fail("AXI bvalid without an accepted write address and data beat");
+      if (s_axi_rvalid && !axi_ar_open)
+        fail("AXI rvalid without an accepted read address");
+      if (axi_b_pending && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_b_resp))
+        fail("AXI write response dropped or changed before its handshake");
+      if (axi_r_pending && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== axi_r_payload))
+        fail("AXI read data dropped or changed before its handshake");
+      axi_b_pending <= s_axi_bvalid && !s_axi_bready;
+      axi_b_resp <= s_axi_bresp;
+      axi_r_pending <= s_axi_rvalid && !s_axi_rready;
+      axi_r_payload <= {s_axi_rresp, s_axi_rdata};
+      if (s_axi_bvalid && s_axi_bready) begin
+        axi_aw_open <= 1'b0;
+        axi_w_open <= 1'b0;
+      end else begin
+        if (s_axi_awvalid && s_axi_awready) axi_aw_open <= 1'b1;
+        if (s_axi_wvalid && s_axi_wready) axi_w_open <= 1'b1;
+      end
+      if (s_axi_rvalid && s_axi_rready) axi_ar_open <= 1'b0;
+      else if (s_axi_arvalid && s_axi_arready) axi_ar_open <= 1'b1;
+    end
+  end
+
   // Port trace for diagnosis, +trace_from=CYCLE +trace_cycles=N
   longint trace_from = -1;
   longint trace_cycles = 0;
@@ -543,6 +612,152 @@ module lre_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // PIPELINED AXI MASTER
+  // Each channel moves on to the next access as soon as its own handshake is
+  // done, so the next write's data beat or read address is offered before the
+  // response of the current one, and data may come before its address.
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [3:0] strb;
+    int address_delay;
+    int data_delay;
+    int response_delay;
+  } axi_access_t;
+
+  axi_access_t axi_writes [$];
+  axi_access_t axi_reads [$];
+
+  task automatic axi_write_stream();
+    int address_index = 0;
+    int data_index = 0;
+    int response_index = 0;
+    int address_wait;
+    int data_wait;
+    int response_wait;
+    int cycles = 0;
+    int count = axi_writes.size();
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    if (count == 0) return;
+    address_wait = axi_writes[0].address_delay;
+    data_wait = axi_writes[0].data_delay;
+    response_wait = axi_writes[0].response_delay;
+    cfg_edge();
+    #(DRIVE_NS);
+    while (response_index < count) begin
+      if (!s_axi_awvalid && address_index < count) begin
+        if (address_wait == 0) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = axi_writes[address_index].addr;
+        end else begin
+          address_wait--;
+        end
+      end
+      if (!s_axi_wvalid && data_index < count) begin
+        if (data_wait == 0) begin
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = axi_writes[data_index].data;
+          s_axi_wstrb = axi_writes[data_index].strb;
+        end else begin
+          data_wait--;
+        end
+      end
+      s_axi_bready = (response_wait == 0);
+
+      cfg_edge();
+      address_done = s_axi_awvalid && s_axi_awready;
+      data_done = s_axi_wvalid && s_axi_wready;
+      response_done = s_axi_bvalid && s_axi_bready;
+      if (response_done) begin
+        if (s_axi_bresp != 2'b00) fail($sformatf("write to %03x: response %0d", axi_writes[response_index].addr, s_axi_bresp));
+        if (response_index >= address_index || response_index >= data_index)
+          fail($sformatf("write to %03x: response before its address and data", axi_writes[response_index].addr));
+        response_index++;
+        if (response_index < count) response_wait = axi_writes[response_index].response_delay;
+      end else if (s_axi_bvalid && response_wait > 0) begin
+        response_wait--;
+      end
+      if (address_done) begin
+        address_index++;
+        if (address_index < count) address_wait = axi_writes[address_index].address_delay;
+      end
+      if (data_done) begin
+        data_index++;
+        if (data_index < count) data_wait = axi_writes[data_index].data_delay;
+      end
+      #(DRIVE_NS);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      cycles++;
+      if (cycles > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("write stream stopped after %0d of %0d responses", response_index, count));
+        break;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_writes.delete();
+  endtask
+
+  task automatic axi_read_stream();
+    int address_index = 0;
+    int response_index = 0;
+    int address_wait;
+    int response_wait;
+    int cycles = 0;
+    int count = axi_reads.size();
+    bit address_done;
+    if (count == 0) return;
+    address_wait = axi_reads[0].address_delay;
+    response_wait = axi_reads[0].response_delay;
+    cfg_edge();
+    #(DRIVE_NS);
+    while (response_index < count) begin
+      if (!s_axi_arvalid && address_index < count) begin
+        if (address_wait == 0) begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = axi_reads[address_index].addr;
+        end else begin
+          address_wait--;
+        end
+      end
+      s_axi_rready = (response_wait == 0);
+
+      cfg_edge();
+      address_done = s_axi_arvalid && s_axi_arready;
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (s_axi_rresp != 2'b00) fail($sformatf("read of %03x: response %0d", axi_reads[response_index].addr, s_axi_rresp));
+        if (response_index >= address_index)
+          fail($sformatf("read of %03x: data before its address", axi_reads[response_index].addr));
+        if (((s_axi_rdata ^ axi_reads[response_index].data) & axi_reads[response_index].mask) != 0)
+          fail($sformatf("register %03x read %08x, expected %08x under mask %08x", axi_reads[response_index].addr,
+                         s_axi_rdata, axi_reads[response_index].data, axi_reads[response_index].mask));
+        response_index++;
+        if (response_index < count) response_wait = axi_reads[response_index].response_delay;
+      end else if (s_axi_rvalid && response_wait > 0) begin
+        response_wait--;
+      end
+      if (address_done) begin
+        address_index++;
+        if (address_index < count) address_wait = axi_reads[address_index].address_delay;
+      end
+      #(DRIVE_NS);
+      if (address_done) s_axi_arvalid = 1'b0;
+      cycles++;
+      if (cycles > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("read stream stopped after %0d of %0d responses", response_index, count));
+        break;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_reads.delete();
+  endtask
+
   // RESETS
   task automatic flush_core_state();
     lane_queue[0].delete();
@@ -600,6 +815,51 @@ module lre_tb;
       2: rst_rx0_n = 1'b1;
       default: rst_rx1_n = 1'b1;
     endcase
+  endtask
+
+  // REPLAY ENTRY TAG
+  // The tag read from a replay entry stands for a descriptor whose place the
+  // bench learns only at run time. Such descriptors carry a payload made from
+  // their PSN, so that their resends can be expected.
+  logic [8:0] tag_conn;
+  logic [23:0] tag_psn;
+
+  function automatic logic [127:0] tag_descriptor(input int delta, input logic [94:0] salt);
+    logic [23:0] psn = tag_psn + 24'(delta);
+    logic [94:0] rest = {psn[22:0], psn, psn, psn} ^ salt;
+    return {tag_conn, psn, rest};
+  endfunction
+
+  function automatic logic [39:0] make_record(input logic [8:0] conn, input logic [23:0] psn, input logic [2:0] kind);
+    logic [39:0] record = {conn, psn, kind, 3'b000, 1'b0};
+    record[0] = ^record;
+    return record;
+  endfunction
+
+  // A lane reset during which the held records of one lane are sent. Every
+  // one of them must be driven while the reset is low.
+  task automatic reset_send(input int which, input int cycles, input int lane);
+    int waited = 0;
+    @(posedge core_clk);
+    #(core_ps * 1ps / 3);
+    if (which == 2) rst_rx0_n = 1'b0;
+    else rst_rx1_n = 1'b0;
+    wait_cycles(4);
+    lane_hold[lane] = 1'b0;
+    while (!(lane_queue[lane].size() == 0 && !lane_busy[lane]) && waited < cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(4);
+    if (lane_queue[lane].size() != 0 || lane_busy[lane])
+      fail($sformatf("lane %0d records still waiting at the end of the lane reset", lane));
+    while (waited < cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    #(core_ps * 1ps / 3);
+    if (which == 2) rst_rx0_n = 1'b1;
+    else rst_rx1_n = 1'b1;
   endtask
 
   // COMMAND INTERPRETER
@@ -897,6 +1157,96 @@ module lre_tb;
         "clkrun": begin
           void'($sscanf(line, "%s %d", op, lane));
           rx_running[lane] = 1'b1;
+        end
+        "aw": begin
+          axi_access_t access;
+          void'($sscanf(line, "%s %h %h %h %d %d %d", op, addr, data, value_a, value_b, value_c, value_d));
+          access.addr = addr[11:0];
+          access.data = data;
+          access.mask = '1;
+          access.strb = value_a[3:0];
+          access.address_delay = value_b;
+          access.data_delay = value_c;
+          access.response_delay = value_d;
+          axi_writes.push_back(access);
+        end
+        "awgo": axi_write_stream();
+        "ar": begin
+          axi_access_t access;
+          void'($sscanf(line, "%s %h %h %h %d %d", op, addr, data, mask, value_b, value_d));
+          access.addr = addr[11:0];
+          access.data = data;
+          access.mask = mask;
+          access.strb = 4'h0;
+          access.address_delay = value_b;
+          access.data_delay = 0;
+          access.response_delay = value_d;
+          axi_reads.push_back(access);
+        end
+        "argo": axi_read_stream();
+        "rdlin": begin
+          // A signed sum of up to four registers equals a constant
+          logic [31:0] term [4];
+          logic [31:0] sum = '0;
+          int sign [4];
+          logic [31:0] place [4];
+          string text = "";
+          void'($sscanf(line, "%s %h %h %d %h %d %h %d %h %d", op, data, place[0], sign[0], place[1], sign[1],
+                        place[2], sign[2], place[3], sign[3]));
+          for (int i = 0; i < 4; i++) begin
+            if (sign[i] != 0) begin
+              axi_read(place[i][11:0], term[i], 1'b0);
+              sum = sign[i] > 0 ? sum + term[i] : sum - term[i];
+              text = {text, $sformatf(" %s%03x=%0d", sign[i] > 0 ? "+" : "-", place[i][11:0], term[i])};
+            end
+          end
+          if (sum != data) fail($sformatf("register sum%s is %0d, expected %0d", text, sum, data));
+        end
+        "tagrd": begin
+          logic [31:0] low;
+          logic [31:0] high;
+          void'($sscanf(line, "%s %d %d %h %d", op, value_a, value_b, data, value_c));
+          axi_read(12'h014, low, 1'b0);
+          axi_read(12'h018, high, 1'b0);
+          if (high[31] !== value_a[0]) begin
+            fail($sformatf("replay entry occupied %0b, expected %0b (tag %03x %06x)", high[31], value_a[0],
+                           {high[0], low[31:24]}, low[23:0]));
+          end else if (value_a == 1) begin
+            tag_conn = {high[0], low[31:24]};
+            tag_psn = low[23:0];
+            if (tag_conn != value_b[8:0] || int'(24'(tag_psn - data[23:0])) >= value_c || high[30:1] != '0)
+              fail($sformatf("replay entry holds connection %0d PSN %06x, expected connection %0d PSN %06x to %06x",
+                             tag_conn, tag_psn, value_b, data[23:0], data[23:0] + value_c - 1));
+            else
+              $display("note: replay entry holds PSN %06x", tag_psn);
+          end
+        end
+        "tagrec": begin
+          lane_item_t item;
+          void'($sscanf(line, "%s %d %d %d %d", op, lane, value_a, value_b, gap));
+          item.record = make_record(tag_conn, tag_psn + 24'(value_b), value_a[2:0]);
+          item.gap = gap;
+          item.timed = 1'b0;
+          lane_queue[lane].push_back(item);
+        end
+        "tagdesc": begin
+          desc_item_t item;
+          void'($sscanf(line, "%s %d %h", op, value_a, wide));
+          item.data = tag_descriptor(value_a, wide[94:0]);
+          item.gap = 0;
+          desc_queue.push_back(item);
+        end
+        "tagexp": begin
+          void'($sscanf(line, "%s %d %h", op, value_a, wide));
+          expect_item(1, tag_descriptor(value_a, wide[94:0]), 1'b0);
+        end
+        "rxhold": begin
+          void'($sscanf(line, "%s %d", op, lane));
+          lane_hold[lane] = 1'b1;
+        end
+        "resetsend": begin
+          void'($sscanf(line, "%s %d %d %d", op, value_a, value_b, lane));
+          reset_send(value_a, value_b, lane);
         end
         "end": begin
           check_expected();
