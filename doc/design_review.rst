@@ -4,8 +4,12 @@ Sualocin-LRE design review
 
 The plan was reviewed before any design work by working concrete cases through it and recomputing its budgets. Findings
 R1 to R13 come from that review. A second reading of the fixed plan found six more cases, S1 to S6. Every fix is part of
-the design in *Sualocin-LRE specification*. Bench runs are named as the testbench names them, and a run marked planned
-does not exist yet.
+the design in *Sualocin-LRE specification*, which also says where the design as built departs from the plan. Those
+departures have not yet had a review of their own. They are the masked bitmap write, the credit return queues, the
+pull queue's stop threshold, and the lookup and relocation rules of the replay ring.
+
+A bench run is named by its plusargs, and every one named here passes. The two Murphi models run under make model and
+find no error. A flow check or run that has not yet been made on this design is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +28,8 @@ does not exist yet.
      - high
      - TRIM_RETX on a set bit returns one credit and LANDED on a clear bit returns nothing, so every released pull is
        answered by exactly one return.
-     - test=review, L retrims of one PSN and then LANDED, credit back to L (planned). Message model under make model
-       (planned).
+     - test=credit, 16 retrims of one PSN and then LANDED at limit 16, credit back to 16 and 17 pulls released and
+       17 credits returned in the pacer word. Model messages, where switching the rule off breaks the credit invariant.
    * - R2
      - A full pull queue deadlocks the engine. Pulls without credit fill the queue, the next TRIM stalls the bitmap
        engine, and the LANDED records that would return credit wait behind it. The FIFOs fill and drop, and the lost
@@ -33,8 +37,8 @@ does not exist yet.
      - high
      - No receive-side record waits for the queue. A pull that finds it full is dropped and counted, and the sender's
        retransmission timer recovers the packet (the hole itself is handled as in S5).
-     - test=capacity, an incast that fills the queue while LANDED records go on and credit is restored (planned).
-       Deadlock check under make model (planned).
+     - test=incast, limit 1 and 600 TRIMs fill the queue while LANDED records go on, until every queued pull has left
+       and credit is back at the limit. Model messages, whose progress check fails with the rule switched off.
    * - R3
      - The stated rates do not hold. Two lanes at 1.0 GHz deliver at most 1.78 records per core cycle, so a rate of 2.0
        cannot be measured in the workload run. Two new holes per cycle overrun a queue that takes one push per cycle.
@@ -43,22 +47,24 @@ does not exist yet.
      - A capacity run clocks both lanes faster than core_clk and prints the rate figures, and the workload run keeps the
        specified periods. The queue takes its pushes through a flop write stage. PULLs and ACKs wait in a four-entry
        send-side queue per lane, and the peer's pacer bounds PULLs to one per cycle. The arbiter wait is two beats.
-     - test=capacity, FIGURE spread_records_per_cycle and single_connection_records_per_cycle against the
-       specification's goals (planned)
+     - test=capacity, FIGURE spread_records_per_cycle 2.000 and single_connection_records_per_cycle 1.998 against the
+       specification's goals. test=incast, two new pulls per cycle into a near-empty queue. test=latency, pulls behind
+       resends.
    * - R4
      - desc_ready is a combinational function of desc_data through a 1,024-way select of occupied flags. The budget from
        pin to pin is 888.9 - 400 - 400 - 26.7 = 62.2 ps, less than the port buffers alone.
      - high
      - A two-entry descriptor input buffer, with desc_ready from a flop.
-     - signoff timing on the desc_* port paths at SS (planned). test=review, descriptor back-pressure (planned).
+     - test=replay, a full set holds desc_ready low and DESC_READY_LOW_CYCLES counts. signoff timing on the desc_* port
+       paths at SS (planned, no routed design yet).
    * - R5
      - Replay slots chosen by PSN alone collide across connections. Connections A and B, both at PSN 0, need slot 0, and
        desc_ready stays low for a round trip. With N descriptors outstanding, about N/1,024 of the new ones stall.
      - high
      - Four ways of 256 sets, indexed by a hash of connection and PSN, with a tag compare. A descriptor waits only when
        its places are full, and the wait is counted. Software can free an entry.
-     - test=capacity, many connections starting at PSN 0, no wait below the set capacity, set-full waits counted
-       (planned)
+     - test=replay, 64 connections at PSNs 0 to 3 with no wait, and five descriptors of one set counted once in
+       SET_FULL_WAITS until an ACK frees a place
    * - R6
      - The cfg_clk insertion target is missed by construction. A divider on a balanced core_clk leaf starts cfg_clk at
        about 430 ps, over the 420 ps target. Otherwise cfg leaves land 500 ps after core leaves and every core-to-cfg
@@ -66,7 +72,8 @@ does not exist yet.
      - medium
      - The divider is clocked from a tap near the root and kept out of leaf balancing, so cfg leaves land about 70 ps
        after core leaves. A phase flop makes the core side act once per cfg_clk cycle.
-     - own clock report after CTS, cfg_clk insertion (planned). signoff timing on core-cfg paths (planned).
+     - own clock report after CTS, cfg_clk insertion (planned, no clock tree yet). signoff timing on core-cfg paths
+       (planned).
    * - R7
      - The outbound window cannot be met with the first limits. With 26.7 ps of setup uncertainty on tx_fclkN, data may
        lag its clock by only 30 - 26.7 = 3.3 ps, and OCV on about 115 ps of unshared path on each side takes 11 to 23 ps.
@@ -74,8 +81,9 @@ does not exist yet.
      - tx_fclk0 and tx_fclk1 get a limit of their own with 8 ps of uncertainty both ways, because clock and data leave
        on one edge and share its jitter. Launch flops and output buffers are identical and on one leaf net, the
        forwarded clock comes from the same leaf through a cell of the same kind, and a lane's 73 pins sit together.
-     - per-lane table of outbound pin skew at SS and FF (planned). signoff port budgets and signoff --early on the
-       placed design (planned).
+     - per-lane table of outbound pin skew at SS and FF (planned, no routed design yet). signoff port budgets (planned).
+       Early sign-off on the placed design in CI. The delay chain that is to match the launch flop's clock-to-output is
+       not yet in lre_clock_forward, so this finding stays open.
    * - R8
      - Neither cfg_clk nor its phase reaches the boundary. An AXI master that divides core_clk itself is one core period
        off after half of all resets (0.890 + 0.889 = 1.779 ns against 1.778 ns). The divider is reset by rst_cfg_n,
@@ -84,41 +92,43 @@ does not exist yet.
      - high
      - cfg_phase, a registered core_clk output at the north edge. The divider is reset by rst_core_n. The AXI ready
        outputs stay low until the cfg reset, the core reset and the sweep have all ended.
-     - test=resets, each reset alone with an AXI access in the first cycle after it ends (planned). test=axi, cfg_phase
-       checked by the bench's AXI master (planned).
+     - test=reset_core and test=reset_cfg, each reset alone in mid-traffic with an AXI access and a descriptor in the
+       first cycle after it ends. Every run's AXI master works from cfg_phase, and the bench checks its first rise
+       after a core reset.
    * - R9
      - The floorplan does not fit. Pacer and pull queue in one column need 4 x 33.6 + 2 x 42 = 218.4 um of height in a
        153 um core. Outbound lane 1's pins lie beside the replay banks, 8 to 84 um from any launch flop.
      - medium
      - Pacer and pull queue in separate columns, replay banks raised 15 um, both outbound lanes in the band above the
        replay banks. The floorplan script checks the fit.
-     - floorplan check in CI (planned)
+     - floorplan check in CI, and the floorplan script's own fit checks
    * - R10
      - A lane reset with the lane clock stopped leaves the write pointer at its old value, so the read side replays old
        records, and the restarted pointer jumps from Gray(11) to 0 in one step.
      - high
      - FIFO pointers, their synchronizers and the drop counts use asynchronous-reset flops, cleared by the lane reset or
        the core reset and kept off the scan chains. S4 makes the clear safe against reads.
-     - test=resets, lane reset with the lane clock stopped and then traffic (planned)
+     - test=reset_rx, each lane reset with its clock stopped and then traffic
    * - R11
      - Every bank count from 6 to 12 except 8 aliases across the PSN wrap. With 12 banks, PSNs 0xFFFFE0 and 0x20 are 64
        apart and share a bit, so the second trim is taken as a duplicate.
      - high
      - BITMAP_BANKS accepts only 8, with an elaboration check. The size target is met by correcting the planned cell
        count.
-     - test=review, trims across the PSN wrap (planned). Elaboration check seen to fail with 12 (planned).
+     - test=errors, trims across the PSN wrap. The elaboration check stopped Verilator with BITMAP_BANKS = 12, a run
+       made once and not repeated in CI.
    * - R12
      - The FIFO drop count is a crossing missing from the plan, and a crossing bound of one destination period (1.0 ns
        into rx_fclkN) exceeds the 0.889 ns source period.
      - medium
      - Drop counts cross as Gray codes like the pointers, and every crossing is bounded by the shorter period, 0.888 ns.
-     - signoff crossing and constraint checks (planned)
+     - signoff crossings and constrained checks (planned, no netlist run yet)
    * - R13
      - The limit of 100,000 cells lets a netlist of 150,000 cells pass the size check. A limit of 50,000 was proposed.
      - low
      - Not adopted. The figure is a ceiling of twice the estimate, because synthesis settings alone move the count by
        half. The planned size of about 50,000 placed instances is tracked by our own figures.
-     - size at each synthesis in the runs table (planned)
+     - cells of each synthesis in the runs table (planned, no row yet). The first synthesis gave 55,245 cells.
    * - S1
      - A PULL or ACK meets its descriptor in the input buffer. Lookups go before writes, so under steady PULLs and ACKs
        or a set-full wait a descriptor stays in the buffer. A PULL for it finds nothing in the ring and counts as stale,
@@ -127,28 +137,32 @@ does not exist yet.
      - high
      - Every lookup also compares both buffer entries, a write in progress and a relocation in flight. An ACK deletes a
        buffered descriptor and counts as found, and a PULL resends it from the buffer.
-     - test=review, ACK and PULL for a buffered descriptor while lookups hold its write off (planned)
+     - test=replay, ACK and PULL for descriptors waiting in the input buffer under a flood of lookups. Model
+       messages, where an ACK misses a buffered descriptor with the compare switched off.
    * - S2
      - A credit merge entry overflows. Each lane has one entry per pacer bank, where a return that lost to a release
        waits. Lane 0 brings a LANDED of connection 0 and then one of connection 4, both of pacer bank 0, while releases
        keep the bank busy. The entry holds connection 0's return, and connection 4's has nowhere to go, so its credit
        is lost and the connection slowly stops pulling.
      - high
-     - Returns go before releases at a pacer bank. A lane's LANDED or TRIM_RETX waits before its bitmap update while
-       that lane's entry for its pacer bank is reserved for another connection. Reservations are taken at that point
-       for every record that may return credit, and one connection's returns add up in its entry.
-     - test=review, returns of two connections of one pacer bank back to back on one lane, MERGE_STALLS counted and
-       credit exact (planned)
+     - Returns go before releases at a pacer bank. Each lane has a queue of four return entries per pacer bank, and an
+       entry is reserved when a LANDED or TRIM_RETX issues, so records in flight are counted. A record of the newest
+       entry's connection adds to it. A lane's record waits before its bitmap update only while its queue is full and
+       the newest entry belongs to another connection. A single entry, as first built, held the capacity run to 1.59
+       records per cycle.
+     - test=credit, returns of connections 0 and 4, 8 and 12, 16 and 20 on pacer bank 0 with releases, credit exact.
+       test=capacity, MERGE_STALLS 0 at two records per cycle. Model pipeline, with the plan's single entry.
    * - S3
      - The pull queue cannot write fast enough. The write stage must take a requeue and two new pulls per cycle, but
        the prefetch reads one of the two single-port banks in every cycle, which leaves one bank for writes. With
        deferred pulls circulating and two new holes per cycle, the write stage overflows and pulls are dropped while
        most of the 512 entries are free.
      - high
-     - Pops, and therefore requeues, stop while the write stage is nearly full, so both banks take writes. The write
-       stage takes three pulls per cycle, in the order requeue, lane 0, lane 1. A pull is dropped only when the queue
-       is full.
-     - test=capacity, a requeue and two new pulls every cycle until the queue holds 512 (planned)
+     - Pops, and therefore requeues, stop while the eight-entry write stage holds three or more pulls, so both banks
+       take writes. The write stage takes three pulls per cycle, in the order requeue, lane 0, lane 1. A pull is
+       dropped only when all 512 entries are taken.
+     - test=incast, the queue filled by deferred pulls with new pulls arriving, and two pushes per cycle. Model
+       pipeline, which overflowed a three-entry stage when run with a queue of 8.
    * - S4
      - A lane reset clears the write pointer and the read side's synchronizer stages asynchronously, at any time
        relative to core_clk, while the decoder may be reading. The read side can then capture a pointer change that is
@@ -158,16 +172,18 @@ does not exist yet.
        rx-side reset synchronizer, cleared by lane_clear or the core reset and released on rx_fclkN, clears the write
        pointer, its Gray copy and the drop count. The read side is cleared synchronously in core_clk. Reads resume
        after lane_clear has fallen and the FIFO reads empty, and writes wait for both rx-side synchronizers.
-     - test=resets, each lane's reset alone in mid-traffic with the decoder reading (planned)
+     - test=reset_rx, each lane's reset alone in mid-traffic with the decoder reading and the other lane exact, and
+       records sent during the reset
    * - S5
      - A dropped pull leaves its hole marked. A TRIM on a clear bit finds the queue full, its pull is dropped and the
        bit is set. The sender's timer resends the packet, and its LANDED finds the bit set and returns a credit that no
        released pull used. Repeated, the connection has more pulls in flight than its limit.
      - medium
      - A hole whose pull cannot be queued is not kept. TRIM or TRIM_RETX on a clear bit leaves it clear, and TRIM_RETX
-       on a set bit returns its credit and clears the bit. The engine sees a registered full flag that errs towards
-       full, and the queue takes every pull that the engine sends.
-     - test=capacity, TRIM and TRIM_RETX against a full queue, credit exact after the retransmissions land (planned)
+       on a set bit returns its credit and clears the bit. Each TRIM and TRIM_RETX reserves its queue entry when it
+       issues, from a registered count of free entries, so the queue takes every pull that the engine sends.
+     - test=incast, TRIM_RETX against a full queue, and late landings of dropped pulls stale with no credit. Model
+       messages, where a marked hole without a pull appears with the rule switched off.
    * - S6
      - The replay ring's four ways conflict long before it is full. With one hash for all banks, five descriptors of
        different connections on one set fill its four ways, and the fifth waits a round trip for an ACK while most of
@@ -176,5 +192,5 @@ does not exist yet.
      - Each bank has its own hash, which still puts consecutive PSNs of a connection in consecutive sets. When all four
        places are taken, one relocation step is tried. A descriptor waits only when no one-step move exists, and that
        is counted.
-     - test=capacity, many connections with occupancy raised until waits appear, RELOCATIONS and SET_FULL_WAITS
-       counted (planned). test=workload counters (planned).
+     - test=replay, five descriptors of one set counted once in SET_FULL_WAITS, and a full ring of 1,024 descriptors
+       with entries freed by software

@@ -119,7 +119,7 @@ or samples an input. Every transfer on a valid/ready pair happens at a rising ed
      - core_clk
      - rising
      - south
-     - the input buffer has room, from a flop
+     - the input buffer has room, from a flop. Low until the engine is ready and during a replay ring indirect access.
    * - s_axi_awvalid, s_axi_awaddr / s_axi_awready
      - in / out
      - 1, 12 / 1
@@ -161,7 +161,7 @@ or samples an input. Every transfer on a valid/ready pair happens at a rising ed
      - core_clk
      - rising
      - north
-     - phase of cfg_clk, from a flop
+     - phase of cfg_clk, from a flop (see cfg_phase below)
    * - test_mode, scan_en
      - in
      - 1
@@ -218,16 +218,20 @@ edge and share its jitter).
    * - s_axi_*
      - 890 ps input and output delay on cfg_clk
      - 1777.8 - 890 - 53.3 = 834.4 ps each way. A path from pin to pin would have 1777.8 - 890 - 890 - 53.3 = -55.5 ps,
-       so every AXI output comes from a flop.
+       so none exists. Every AXI output comes from a flop, and the three ready outputs pass one AND gate with the
+       outputs of the slave's two reset synchronizers.
    * - cfg_phase
-     - output delay on core_clk of (figure pending)
-     - the period less that delay and 26.7 ps of uncertainty, from a flop
+     - 400 ps output delay on core_clk, as the descriptor port
+     - 888.9 - 400 - 26.7 = 462.2 ps from flop to pin
 
 The receiver of an outbound lane captures on the falling edge of tx_fclkN. Data settles at most 30 ps after the rising
 edge and changes at the earliest 30 ps before the next one, so the receiver sees 444.4 - 30 = 414.4 ps of setup and of
 hold at its pins.
 
-The resets are asynchronous and each goes to a reset synchronizer. test_mode and scan_en are static in each mode.
+The resets are asynchronous and each goes to a reset synchronizer. Each must stay asserted for at least four cycles of
+its own clock and four core_clk cycles. The core side sees a lane reset through a two-flop synchronizer, so a lane reset
+shorter than three core_clk periods may reset only the capture logic and leave the FIFO's contents. test_mode and
+scan_en are static in each mode.
 
 Formats
 =======
@@ -308,14 +312,19 @@ Descriptor
 
 Bits 127 to 119 hold the connection and bits 118 to 95 the PSN. Bits 94 to 0 are carried unchanged. A descriptor is
 accepted when desc_valid and desc_ready are both 1 at a rising edge of core_clk. Once the source raises desc_valid, it
-holds desc_valid and desc_data until the transfer.
+holds desc_valid and desc_data until the transfer. The port takes at most two descriptors every three core cycles.
 
 cfg_phase
 ---------
 
 cfg_phase is 1 in each core_clk cycle that ends with a rising edge of cfg_clk, and 0 in the other cycles. A master that
-samples it on a core_clk rising edge therefore reads 1 exactly on the edges that are also cfg_clk rising edges. It is 0 while the core domain is in reset. Its exact relation to the cfg_clk edges at the port registers, and
-its first value after a core reset, is (figure pending).
+samples it on a core_clk rising edge therefore reads 1 exactly on the edges that are also cfg_clk rising edges. The
+cfg_clk edge comes from the divider flop on that same core_clk edge and reaches the block's cfg_clk flops about 70 ps
+after core_clk reaches its flops.
+
+cfg_phase is 0 while the core domain is in reset, and cfg_clk then stops high. After rst_core_n rises, cfg_phase first
+reads 1 after the third core_clk rising edge, and the fourth edge is the first cfg_clk rising edge. Both come one edge
+later when the release falls in the resolution window of the core reset synchronizer.
 
 Registers
 =========
@@ -422,7 +431,7 @@ listed read 0 and ignore writes. Registers are reset by rst_core_n.
      - 2
      - PULL_QUEUE_EMPTY
      - RO
-     - the pull queue, its write stage and its prefetch stage hold no pull
+     - no pull is reserved, queued or in the pacer's state pipeline
    * - STATUS
      - 3
      - IND_BUSY
@@ -467,7 +476,7 @@ listed read 0 and ignore writes. Registers are reset by rst_core_n.
      - 31
      - BUSY
      - RO
-     - the access has not finished
+     - the access has not finished, the same as STATUS.IND_BUSY
 
 A disabled lane writes nothing into its FIFO and counts nothing. Records already in its FIFO are still read. A lane
 enable crosses into the lane's clock through a synchronizer, so it acts a few lane cycles after the write.
@@ -476,8 +485,9 @@ Indirect access
 ---------------
 
 Software writes IND_ADDR, then for a write IND_DATA_LO and IND_DATA_HI, and then IND_CMD. BUSY rises with the command
-and falls when the unit has made the access. A read places the word in IND_DATA_LO and IND_DATA_HI before BUSY falls.
-Software must not change IND_ADDR or the data registers while BUSY is 1, because the access takes them when it is made.
+and falls when the unit has made the access. A read places the word in IND_DATA_LO and IND_DATA_HI as BUSY falls, and
+wins over a software write to them in the same cycle. The unit takes IND_ADDR and the data registers in the cycle after
+the command. Software must not change them while BUSY is 1.
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +506,11 @@ Software must not change IND_ADDR or the data registers while BUSY is 1, because
        counts wrap. A write replaces all 64 bits as written, even a credit above the limit.
    * - 2 replay ring
      - [9:8] bank, [7:0] set, [11:10] ignored
-     - a read gives [63] occupied, [32:24] the stored connection and [23:0] the stored PSN, other bits 0. A write of
-       any value frees the entry.
+     - a read gives [63] occupied, [32:24] the stored connection and [23:0] the stored PSN, other bits 0. The tag
+       bits mean something only when [63] is 1. A write of any value frees the entry.
    * - 3
      - any
-     - the command ends at once, a read gives 0 and a write does nothing
+     - BUSY never rises, a read sets both data registers to 0 and a write does nothing
 
 The pacer word's counts advance when a pull of that connection is released, when one is deferred and when a credit
 return for that connection reaches the word, whether or not the limit clips it.
@@ -508,8 +518,10 @@ return for that connection reaches the word, whether or not the limit clips it.
 Counters
 --------
 
-Every counter is 32 bits wide, wraps and is cleared by rst_core_n and by CONTROL.COUNTER_CLEAR. A clear takes effect in
-one core cycle, and events in that cycle are not counted. A counter that sees two events in one cycle advances by two.
+Every counter is 32 bits wide, wraps and is cleared by rst_core_n and by CONTROL.COUNTER_CLEAR. The counters read 0 from
+the core cycle after the clear is written, and the events of the cycle in which it is written are lost. A counter that
+sees several events in one cycle (both lanes, or several FIFO drops) advances by their number. Addresses 0x174 to 0x1FC
+read 0.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +583,7 @@ one core cycle, and events in that cycle are not counted. A counter that sees tw
      - pulls sent back to the queue for lack of credit, once per requeue
    * - 0x154
      - DESCRIPTORS_WRITTEN
-     - descriptors accepted at the descriptor port
+     - descriptors accepted at the descriptor port, including any that an ACK deletes from the input buffer
    * - 0x158
      - PULLS_SERVED
      - PULLs that found their descriptor and resent it
@@ -592,24 +604,35 @@ one core cycle, and events in that cycle are not counted. A counter that sees tw
      - entries moved to make room for a new descriptor
    * - 0x170
      - MERGE_STALLS
-     - cycles in which a lane's record was held because its merge entry was reserved for another connection, per lane
+     - cycles in which a lane's LANDED or TRIM_RETX was held because that lane's return queue for its pacer bank was
+       full and its newest entry belonged to another connection, counted per lane
 
 AXI4-Lite
 =========
 
-The slave accepts the write address and write data channels independently, in either order or together. It makes the
-write once it holds both and then raises bvalid, and it accepts no further address or data until the response has been
-taken. Reads are served one at a time in the same way. bresp and rresp are always 0 (OKAY).
+The slave accepts the write address and write data channels independently, in either order or together. Each channel
+then stays closed until the write response has been taken. A read is accepted in the same way, one at a time, and a
+read and a write can be outstanding together. The slave hands one access at a time to the core side. When a write and a
+read both wait to be handed over, the write goes first. bresp and rresp are always 0 (OKAY).
 
-s_axi_awready, s_axi_wready and s_axi_arready stay low until rst_cfg_n and rst_core_n have been released and the sweep
-after the core reset has ended. An access offered in the first cfg_clk cycle after they rise is accepted. A sweep started
-by CONTROL.REINIT does not lower them.
+s_axi_awready, s_axi_wready and s_axi_arready fall at once when rst_cfg_n or rst_core_n is asserted, even while cfg_clk
+is stopped. They rise at the third cfg_clk edge after the later release, and not before the sweep after the core reset
+has ended. An access offered in the first cfg_clk cycle after they rise is accepted. A sweep started by CONTROL.REINIT
+does not lower them.
+
+A core reset alone keeps the slave's state. An access that the slave had already handed to the core side is answered
+with OKAY (read data 0), and the master can take the response after the reset. Its write is lost or undone by the
+reset. An access accepted but not yet handed over waits and is made after the sweep, so no write lands before the sweep.
+A response already presented stays until it is taken.
+
+A cfg reset alone clears the slave, with any response it was presenting. An access that had reached the core side before
+the reset is made there.
 
 Meeting points
 ==============
 
-The table gives the outcome wherever two requests can meet on one address or resource in one cycle, or says that the
-order is free. "Before" means that the second request sees the first one's result.
+The table gives the outcome wherever two requests can meet on one address or resource, or says that the order is free.
+"Before" means that the second request sees the first one's result.
 
 .. list-table::
    :header-rows: 1
@@ -618,59 +641,79 @@ order is free. "Before" means that the second request sees the first one's resul
    * - Case
      - Outcome
    * - two lanes on one bitmap bank
-     - lane 0's record is taken in this cycle and lane 1's in the next, and lane 1 sees lane 0's result
+     - lane 0's record issues in this cycle and lane 1's in the next, ahead of lane 0's next record. Lane 1 waits at
+       most one cycle.
    * - two lanes on one bitmap word, or a record on a word updated in the previous cycle
-     - as above, and the later update takes the earlier one's word by forwarding. Two TRIMs of one PSN give one pull
-       and one duplicate, lane 0's being the pull.
+     - as above, and the later record reads the word after the earlier one's bit write has landed. Two TRIMs of one
+       PSN give one pull and one duplicate, lane 0's being the pull.
    * - one connection from both lanes
-     - records of one lane are processed in order. Records of the two lanes in one cycle go lane 0 before lane 1, and
-       their pulls enter the queue in that order. Between cycles the order is that in which the decoder pops the two
-       FIFOs, which the asynchronous crossing leaves free. Credit returns from both lanes are all applied.
-   * - a LANDED or TRIM_RETX whose lane's merge entry for its pacer bank is reserved for another connection
-     - that lane holds the record before its bitmap update and reads no further records until the entry is free. Each
-       held cycle adds one to MERGE_STALLS. The other lane goes on. Records of the same connection share the entry and
-       add their returns.
-   * - a credit return and a release on one pacer bank or word
-     - the return is applied first and the release waits. A release of the same connection sees the returned credit,
-       clipped at the limit.
-   * - returns from both lanes' merge entries on one pacer word
-     - both are applied and the order is free, because clipping after the sum gives the same credit
+     - records of one lane are processed in order, receive and send side alike. Records of the two lanes in one cycle
+       go lane 0 before lane 1 when they meet on a bank, and their pulls enter the queue in that order. Between cycles
+       the order is that in which the decoder pops the two FIFOs, which the asynchronous crossing leaves free. Credit
+       returns from both lanes are all applied.
+   * - a LANDED or TRIM_RETX whose lane's return queue for its pacer bank holds four entries, the newest of another
+       connection
+     - that lane holds the record before its bitmap update and reads no further records until an entry frees. Each
+       held cycle adds one to MERGE_STALLS. The other lane goes on. A record of the newest entry's connection is not
+       held and adds its return to that entry.
+   * - the last free pull queue entry wanted by both lanes in one cycle
+     - lane 0 takes it, and lane 1's pull is dropped as the hole decision says (see *Sualocin-LRE specification*,
+       section Bitmap engine)
+   * - a new pull when the queue is full
+     - the pull is dropped as the hole decision says and PULLS_DROPPED counts it. A requeue is never dropped.
    * - a requeue and two new pulls in one cycle
      - all three are accepted, in the order requeue, lane 0, lane 1
-   * - a new pull when the queue is full
-     - the pull is dropped as the hole decision says (see *Sualocin-LRE specification*, section Bitmap engine) and
-       PULLS_DROPPED counts it. A requeue is never dropped.
+   * - a credit return and a release on one pacer bank or word
+     - the return is applied first and the release waits in the queue's prefetch stage. A release of the same
+       connection sees the returned credit, clipped at the limit.
+   * - returns from both lanes' queues on one pacer word
+     - the two queues take turns, and both returns are applied. The order is free, because clipping after each sum gives
+       the same credit.
    * - a pull of a connection that is deferred while a later pull of it is released
      - the later pull leaves first. Pulls of one connection otherwise leave in queue order.
    * - a PULL or ACK and a descriptor write on one replay set
-     - the lookup goes first and the write waits. The lookup sees the descriptor whether it is in the input buffer,
-       being written or in the ring.
+     - the lookup goes first and the write waits. The lookup sees every descriptor accepted before the cycle after its
+       issue, whether it is in the input buffer, being written or in the ring. A PULL accepted in the same cycle as its
+       descriptor finds it.
    * - an ACK for a descriptor still in the input buffer
      - the descriptor is deleted from the buffer and never written. The ACK counts as found, not stale.
    * - a PULL for a descriptor still in the input buffer
      - the descriptor is resent from the buffer and stays held. PULLS_SERVED counts it.
    * - a lookup during a relocation
      - the moving entry is found exactly once, at its old or its new place
+   * - an ACK of the moving entry ahead of its relocation write
+     - the entry is freed, the relocation is given up and the new descriptor is tried again, without a second count in
+       SET_FULL_WAITS
    * - PULLs or ACKs of both lanes waiting for the ring
-     - one lookup per cycle. Each lane's PULLs and ACKs are looked up in order, and the order between the lanes is
-       free. A PULL and an ACK of one descriptor on different lanes may therefore resend it or find it stale.
+     - one lookup per cycle, the lanes taking turns. Each lane's PULLs and ACKs are looked up in order, and the order
+       between the lanes is free. A PULL and an ACK of one descriptor on different lanes may therefore resend it or
+       find it stale.
    * - two held descriptors with the same connection and PSN
      - outside the transport contract. Which one a lookup acts on is free.
-   * - a descriptor offered while the input buffer is full, or while its set is full with no one-step move
-     - desc_ready stays low and the descriptor waits. SET_FULL_WAITS counts a descriptor once, however long it
-       waits, and DESC_READY_LOW_CYCLES counts the cycles.
-   * - a pull and a resend for one free lane
-     - the pull takes it, so a pull waits at most two beats. With two free lanes the pull takes the lower-numbered one.
-   * - an indirect access against traffic
-     - the unit holds new records out, drains and then makes the access, so the access comes after every record the
-       unit accepted before it and before every record it accepts after it. On the pacer the drain includes the merge
-       entries.
+   * - a descriptor offered while the input buffer is full
+     - desc_ready is low and the descriptor waits. DESC_READY_LOW_CYCLES counts the cycles.
+   * - a descriptor whose four places are full with no one-step move
+     - it waits in the input buffer, and SET_FULL_WAITS counts it once however long it waits. The other buffer entry
+       goes on being written.
+   * - a pull and a resend for the outbound lanes
+     - the pull takes the lowest-numbered free lane and never waits. The resend takes the lowest-numbered lane left, or
+       waits a cycle when none is.
+   * - an indirect access to the bitmap against traffic
+     - the engine holds record issue for one cycle and makes the access then, after every record issued before it and
+       before every record issued after it
+   * - an indirect access to the pacer against traffic
+     - the access enters the state bank's pipeline in order with the releases and returns already issued to it. Returns
+       still waiting in a return queue are applied after it, so a read may not yet show them and a written credit is
+       raised by them, clipped at the written limit.
+   * - an indirect access to the replay ring against traffic
+     - desc_ready and the send-side queues close, the queues, the pipeline and the input buffer drain (a descriptor
+       waiting on a full set does not block it), and then the access is made
    * - an indirect command while BUSY is 1
      - ignored
-   * - an indirect command during a sweep
+   * - an indirect command to the bitmap or the pacer during a sweep
      - made after the sweep ends, with BUSY high meanwhile
-   * - an AXI read and an AXI write in one cycle
-     - the order is free, as in AXI4-Lite
+   * - an AXI read and an AXI write
+     - both may be outstanding. When both wait to be handed to the core side the write goes first.
    * - a write to DEFAULT_LIMIT during a sweep
      - each pacer word takes the old or the new value, so the order is free. Write the limit before REINIT.
    * - CONTROL.COUNTER_CLEAR in a cycle with events

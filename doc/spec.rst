@@ -7,9 +7,9 @@ receive pipeline passes us its header as a 40-bit record. We mark the hole in a 
 it and release pulls as fast as each connection's credit allows. On the send side we hold every transmitted descriptor
 in a replay ring, resend it when the peer pulls it and free it when the peer acknowledges it.
 
-The block is one flat level in ASAP7. It runs on core_clk at 1.125 GHz and contains 18 SRAM macros and about 50,000
-placed instances. Ports, registers and the outcome of every collision are specified in *Sualocin-LRE interface*, and
-what the surrounding chip must provide is in *Sualocin-LRE integration notes*.
+The block is one flat level in ASAP7. It runs on core_clk at 1.125 GHz and contains 18 SRAM macros. Its first synthesis
+gave 55,245 cells, the macros included. Ports, registers and the outcome of every collision are specified in
+*Sualocin-LRE interface*, and what the surrounding chip must provide is in *Sualocin-LRE integration notes*.
 
 Data flow
 =========
@@ -23,24 +23,24 @@ transmit scheduler enter at the south edge and AXI4-Lite enters at the north edg
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 26 34
+   :widths: 24 18 22 36
 
-   * - Unit (module)
+   * - Unit (modules)
      - Clock
      - Memories
      - Job
    * - rx lane (lre_rx_lane, lre_lane_fifo), two
      - rx_fclk0, rx_fclk1 and core_clk
      - none
-     - capture flops, lane enable, 16-entry FIFO with Gray pointers and a Gray drop count
-   * - decoder (lre_decoder)
+     - capture flops, lane enable, 16-entry FIFO with Gray pointers and a Gray drop count, lane reset sequence
+   * - decoder (lre_decoder, lre_decoder_lane)
      - core_clk
      - none
-     - FIFO reads, parity and format checks, steering
+     - FIFO reads, parity and format checks, a two-entry skid buffer per lane, steering
    * - bitmap engine (lre_bitmap_engine, lre_bitmap_bank)
      - core_clk
      - 8 x fakeregfile_128x64
-     - mark and clear, hole decision, one-cycle read-modify-write per bank, sweep
+     - bank issue, pull queue and credit reservations, masked bit writes, hole decision, sweep
    * - pull queue (lre_pull_queue)
      - core_clk
      - 2 x fakeram7_256x34
@@ -48,12 +48,12 @@ transmit scheduler enter at the south edge and AXI4-Lite enters at the north edg
    * - pacer (lre_pacer, lre_pacer_bank)
      - core_clk
      - 4 x fakeregfile_128x64
-     - per-connection credit, credit merge entries, at most one release per cycle
-   * - replay ring (lre_replay_ring, lre_desc_buffer, lre_send_queue)
+     - per-connection credit, credit return queues, at most one release per cycle
+   * - replay ring (lre_replay_ring, lre_desc_buffer, lre_send_queue, lre_ring_flags, lre_resend_queue)
      - core_clk
      - 4 x fakeram_256x128
-     - descriptor input buffer, four skewed ways of 256 sets, lookups, send-side queues
-   * - outbound lanes (lre_lane_arbiter, lre_tx_lane)
+     - descriptor input buffer, four skewed ways of 256 sets, relocation, lookups, send-side and resend queues
+   * - outbound lanes (lre_lane_arbiter, lre_tx_lane, lre_clock_forward)
      - core_clk, forwarded as tx_fclk0 and tx_fclk1
      - none
      - lane choice, beat format, launch flops, forwarded clock
@@ -136,22 +136,26 @@ met by correcting the size estimate, never by changing the bank count.
 Normal operation
 ----------------
 
-Each bank runs its own read-modify-write. The read address is registered, the SRAM returns the word, the slot bit is
-set or cleared and the new word is written at the next edge. The register file returns the old word when it is read and
-written at the same edge, so an update to a word that was modified in the previous cycle takes the modified word from a
-forwarding register instead of the SRAM. Every update therefore sees every earlier update to its word.
+The engine issues one record from each lane per cycle when the two records address different banks. When both address
+one bank, lane 0 goes first and lane 1 follows in the next cycle, ahead of lane 0's next record, so lane 1 never waits
+more than one cycle. Records of one lane are processed in their order.
 
-The engine takes one record from each lane per cycle when the two records address different banks. When both address
-one bank, lane 0 goes first and lane 1 waits one cycle. When both address the same word, lane 1 then takes lane 0's
-result through the forwarding register. Records of one lane are processed in their order.
+An issued record goes into its bank's input flops, which drive the register file's read and write at the same edge.
+The write changes only the record's bit, through the macro's bit write mask, so its data never depends on the read. The
+value is decided at issue: a TRIM writes 1 only when it has reserved a pull queue entry, a TRIM_RETX writes 1 when it
+has reserved one and 0 otherwise, and a LANDED writes 0. The read returns the word as it was before that edge, and the
+old bit reaches the decision stage one cycle later. A record to the same word at any later edge, from either lane, reads
+the updated bit, so the bitmap needs no forwarding register. This relies on the register file returning the old word
+when a read and a write of one address meet at an edge, as our model of it does.
+
+The plan had a read-modify-write with a forwarding register per bank. The masked write saves that 64-bit register, its
+compare and a longer path after the read data.
 
 Hole decision
 -------------
 
-The decision is taken from the old bit and from the pull queue's full flag, which the engine sees registered. The flag
-is raised early enough that the queue takes every pull that the engine sends it. A pull that cannot be queued is not
-kept as a marked hole, because the sender's retransmission timer will resend that packet and a marked bit would then
-return a credit that no released pull had used.
+Every TRIM and TRIM_RETX reserves a pull queue entry when it issues, if one is free. The decision then follows from the
+old bit and from that reservation.
 
 .. list-table::
    :header-rows: 1
@@ -159,15 +163,15 @@ return a credit that no released pull had used.
 
    * - Record
      - Old bit
-     - Queue has room
-     - Queue full
+     - Entry reserved
+     - No entry free
    * - TRIM
      - 0
      - set the bit, queue a pull
      - leave the bit clear, count the pull as dropped
    * - TRIM
      - 1
-     - count a duplicate
+     - count a duplicate, give the entry back
      - count a duplicate
    * - TRIM_RETX
      - 1
@@ -186,28 +190,45 @@ return a credit that no released pull had used.
      - count a stale landing
      - count a stale landing
 
-Every released pull is answered by exactly one credit return, from the LANDED or the TRIM_RETX of its retransmission.
+A pull that cannot be queued leaves no marked hole. The sender's retransmission timer will resend that packet, and a
+marked bit would then return a credit that no released pull had used. Every credit returned therefore answers exactly
+one released pull, from the LANDED or the TRIM_RETX of its retransmission.
+
 No receive-side record ever waits for the pull queue. LANDED records are the main source of credit, and a pull needs
 credit, so a LANDED that waited for queue space could stall the engine for good.
 
-Credit merge reservation
-------------------------
+Credit return queues
+--------------------
 
-A LANDED or TRIM_RETX may return a credit to the pacer bank of its connection (connection modulo 4). Each lane has one
-merge entry per pacer bank. Before a lane's LANDED or TRIM_RETX enters its bitmap update, it reserves that lane's merge
-entry for its pacer bank. The reservation is taken for every record that may return credit, so records still in the
-pipeline are counted. A record of the same connection shares the entry and its return is added to it. A record of
-another connection stalls at this point, with its lane, until the entry has been written into the pacer and released.
-Each stalled cycle is counted. A return can therefore never find its entry taken, and no credit is lost.
+A LANDED or TRIM_RETX may return a credit to the pacer bank of its connection (connection modulo 4). Each lane has a
+queue of four return entries for each pacer bank, eight queues and 32 entries in all. When the bitmap engine issues a
+lane's LANDED or TRIM_RETX, it reserves an entry in that lane's queue for the record's pacer bank. A record of the same
+connection as the newest entry shares that entry, and its return is added there. A record of another connection takes a
+new entry. While the queue holds four entries and the newest belongs to another connection, the lane holds the record
+before its bitmap update, and MERGE_STALLS counts each cycle it is held.
+
+The answer of a record, one credit or none, reaches its entry exactly three cycles after issue, because nothing stalls
+after issue. The pacer serves only the head entry of each queue. An entry leaves the queue when it has no answer
+outstanding and no credit pending. A return can therefore never find its entry taken, and no credit is lost.
+
+An entry lives four cycles when its bank is free, so four entries let one lane issue a credit-returning record of a new
+connection to one bank in every cycle. Only both lanes loading one pacer bank with a return per cycle each can fill a
+queue, because the bank makes one write per cycle.
+
+The plan and the first RTL had one merge entry per lane and pacer bank. With that, a lane's LANDED records of
+different connections of one bank stalled each other, and the capacity run fell to 1.59 records per cycle.
 
 Initialization sweep
 --------------------
 
 After a core reset, and when software writes CONTROL.REINIT, a sweep writes every word of every bitmap bank to zero and
 writes every pacer state word with the credit and the limit set to DEFAULT_LIMIT and the three counts cleared. Each bank
-takes one word per cycle, so the sweep lasts 128 cycles plus the pipeline. It starts once the pipelines have drained,
-and it also empties the pull queue and the merge entries, whose contents refer to the old state. The replay ring is
-not touched by a sweep.
+takes one word per cycle. After the release of rst_core_n the engine is ready from the 132nd core_clk edge.
+
+The sweep starts at once. Records that the bitmap engine issued in the two cycles before it are discarded, and the pull
+queue, the return queues and the pacer's state pipelines are emptied, because their contents refer to the old state.
+Pulls already in the pacer's output queue still leave, and records held in the decoder are handled after the sweep. The
+replay ring is not touched by a sweep.
 
 Pull queue and pacer
 ====================
@@ -215,35 +236,42 @@ Pull queue and pacer
 Pull queue
 ----------
 
-The pull queue keeps 512 entries of 34 bits in two single-port SRAMs, with even entries in bank 0 and odd entries in bank
-1. A flop write stage takes up to three pushes per cycle, in this order: a requeued pull from the pacer, then lane 0's
-new pull, then lane 1's. It writes at most one entry into each bank per cycle. A flop prefetch stage holds the next
-entries to pop, so the pacer can pop one entry per cycle. When the queue is empty, a pull bypasses both stages and goes
-straight to the pacer.
+The pull queue keeps 512 entries of 34 bits in two single-port SRAMs, even entries in bank 0 and odd entries in bank 1.
+A flop write stage of eight entries takes up to three pushes per cycle, in this order: a requeued pull from the
+pacer, then lane 0's new pull, then lane 1's. It writes up to two entries per cycle, one into each bank that is not
+being read. A flop prefetch stage of four entries holds the next entries to pop, and its reads take precedence over
+writes on a bank. When the write stage and both banks are empty, pushes go straight into the prefetch stage, and the
+pacer can pop such a pull in the next cycle.
 
-Pops, and therefore requeues, stop while the write stage is nearly full, which leaves both banks free for writes. Each
-bank then sees at most one access per cycle and neither pushes nor pops wait on a bank conflict. The queue counts the
-write stage and the prefetch stage among its 512 entries. A pull is dropped only when the engine's registered full flag
-is up, and that flag rises when fewer free entries remain than pushes can arrive before the engine sees it. The margin
-is (figure pending) entries.
+Pops, and with them requeues, stop while the write stage holds three or more pulls, which leaves both banks to the
+writes. The eight entries then cover the pushes of the last open cycle and the requeues still in the pacer's pipeline.
+
+The queue counts as taken every entry reserved by the bitmap engine, every pull it holds and every pull in the pacer's
+state pipeline until its release. Only a release frees an entry, so a requeue always has room, and a new pull is
+refused only when all 512 entries are taken. The bitmap engine sees the number of free entries, saturated at seven,
+from a flop, and subtracts the reservations it made in the previous cycle, which that number does not yet hold. The
+reservation is therefore exact and needs no margin. It errs towards full only by the entries of TRIMs that turn out to
+be duplicates, which are given back three cycles after issue.
 
 Pacer
 -----
 
-The pacer pops one pull per cycle and reads the connection's 64-bit state word. The connection modulo 4 selects one of
-four banks and the connection divided by 4 selects the word. The word holds the credit, the credit limit, and wrapping
-counts of pulls released, pulls deferred and credits returned. With credit, the pacer decrements the credit and hands
-the pull to the lane arbiter. Without credit, it sends the pull back to the tail of the queue through the write stage
-and counts it as deferred. A later pull of the same connection can therefore overtake a deferred one.
+The pacer pops one pull per cycle into the pipeline of the connection's state bank. The connection modulo 4 selects one
+of four banks and the connection divided by 4 selects the word. The 64-bit word holds the credit, the credit limit, and
+wrapping counts of pulls released, pulls deferred and credits returned. With credit, the pacer decrements the credit and
+puts the pull into a four-entry output queue towards the lane arbiter. Without credit, it sends the pull back to the tail
+of the pull queue and counts it as deferred. A later pull of the same connection can therefore overtake a deferred one.
 
-Credit returns use the same banks as releases. Each bank makes one read-modify-write per cycle, with one level of
-forwarding for back-to-back updates of one word. Returns take precedence over releases at a bank. A return comes from
-one of the two merge entries of its bank (one per lane). A release that loses to a return waits in the pacer. Credit is
-never raised above the limit, and a return that finds credit at the limit is discarded. A connection whose limit is 0
-never releases, and its pulls circulate in the queue until software raises the limit.
+Each state bank makes one operation per cycle, in this order of precedence: sweep, indirect access, credit return,
+release. The two lanes' return queues of a bank take turns. The head of the pull queue is popped only when its bank has
+no return waiting and the output queue has room for every pull in the pipeline. A bank's pipeline registers the
+address, reads the word, modifies it and writes it two edges after the read. The register file returns the old word for
+a read one or two cycles behind a write to the same word, so each bank forwards the results of the two operations ahead
+of it.
 
-Software rewrites a connection's state word through the indirect access. This recovers credit that was lost with
-records dropped at a full FIFO or with a bad parity.
+A return adds its count and clips the credit at the limit. A connection whose limit is 0 never releases, and its pulls
+circulate in the queue until software raises the limit. Software rewrites a connection's state word through the
+indirect access. This recovers credit that was lost with records dropped at a full FIFO or with a bad parity.
 
 Replay ring
 ===========
@@ -251,49 +279,84 @@ Replay ring
 Storage and writes
 ------------------
 
-The ring holds 1,024 descriptors in four ways of 256 sets, one way per bank. Each bank has a hash of its own from the
-connection and PSN to a set. Every hash puts consecutive PSNs of one connection in consecutive sets, so the fewer than
-128 descriptors that one connection has in flight never compete for a set among themselves. The hash of each bank is
-(figure pending). A flop per entry marks it occupied, and the descriptor's own connection and PSN bits serve as its tag.
+The ring holds 1,024 descriptors in four ways of 256 sets, one way per bank. A flop per entry marks it occupied, and the
+descriptor's own connection and PSN bits serve as its tag. Each bank has a hash of its own, the set being
+(PSN[7:0] + offset) modulo 256, with an offset that depends on the connection alone. Consecutive PSNs of one connection
+therefore take consecutive sets in every bank, and the fewer than 128 descriptors that one connection has in flight
+never compete among themselves. With x = connection[7:0], shifts kept to 8 bits and k added by XOR when connection bit
+8 is 1, the offsets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 66 24
+
+   * - Bank
+     - Offset from x
+     - k
+   * - 0
+     - x with its bits reversed
+     - 0x5A
+   * - 1
+     - u XOR (u << 3), where u is x with its two nibbles swapped
+     - 0xC3
+   * - 2
+     - u XOR (u << 2), where u is x with each nibble reversed in place
+     - 0x96
+   * - 3
+     - x XOR (x << 1) XOR (x << 5)
+     - 0x3C
 
 A descriptor enters a two-entry input buffer. desc_ready comes straight from a flop that says the buffer has room, so
-no path runs from the descriptor port into the ring. The head of the buffer is written into a free entry among its four
-candidates (one per bank) in a cycle without a lookup. When all four candidates are occupied, one relocation step is
-tried. The four occupants, which are read in one lookup cycle, each have three other candidate places. If one of those
-is free, that occupant moves there and the new descriptor takes its old place, with both banks written in one cycle.
-The moving entry stays visible to lookups. The descriptor waits in the buffer only when no such move exists, and that
-wait is counted once per descriptor. Descriptors are written in the order in which they were accepted.
+no path runs from the descriptor port into the ring. An entry is loaded, written and freed in three cycles, so the port
+takes at most two descriptors every three cycles. The ring makes one operation per cycle, in this order of precedence:
+indirect access, relocation write, lookup, descriptor write. A write takes the first free entry, in bank order, among its
+four candidates.
+
+When all four candidates are occupied, the write turns into a relocation read of the four occupants. Each occupant has
+three other places, one in each other bank, and the first occupant in bank order with a free place moves there, while
+the new descriptor takes its old place. Both banks are written in one cycle, about nine cycles after the write was
+issued. Descriptor writes wait meanwhile, and lookups go on. The moving entry stays in its old place until the
+relocation write. An ACK of the moving entry that is still ahead of that write cancels the relocation, and the
+descriptor is tried again. A descriptor waits in the buffer only when no one-step move exists, and SET_FULL_WAITS counts
+it once. It is tried again after any entry has been freed, and it never holds up the other buffer entry.
+
+The plan had one hash for all banks. Five descriptors of different connections on one set then filled its four ways
+while most of the ring was empty.
 
 Lookups
 -------
 
 A PULL or an ACK reads its four candidate entries, one in each bank, and compares the stored connection and PSN. The
-comparison also covers both input buffer entries, a write in progress and a relocation in flight. On a match a PULL
-sends the descriptor to the lane arbiter, from the ring or from the buffer, and the descriptor stays held. On a match an
-ACK frees the entry, or deletes the descriptor from the input buffer. A PULL or ACK with no match is counted as stale.
-The ring makes one lookup per cycle, and lookups take precedence over descriptor writes.
+comparison also covers both input buffer entries, a write in progress and a relocation in flight, and it takes effect
+in the cycle after issue. It sees every descriptor accepted before that cycle and the result of every earlier lookup. On
+a match a PULL sends the descriptor to the resend queue, from the ring or from the buffer, and the descriptor stays
+held. On a match an ACK frees the entry, or deletes the descriptor from the input buffer. A PULL or ACK with no match is
+counted as stale.
 
-Each lane has a four-entry send-side queue in front of the ring. A PULL or ACK that cannot be looked up at once waits
-there. When a lane's queue is full, the decoder stops reading that lane. The peer's pacer releases at most one pull per
-cycle, so one lookup per cycle keeps up with PULLs alone. ACKs, descriptor writes and the two-beat resends share the
-same resources, and the sustained PULL rate that the ring serves is derived under Latency and rate below.
+Each lane has a four-entry send-side queue in front of the ring, and the ring takes one lookup per cycle from the two
+queues in turn. A lane's PULLs and ACKs are looked up in their order. A PULL is issued only while the resend queue, six
+descriptors with its head, has room for every PULL in flight, and not in the cycle after a descriptor write is issued
+(nor in the second cycle when that write became a relocation read). When a lane's queue is full, the decoder stops
+reading that lane. The sustained rates are derived under Latency and rate.
 
-Software can read the tag of an entry and free it through the indirect access.
+Software can read the tag of an entry and free it through the indirect access. The replay ring serves an indirect
+access after it has drained its queues and pipeline, with desc_ready and the send-side queues held closed.
 
 Outbound lanes
 ==============
 
-The lane arbiter gives a pull or a descriptor the lowest-numbered free lane and keeps a descriptor's two beats together.
-A pull has precedence over a resend for a free lane. A pull therefore waits at most two beats, which happens when both
-lanes have just started a descriptor. Each lane numbers its valid beats modulo 16 from 0 after a core reset, so the
-receiver can detect a lost beat.
+The lane arbiter gives a pull the lowest-numbered free lane, and a resent descriptor the lowest-numbered lane that is
+left. Only one descriptor starts per cycle, so at most one lane is in a second beat and a pull never waits. A descriptor
+waits while a pull and the other lane's second beat take both lanes. Each lane numbers its valid beats modulo 16 from 0
+after a core reset, so the receiver can detect a lost beat.
 
 Each lane's 72 bits are launched from identical flop and output-buffer pairs placed at the east pins, all on one leaf
 net of the core_clk tree. The forwarded clock tx_fclkN is taken from the same leaf net and passes u_fclk_buf, a kit cell
 of the same kind as the data output buffers, so that clock and data share their launch point and differ in placement
-and wire. The data path also includes the launch flop's clock-to-output delay, which the clock path does not. The element
-that balances it in the clock path is (figure pending). The 73 pins of a lane lie within a few micrometres of each
-other.
+and wire. The data path also holds the launch flop's clock-to-output delay, about 50 to 70 ps at SS, which the clock path
+does not. The clock path is to hold a chain of cells of matching delay, sized from the timing report of the placed
+lanes, but lre_clock_forward holds u_fclk_buf alone so far. Until the chain is in place the 60 ps window is not met by
+construction. The 73 pins of a lane lie within a few micrometres of each other.
 
 The window at the pins is checked as a same-edge comparison of each data pin against tx_fclkN (multicycle 0 for setup,
 -1 for hold), at SS and FF. Its derivation is in *Sualocin-LRE interface*, section Port timing.
@@ -303,15 +366,15 @@ Configuration and counters
 
 The AXI4-Lite slave runs on cfg_clk with a 12-bit byte address and 32-bit data. Registers and counters live in the core
 domain. cfg_clk is core_clk divided by two with a known phase, so every transfer between the two domains is a timed
-synchronous path without a synchronizer. A phase flop in the core domain toggles with the divider, and the core side acts
-on each cfg_clk cycle exactly once. The same phase leaves the block as cfg_phase, a registered core_clk output at the
-north edge, so that an AXI master on the chip's core_clk launches and samples on the block's cfg_clk edges.
+synchronous path without a synchronizer. A phase flop in the core domain toggles with the divider. Every core flop that
+the cfg_clk side samples changes only on the core_clk edge between two cfg_clk edges, and the core side samples the
+slave's request only on those edges, so each value is stable across every cfg_clk edge. The same phase leaves the block
+as cfg_phase, a registered core_clk output at the north edge, so that an AXI master on the chip's core_clk launches and
+samples on the block's cfg_clk edges.
 
 The registers hold the lane enables, the default credit limit, status, the indirect access and 29 event counters. The
 counters are 32 bits wide and wrap. Indirect access reaches the bitmap words, the pacer state words and the replay ring
-tags. A unit serves an indirect access by holding new records out, letting its pipeline drain and then making the
-access. The access is thus ordered after every record that the unit accepted before it and before every record it
-accepts after it. The register map is in *Sualocin-LRE interface*, section Registers.
+tags. The register map and the ordering of an indirect access against traffic are in *Sualocin-LRE interface*.
 
 Clocks, modes and resets
 ========================
@@ -334,7 +397,7 @@ Clocks
    * - cfg_clk
      - toggle flop on core_clk, generated clock on u_cfg_clk_buf/Y
      - 1.7778 ns
-     - core_clk itself when test_mode is 1, stops while the core domain is in reset
+     - core_clk itself when test_mode is 1, stops high while the core domain is in reset
    * - rx_fclk0, rx_fclk1
      - ports, forwarded with each inbound lane
      - 1.0 ns
@@ -346,8 +409,12 @@ Clocks
 
 Crossings are limited to the two FIFOs (Gray pointers through two-flop synchronizers, with data words qualified by them),
 the Gray drop counts, the four resets, the lane clears and the lane enables, which are quasi-static. Each crossing is
-bounded by set_max_delay of the shorter of its two periods (0.888 ns) with set_false_path -hold. A record written into a
-FIFO becomes visible to the decoder (figure pending) core cycles later.
+bounded by set_max_delay of the shorter of its two periods (0.888 ns) with set_false_path -hold.
+
+A record with rxN_valid = 1 at rising edge E0 of rx_fclkN is captured at E0 and written into the FIFO at the next
+rising edge E1. The decoder sees it after the second core_clk rising edge after E1 and pops it at the third, a core_clk
+edge at the same instant as E1 not counted. At the specified periods the pop is the fourth or fifth core_clk edge after
+E0, as measured in simulation. In silicon the first synchronizer stage can add one core_clk edge.
 
 Modes
 -----
@@ -365,8 +432,8 @@ Resets
 
 Each clock domain has its own reset: rst_core_n, rst_cfg_n, rst_rx0_n and rst_rx1_n. Each is asserted asynchronously and
 released through a reset synchronizer in its domain. The kit has no scan flop with an asynchronous reset, so every other
-flop takes a synchronous reset from those synchronizers. The exceptions are the FIFO pointers, their synchronizers, the
-drop counts and the reset synchronizers themselves, which must act while a lane clock is stopped.
+flop takes a synchronous reset from those synchronizers. The exceptions are the FIFO write pointers and their Gray
+copies, the drop counts and the reset synchronizers themselves, which must act while a lane clock is stopped.
 
 No port accepts a transfer while the logic behind it is in reset. The table gives the effect of each reset alone.
 
@@ -378,30 +445,31 @@ No port accepts a transfer while the logic behind it is in reset. The table give
      - Cleared
      - Kept, and what follows the release
    * - rst_core_n
-     - every core_clk flop, the divider (cfg_clk stops), the registers and counters, the pull queue, the replay ring's
-       occupied flags and queues, the outbound lanes (idle beats, sequence numbers 0), the FIFO read sides, and both FIFO
-       write pointers and drop counts through their lane clears
-     - the AXI slave and the rx capture logic. An AXI access in flight is answered with OKAY once the core domain is
-       out of reset, and its write may be lost or its read data be any value. After the release the sweep runs, and
-       desc_ready and the AXI ready outputs stay low until it ends.
+     - every core_clk flop, the divider (cfg_clk stops high), the registers and counters, the pull queue, the replay
+       ring's occupied flags and queues, the outbound lanes (idle beats, sequence numbers 0), the FIFO read sides, and
+       both FIFO write pointers and drop counts through their lane clears
+     - the AXI slave and the rx capture logic. An access that the slave had handed to the core side is answered with
+       OKAY and read data 0, and its write is lost or undone by the reset. Accesses not yet handed over are made after
+       the sweep. After the release the sweep runs, and desc_ready and the AXI ready outputs stay low until it ends.
    * - rst_cfg_n
-     - the AXI slave alone
-     - an access in flight is lost, and the core side completes or drops it without hanging. The AXI ready outputs
-       stay low until the release.
+     - the AXI slave alone, with any response it was presenting
+     - core state and traffic. An access that had reached the core side is made there, and the core side never waits
+       for the slave. The AXI ready outputs rise at the third cfg_clk edge after the release.
    * - rst_rxN_n
      - lane N's capture logic, which discards what arrives, and lane N's FIFO, which the core side empties
      - every counter and all core state. Lane N's reads resume when its FIFO reads empty after the lane clear.
    * - CONTROL.REINIT
-     - the bitmap banks, the pacer words, the pull queue and the merge entries, by a new sweep
+     - the bitmap banks, the pacer words, the pull queue and the return queues, by a new sweep
      - registers, counters and the replay ring. desc_ready is low and the decoder reads nothing until the sweep ends.
 
 A lane reset never clears a pointer asynchronously while the core side may be reading. The core side synchronizes
-rst_rxN_n into core_clk, stops reading that lane and then asserts lane_clear from a flop. The write pointer, its Gray copy
-and the drop count are cleared by a reset synchronizer in the rx domain, whose asynchronous clear is lane_clear or the
-core reset and whose release is synchronous to rx_fclkN. The read pointer and the read side's synchronizer stages are
-cleared synchronously in core_clk while lane_clear or the core reset is active. Reads resume only after lane_clear has
-fallen and the FIFO reads empty. The capture logic has its own reset synchronizer from rst_rxN_n, and the lane writes
-nothing into its FIFO until both rx-side synchronizers have released. A lane reset works with the lane clock stopped.
+rst_rxN_n into core_clk, stops reading that lane and raises lane_clear from a flop two cycles later, so that drops seen
+just before the reset still reach the counters. The write pointer, its Gray copy and the drop count are cleared by a
+reset synchronizer in the rx domain, whose asynchronous clear is lane_clear or the core reset and whose release is
+synchronous to rx_fclkN. The read pointer and the read side's synchronizer stages are cleared synchronously in core_clk
+while lane_clear or the core reset is active. Reads resume only after lane_clear has fallen and the FIFO reads empty.
+The capture logic has its own reset synchronizer from rst_rxN_n, and the lane writes nothing into its FIFO until both
+rx-side synchronizers and the lane enable synchronizer have released. A lane reset works with the lane clock stopped.
 
 Latency and rate
 ================
@@ -409,65 +477,156 @@ Latency and rate
 Trim to pull
 ------------
 
-The table gives the planned pipeline from the cycle in which the decoder pops the FIFO, without contention and with
-credit available.
+The table gives the pipeline as built, counted in core_clk edges from the edge at which the decoder pops the FIFO,
+without contention and with credit available.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Step
-     - Core cycle
-   * - record registered, parity and type decoded
+     - Edge
+   * - FIFO popped, parity and type checked, record in the decoder's head register
+     - 0
+   * - bank, pull queue and return queue decided, record in the bank's input flops
      - 1
-   * - bitmap read address registered
+   * - register file read and masked bit write
      - 2
-   * - modify and write, hole decision
+   * - old bit to the hole decision, pull registered for the queue
      - 3
-   * - pull queue bypass into the pacer
+   * - pull in the prefetch stage of the empty queue (bypass)
      - 4
-   * - pacer state read
+   * - pull popped into the state bank's address flops
      - 5
-   * - credit decision and write
+   * - state word read
      - 6
-   * - lane arbiter, beat formatted
+   * - credit decision, pull in the output queue
      - 7
-   * - launch flop at the pin
+   * - lane chosen, beat in the launch flops at the pins
      - 8
 
-The specification's cap is 12 cycles without contention, which leaves four cycles for registering SRAM outputs and for
-retiming. A pull that waits up to two beats behind descriptors meets contention and falls outside the cap. The SRAM read path sets the stage budget. Clock to rd_out is 218 ps in a
-typical-only view, or 240 ps with its 10% derate. Of the roughly 760 ps of logic that a stage offers at SS, a stage that
-starts at an SRAM output therefore keeps about 520 ps, or some 20 gate levels of 25 ps. The latency as built is
-(figure pending) cycles.
+The latency from FIFO pop to pin is 8 cycles against the cap of 12. The SRAM read path sets the stage
+budget. Clock to rd_out is 218 ps in a typical-only view, or 240 ps with its 10% derate. Of the roughly 760 ps of logic
+that a stage offers at SS, a stage that starts at an SRAM output keeps about 520 ps, or some 20 gate levels of 25 ps.
+These figures, like every SRAM timing in this document, are estimates.
 
-The bench measures FIGURE trim_to_pull_cycles at the pins and subtracts the FIFO crossing latency stated under Clocks.
+The bench measures FIGURE trim_to_pull_cycles at the pins, 12 or 13 core_clk edges from capture to launch, and
+subtracts three. That is one edge less than the shortest crossing stated under Clocks, so its figure of 10 is an upper
+bound.
 
 Throughput
 ----------
 
 Two lanes at 1.0 GHz deliver at most 2 x 1.0 / 1.125 = 1.78 records per core cycle. The engine's capacity of two records
-per cycle therefore shows only when both FIFOs are backlogged, and the bench's capacity run clocks both lanes faster
-than core_clk. It prints FIGURE spread_records_per_cycle, the records retired per core cycle over the cycles in which
-both FIFOs hold a record, with records spread over the bitmap banks and at most one pull-producing record per cycle. It
-also prints FIGURE single_connection_records_per_cycle, with both lanes sending to one connection, whose goal is one
-record per cycle. The workload run keeps every clock at its specified period, prints neither figure and gives the
-activity for power.
+per cycle therefore shows only when both FIFOs are backlogged, and the bench's capacity run clocks the lanes at 550 and
+600 ps. It prints FIGURE spread_records_per_cycle, the records retired per core cycle while both FIFOs hold a record,
+with lane 0's TRIMs on bitmap banks 0 to 3, lane 1's LANDED records on banks 4 to 7 and at most one pull-producing record
+per cycle. It also prints FIGURE single_connection_records_per_cycle, with both lanes sending to one connection. The
+workload run keeps every clock at its specified period, prints neither figure and gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (bench run)
+     - Goal
+     - Measured
+     - MERGE_STALLS
+   * - spread_records_per_cycle (capacity)
+     - at least 2.0
+     - 2.000
+     - 0
+   * - single_connection_records_per_cycle (capacity)
+     - at least 1.0
+     - 1.998
+     - 0
+   * - trim_to_pull_cycles (latency)
+     - at most 12
+     - 10
+     -
 
 Send side
 ---------
 
-The ring makes one lookup or one write per cycle, a relocation adds one lookup, and a resend occupies a lane for two
-beats. With r PULLs, a ACKs and w descriptors per core cycle and p pulls released by our own pacer, the send side keeps
-up while
+The ring makes one operation per cycle, a descriptor that needs a relocation takes a second one, and a resend occupies a
+lane for two beats. With r PULLs, a ACKs and w descriptors per core cycle and p pulls released by our own pacer, the
+send side keeps up while
 
-- r + a + w <= 1, counting a relocation as a further w, and
-- 2 r + p <= 2, the two outbound lanes.
+- w <= 2/3, the input buffer,
+- r + a + w <= 1 and r + 2w <= 1, counting a relocation as a further w, and
+- 2r + p <= 2, the two outbound lanes.
 
 In steady state every descriptor is acknowledged once, so a = w and the highest sustained PULL rate is
-min(1 - 2w, 1 - p/2) per core cycle. With no new descriptors and no pulls of our own it is one PULL per core cycle.
-Above that, the send-side queues fill, the decoder stops reading the lane, and records on that lane are dropped at its
-FIFO.
+min(1 - 2w, 1 - p/2) per core cycle. With no new descriptors and no pulls of our own it is one PULL per core cycle. Above
+that, the send-side queues fill, the decoder stops reading the lane, and records on that lane are dropped at its FIFO.
+
+A PULL reaches the pins as the first descriptor beat 7 cycles after its FIFO pop, with an idle ring and a free lane.
+
+Model checks
+============
+
+The protocol is model-checked in Murphi. make model runs two models with rumur, and its last run found no error in
+either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - messages
+     - 2 connections of 2 PSNs, limit 1, a record FIFO of 2, a pull queue of 1, an input buffer of 2, a ring of 2 sets
+       in 2 ways with a hash per way
+     - 517,369
+     - 30 s
+   * - pipeline
+     - 3 connections of 2 PSNs, 2 lanes, 2 bitmap banks of 2 words, 2 pacer banks, 3 records per run, a pull queue of 3
+       with a write stage of 3 that stops pops at 2
+     - 386,818
+     - 128 s
+
+The message model holds the sender, the network, the bitmap, the pacer and the replay ring at the message level. It
+checks credit, one pull per hole, one copy of each descriptor until its ACK, and that every PSN is finally acknowledged
+with all credit back. Each rule in the table was forced by a counterexample when it was switched off, and a bench run
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Rule
+     - Counterexample without it
+     - Review case
+   * - TRIM_RETX on a set bit returns one credit
+     - a credit leaks and one pull per hole no longer holds
+     - R1
+   * - no receive-side record waits for a full queue
+     - LANDED records stick behind a TRIM, and not every PSN is acknowledged
+     - R2
+   * - a pull that cannot be queued leaves no hole
+     - a marked hole has no pull, and its landing returns an unearned credit
+     - S5
+   * - lookups compare the input buffer
+     - an ACK misses a buffered descriptor
+     - S1
+
+The writer had to decide two things. TRIM_RETX on a clear bit acts like TRIM, and returns clip at the limit. The model
+also showed a fault outside the block. When the sender's timer resends a packet whose pull still waits in our queue
+for credit, its LANDED returns a credit that no released pull used, and the queued pull, once released, is never
+answered. The connection then loses one credit for good. The model therefore lets the timer fire only when nothing for
+the PSN is in the network or in the pull queue, and the integration notes make that a rule of the transport.
+
+The pipeline model steps the bitmap engine, the pull queue and the pacer cycle by cycle against a sequential
+reference. It checks the bitmap, the credit, queue order and capacity, and that records and returns drain. Run with a
+queue of 8 entries, it overflowed a three-entry write stage that stops pops at two, and a four-entry stage held. The
+RTL's stage holds eight entries and stops at three.
+
+The pipeline model was written from the plan. It keeps the plan's forwarding register, its single merge entry per lane
+and pacer bank, and one level of pacer forwarding, so the masked bit write, the return queues and the second forwarding
+level are covered by the bench alone. The models leave out the outbound lanes, the lane FIFOs and resets, relocation in
+flight, and the order between the two lanes on the send side.
 
 Floorplan
 =========
@@ -507,15 +666,40 @@ the kit's LEF.
      - 5,618.0
      - 7.0
 
-The macros take 9,739 um2. With an estimated 6,000 um2 of standard cells, 52% utilization gives a core of
-15,739 / 0.52 = 30,270 um2. At 1.3 to 1 with the long side east to west this is 198 x 153 um. The standard cell area as
-synthesized is (figure pending) um2, and the outline is fixed from it at RTL freeze.
+The outline below rests on the first synthesis, our own Yosys flow at the SS corner. It gave 55,245 cells, the 18
+macros included, of which 10,241 are sequential (10,083 flops and 158 clock gates). Its 16,581 um2 count the macros at
+their Liberty areas, 9,537 um2, which leaves 7,044 um2 of standard cells. Scan insertion then swaps 10,019 flops for
+SDFH, and the floorplan script counts the placed netlist from the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item, as the floorplan script counts it
+     - Area (um2)
+   * - standard cells after scan insertion
+     - 7,775
+   * - tap cells, estimated
+     - 352
+   * - macros
+     - 9,739
+   * - total
+     - 17,866
+   * - core at 52% utilization
+     - 34,357
+
+At 1.3 to 1 with the long side east to west, and rounded to rows and sites, the core is 211.3 x 162.5 um. A margin of
+eight rows on each side makes the die 215.6 x 166.9 um. The plan's estimate of 6,000 um2 of standard cells gave
+198 x 153 um. The outline is fixed at RTL freeze, and the script derives every position below from the netlist it is
+given.
 
 Placement
 ---------
 
 The floorplan follows the data from west to east. Macro pins are all on one vertical edge in M4 (the west edge in R0),
-so macros are placed only R0 or MY, with the pin edge towards the logic that uses them.
+so macros are placed only R0 or MY, with the pin edge towards the logic that uses them. The script shares the width left
+by the macros and two back-to-back gaps of 4 um among the rx band and the channels in the plan's proportions
+(22, 24, 19, 12 and 12).
 
 .. list-table::
    :header-rows: 1
@@ -525,45 +709,49 @@ so macros are placed only R0 or MY, with the pin edge towards the logic that use
      - Width (um)
      - Contents
    * - rx band
-     - 22
+     - 25.3
      - capture flops and FIFOs, lane 0 in the north half and lane 1 in the south half
    * - bitmap column A
      - 8.36
      - four banks, MY, pins east
    * - bitmap channel
-     - 24
-     - decoder, bank pipelines, lane-to-bank crossbar
+     - 27.6
+     - decoder, bank issue and decision logic
    * - bitmap column B
      - 8.36
      - four banks, R0, pins west
    * - pacer column
      - 8.36
-     - four banks, MY, back to back with bitmap column B
+     - four banks, MY, pins east, abutting bitmap column B
    * - pacer channel
-     - 19
+     - 21.9
      - pacer and pull queue logic
    * - pull queue column
      - 8.93
      - two banks, R0, pins west, at mid height
-   * - replay field
-     - 2 x 45.44
-     - two pairs, each MY and R0 around a 12 um channel with the way comparators and the read multiplexer
+   * - gap
+     - 4.0
+     - back to back
+   * - replay pair 0
+     - 47.3
+     - banks 0 (MY) and 1 (R0) around a 13.8 um channel with the way comparators and the read multiplexer
+   * - gap
+     - 4.0
+     - back to back
+   * - replay pair 1
+     - 47.3
+     - banks 2 (MY) and 3 (R0) in the same way, bank 3 flush with the east core edge
 
-The macro columns take 2 x 8.36 + 8.36 + 8.93 + 4 x 16.72 = 100.9 um of the core's 198 um, and the rx band and the
-channels take 22 + 24 + 19 + 2 x 12 = 89 um. About 8 um are left for the gaps between the pull queue column, the replay
-pairs and the east edge.
+Each regfile column holds its four banks with 7.0 um between them and half that at the core edges. The two pull queue
+banks stand 7.0 um apart at mid height, from 35.8 um to 126.8 um. The replay banks are raised 15 um off the south edge,
+which leaves a row of descriptor input registers under them beside the descriptor pins. Their tops are at 99 um, and the
+tx band of 50 um above them along the east edge holds the lane arbiter, the final replay read multiplexer and both tx
+lanes. The 128-bit read data therefore runs north over a short distance, and neither the read bus nor the 72-bit lanes
+cross the macro field eastward.
 
-A bitmap or pacer column is 4 x 33.6 = 134.4 um tall, and with three gaps of about 4 um it takes 146 um of the core's
-153 um. The two pull queue banks take 2 x 42 = 84 um at mid height. The replay banks are raised 15 um off the south edge,
-which leaves a row of descriptor input registers under them beside the descriptor pins. Their tops are then at
-15 + 84 = 99 um, and the band above them along the east edge is 153 - 99 = 54 um tall. It holds the lane arbiter, the
-final replay read multiplexer and both tx lanes, so the 128-bit read data runs north over a short distance, and neither
-the read bus nor the 72-bit lanes cross the macro field eastward. The configuration and counters sit at the north edge,
-above the pull queue column, between the pacer channel and the tx band.
-
-The channels carry soft blockages until the logic that owns them is placed. The floorplan script computes every position
-from the macro sizes and the die, finds objects by query and checks before placement that every macro, halo and channel
-fits.
+The gaps between stacked macros carry soft blockages, because their wires cross the columns there. The floorplan script
+finds objects by query and stops when a channel, a gap or the tx band does not fit. A check in CI holds the placed
+design to the utilization, outline, keep-outs, pin sides, macro orientation, scan chains and routing layers.
 
 Pins
 ----
@@ -575,30 +763,34 @@ Pins
    * - Edge
      - Pins
    * - west
-     - lane 0 (rx_fclk0, rx0_valid, rx0_data) in the north half and lane 1 in the south half, each clock pin in the
-       middle of its data pins, rst_rx0_n and rst_rx1_n beside their lanes
+     - lane 0 (rx_fclk0, rx0_valid, rx0_data) centred on the north half and lane 1 on the south half, each clock pin in
+       the middle of its data pins, rst_rx0_n and rst_rx1_n at the north end of their lanes
    * - east
-     - both outbound lanes in the band above the replay banks, lane 0 above lane 1, each tx_fclkN in the middle of its
-       72 data pins
+     - both outbound lanes in the tx band above the replay banks, lane 0 above lane 1, each tx_fclkN in the middle of
+       its 72 data pins
    * - south
      - core_clk, rst_core_n and rst_cfg_n at the middle, the descriptor port under the replay banks
    * - north
-     - the AXI4-Lite ports and cfg_phase, with test_mode, scan_en, scan_in and scan_out at the west end
+     - the AXI4-Lite ports and cfg_phase between the pacer column and the east edge, with test_mode, scan_en, scan_in
+       and scan_out above the rx band
 
 Power grid and layers
 =====================
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps over the whole block, with the supply pins on M9.
-M7 carries power only at the vias between M6 and M8. Signals and clocks route on M2 to M7.
+The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M8 and M9 straps at a 21.6 um pitch over the
+whole block, with the supply pins on M9. M8 runs the same way as M6, so the mesh drops to the M5 straps, and M6 and M7
+carry supply only in those via stacks. The SRAMs' M4 supply bars connect to the M5 straps. Signals and clocks route on
+M2 to M7.
 
-The top level reserves a third of the M7 tracks across the block for its MAC-to-host buses. M7 is vertical with a 64 nm
-pitch, so the block's 198 um width holds 3,093 tracks, of which 1,031 are reserved. Routing blockages in evenly spaced
-vertical bands keep our signals out of them, and the global router's M7 capacity is reduced to match. Because M7 runs
-north to south, the reservation costs the block's east-west buses nothing, and the data flow keeps those on M4 and M6.
+The top level reserves a third of the M7 tracks across the block for its MAC-to-host buses. M7 runs north to south, and
+routing blockages keep our signals out of bands 3.6 um wide every 10.8 um, placed between the M5 strap pairs so that no
+supply via lands in one. The present core holds 20 bands. The global router's M7 capacity is reduced to match. The
+reservation costs the block's east-west buses nothing, and the data flow keeps those on M4 and M6.
 
 Static IR drop must stay within 3% of the supply on each rail at the workload's power, which is 21 mV at the nominal
 0.7 V. The macros count at their stated analysis power, 12 x 4.0 + 4 x 7.0 + 2 x 2.5 = 81 mW in total, or 116 mA at
-0.7 V. The standard cells count at the power of the workload run, (figure pending) mW.
+0.7 V. The standard cells count at the power of the workload run, which the sign-off power check gives on the routed
+design. No routed design exists yet, so that figure is not yet known.
 
 Clock trees
 ===========
@@ -609,10 +801,13 @@ insertion.
 The divider is clocked from a tap near the root of the core_clk tree and kept out of leaf balancing. cfg_clk gets its own
 tree from u_cfg_clk_buf, so that its leaves arrive about 70 ps after the core_clk leaves and within 420 ps of the
 core_clk pin. A divider on a balanced leaf would start cfg_clk at about 430 ps, which is over the target. The 70 ps lag
-costs cfg-to-core paths 70 ps of setup and asks core-to-cfg paths for 70 + 8 = 78 ps of minimum delay for hold.
+costs cfg-to-core paths 70 ps of setup and asks core-to-cfg paths for 70 + 8 = 78 ps of minimum delay for hold. The core
+flops that the cfg_clk side samples change only between cfg_clk edges, so the same-edge hold check on those paths is
+pessimistic.
 
 Each rx_fclk tree is local to its lane's band, with the capture flops on one short branch, to meet 150 ps of insertion
 and 25 ps of spread at the capture flops. The tx lanes' launch flops and u_fclk_buf hang on one leaf net per lane, as
 described under Outbound lanes.
 
-Flops and clock buffers use LVT. The Vt plan of the flow keeps SLVT below 25% of the cells.
+Flops and clock buffers use LVT. The Vt plan of the flow keeps SLVT below 25% of the cells, and the first synthesis has
+11.7%.
