@@ -1,0 +1,3 @@
+.PHONY: model
+model:
+	model/murphi/run.sh
