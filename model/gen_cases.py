@@ -158,11 +158,14 @@ class Case:
         self.wr(lm.REG_IND_ADDR, (target << 16) | address)
         self.wr(lm.REG_IND_DATA_LO, value & 0xFFFFFFFF)
         self.wr(lm.REG_IND_DATA_HI, value >> 32)
-        self.wr(lm.REG_IND_CMD, 2)
+        # Pulls that a credit write releases can leave before the write's
+        # response, so they are expected ahead of the command
+        self.outputs(self.model.write(lm.REG_IND_CMD, 2))
+        self.emit(f"wr {lm.REG_IND_CMD:03x} 00000002 f")
         self.ind_wait()
 
     def pacer_word(self, credit, limit, released=0, deferred=0, returned=0):
-        return credit | limit << 8 | released << 16 | deferred << 32 | returned << 48
+        return lm.PacerWord.compose(credit, limit, released, deferred, returned)
 
     def counter(self, name, **kwargs):
         self.rd(lm.COUNTER_ADDR[name], **kwargs)
@@ -919,6 +922,17 @@ def gen_registers(directory, seed):
     case.settle()
     case.ind_read(lm.TARGET_PACER, 17)
 
+    # Every field boundary of the state word, a credit above 255 and the wrap
+    # of both counts
+    case.ind_write(lm.TARGET_PACER, 19, case.pacer_word(0x2A5, 0xC3, 0x3FFF, 0x8001, 0xFFFF))
+    case.ind_read(lm.TARGET_PACER, 19)
+    case.record(0, 19, 0x13, TRIM, gap=3)
+    case.settle()
+    case.ind_read(lm.TARGET_PACER, 19)
+    case.record(1, 19, 0x13, LANDED, gap=3)
+    case.settle()
+    case.ind_read(lm.TARGET_PACER, 19)
+
     case.note("bitmap indirect access")
     holes = [(40, 0x05), (41, 0x15), (42, 0x7F), (43, 0x30), (44, 0x31)]
     for index, (conn, psn) in enumerate(holes):
@@ -1074,6 +1088,12 @@ def gen_incast(directory, seed):
     case.quiet(100)
     case.counter("stale_landings", value=1, mask=0xFFFFFFFF)
 
+    # The last pull of the incast was dropped, so a retrim of its packet finds
+    # the bit clear and is stale
+    case.record(0, 59, 9, TRIM_RETX, apply=False)
+    case.quiet(100)
+    case.counter("stale_landings", value=2, mask=0xFFFFFFFF)
+
     # LANDED records are still taken while the queue is full
     case.note("landings drain the queue")
     for conn in conns[1:]:
@@ -1091,8 +1111,8 @@ def gen_incast(directory, seed):
     case.counter("pulls_released", value=60, mask=0xFFFFFFFF, adjust=1)
     case.counter("pulls_dropped", value=pulls - 60, mask=0xFFFFFFFF, adjust=2)
     case.counter("duplicates", value=0, mask=0xFFFFFFFF)
-    case.counter("stale_landings", value=1, mask=0xFFFFFFFF)
-    case.counter("rx0_trim_retx", value=1, mask=0xFFFFFFFF)
+    case.counter("stale_landings", value=2, mask=0xFFFFFFFF)
+    case.counter("rx0_trim_retx", value=2, mask=0xFFFFFFFF)
     for word in range(15):
         case.emit(f"note bitmap word {word}")
         case.wr(lm.REG_IND_ADDR, word)
@@ -1104,14 +1124,14 @@ def gen_incast(directory, seed):
         case.wr(lm.REG_IND_ADDR, (lm.TARGET_PACER << 16) | conn)
         case.wr(lm.REG_IND_CMD, 1)
         case.ind_wait()
-        case.rd(lm.REG_IND_DATA_LO, 0x0101, 0xFFFF)
+        case.rd(lm.REG_IND_DATA_LO, case.pacer_word(1, 1), 0x3FFFF)
 
     # A dropped pull's retransmission lands on a clear bit and earns nothing
     case.note("late landings of dropped pulls")
     case.counter_clear()
     for conn in range(52, 60):
         case.wr(lm.REG_IND_ADDR, (lm.TARGET_PACER << 16) | conn)
-        case.wr(lm.REG_IND_DATA_LO, 0x0100)
+        case.wr(lm.REG_IND_DATA_LO, case.pacer_word(0, 1))
         case.wr(lm.REG_IND_DATA_HI, 0)
         case.wr(lm.REG_IND_CMD, 2)
         case.ind_wait()
@@ -1123,10 +1143,30 @@ def gen_incast(directory, seed):
         case.wr(lm.REG_IND_ADDR, (lm.TARGET_PACER << 16) | conn)
         case.wr(lm.REG_IND_CMD, 1)
         case.ind_wait()
-        case.rd(lm.REG_IND_DATA_LO, 0x0100, 0xFFFFFFFF)
+        case.rd(lm.REG_IND_DATA_LO, case.pacer_word(0, 1), 0xFFFFFFFF)
         case.rd(lm.REG_IND_DATA_HI, 0, 0xFFFF0000)
     case.finish()
     case.write(directory)
+
+
+def fill_place(case, rng, bank, place, connections):
+    """Write descriptors of new connections until a given replay entry is taken.
+
+    A descriptor lands in the first free one of its candidates in bank order,
+    so its candidates in the lower banks are filled first. Returns the keys
+    written.
+    """
+    if case.model.places[bank][place] is not None:
+        return []
+    conn = next(connections)
+    key = (conn, lm.psn_for_set(conn, bank, place, high=0x3C0 + conn))
+    sets = lm.replay_sets(*key)
+    written = []
+    for lower in range(bank):
+        written += fill_place(case, rng, lower, sets[lower], connections)
+    case.desc(lm.make_descriptor(key[0], key[1], rng.getrandbits(95)))
+    assert case.model.where.get(key) == (bank, place), "filler not in its place"
+    return written + [key]
 
 
 def gen_replay(directory, seed):
@@ -1202,26 +1242,89 @@ def gen_replay(directory, seed):
     case.counter_clear()
     case.model.clear_counters()
 
-    case.note("five connections colliding with half the ring free")
+    # No two connections share their sets in all four banks, because each bank
+    # takes a different function of the connection. The closest collision is a
+    # newcomer whose four candidates are each the candidate of another of five
+    # connections, each of which meets it in two or three banks. Every other
+    # place of the four occupants is filled first, so the newcomer finds no
+    # one-step move and waits. Freeing one place of the occupant in bank 1 then
+    # lets that occupant move, and the newcomer takes its place.
+    case.note("five connections on the same four places")
+    newcomer = (283, lm.psn_for_set(283, 0, 0x47, high=0x2A1))
+    targets = lm.replay_sets(*newcomer)
+    occupants = []
+    for bank, conn in enumerate((252, 22, 50, 250)):
+        occupants.append((conn, lm.psn_for_set(conn, bank, targets[bank], high=0x2A1)))
+    for bank, key in enumerate(occupants):
+        shared = [other for other in range(4) if lm.replay_sets(*key)[other] == targets[other]]
+        assert bank in shared and len(shared) >= 2, "occupant meets the newcomer in fewer than two banks"
+    blockers = iter(range(300, 512))
+    written = []
+    for bank, key in enumerate(occupants):
+        sets = lm.replay_sets(*key)
+        for lower in range(bank):
+            written += fill_place(case, rng, lower, sets[lower], blockers)
+        case.desc(lm.make_descriptor(key[0], key[1], rng.getrandbits(95)))
+        assert case.model.where[key] == (bank, targets[bank]), "occupant not in its place"
+    for bank, key in enumerate(occupants):
+        sets = lm.replay_sets(*key)
+        for other in range(bank + 1, 4):
+            written += fill_place(case, rng, other, sets[other], blockers)
+    for bank, key in enumerate(occupants):
+        assert case.model.where[key] == (bank, targets[bank]), "occupant moved while the places were filled"
+    assert case.model.places_exact and not case.model.waiting
+    case.emit("descwait")
+    case.wait(40)
+    case.counter("relocations", value=0, mask=0xFFFFFFFF)
+    case.desc(lm.make_descriptor(newcomer[0], newcomer[1], rng.getrandbits(95)))
+    assert case.model.waiting == [newcomer]
+    case.emit("descwait")
+    case.wait(60)
+    case.counter("descriptors_waiting", value=1, mask=0xFFFFFFFF)
+    case.counter("relocations", value=0, mask=0xFFFFFFFF)
+    for bank in range(4):
+        case.ind_read(lm.TARGET_REPLAY, bank << 8 | targets[bank])
+    # The waiting descriptor is served from the input buffer
+    case.record(0, newcomer[0], newcomer[1], PULL)
+    case.settle()
+
+    moving = occupants[1]
+    freed = lm.replay_sets(*moving)[3]
+    released = case.model.places[3][freed]
+    case.record(1, released[0], released[1], ACK)
+    assert case.model.where[newcomer] == (1, targets[1]) and case.model.where[moving] == (3, freed)
+    assert case.model.places_exact
+    case.settle()
+    case.counter("descriptors_waiting", value=1, mask=0xFFFFFFFF)
+    case.counter("relocations", value=1, mask=0xFFFFFFFF)
+    case.ind_read(lm.TARGET_REPLAY, 1 << 8 | targets[1])
+    case.ind_read(lm.TARGET_REPLAY, 3 << 8 | freed)
+    for index, key in enumerate([newcomer] + occupants):
+        case.record(index % 2, key[0], key[1], PULL, gap=2)
+    case.settle()
+    remaining = [key for key in written if key != released]
+    for index, key in enumerate([newcomer] + occupants + remaining):
+        case.record(index % 2, key[0], key[1], ACK, gap=2)
+    case.settle()
+    case.counters()
+    for bank in range(4):
+        case.ind_read(lm.TARGET_REPLAY, bank << 8 | targets[bank])
+    case.counter_clear()
+    case.model.clear_counters()
+
+    # Five connections on one set of bank 0, which filled the four ways of the
+    # plan's single hash, spread over the other banks with half the ring taken
+    case.note("five connections on one set of bank 0 with half the ring free")
     filler = set()
     while len(filler) < 512:
         filler.add((rng.randrange(100, 512), rng.randrange(1 << 24)))
     filler = sorted(filler)
     for conn, psn in filler:
         case.desc(lm.make_descriptor(conn, psn, rng.getrandbits(95)))
-    target = lm.replay_sets(1, 0x200)
-    colliding = [(1, 0x200)]
-    for conn in range(2, 100):
-        sets = lm.replay_sets(conn, 0)
-        shift = (target[0] - sets[0]) & 0xFF
-        if all(((sets[bank] + shift) & 0xFF) == target[bank] for bank in range(4)):
-            colliding.append((conn, (0x200 & ~0xFF) | shift))
-        if len(colliding) == 5:
-            break
-    while len(colliding) < 5:
-        colliding.append((len(colliding) + 1, 0x200))
+    colliding = [(conn, lm.psn_for_set(conn, 0, 0x80, high=0x002)) for conn in (1, 2, 3, 4, 5)]
     for conn, psn in colliding:
         case.desc(lm.make_descriptor(conn, psn, rng.getrandbits(95)))
+    assert not case.model.waiting
     case.emit("descwait")
     case.wait(60)
     case.counter("descriptors_waiting", value=0, mask=0xFFFFFFFF)
@@ -1237,6 +1340,25 @@ def gen_replay(directory, seed):
     case.counter("descriptors_waiting", value=0, mask=0xFFFFFFFF)
     case.ind_read(lm.TARGET_REPLAY, 0x000)
     case.ind_read(lm.TARGET_REPLAY, 0x3FF)
+
+    # The ACK is sent up to 7 cycles ahead of the command or up to 12 cycles
+    # after it, so that some land just ahead of the read and some after it
+    case.note("indirect read against an ACK of the same entry")
+    keys = [(90 + index, 0x6100 + 3 * index) for index in range(20)]
+    for key in keys:
+        case.desc(lm.make_descriptor(key[0], key[1], rng.getrandbits(95)))
+    case.emit("descwait")
+    case.wait(40)
+    for offset, key in enumerate(keys):
+        bank, place = case.model.where[key]
+        case.wr(lm.REG_IND_ADDR, (lm.TARGET_REPLAY << 16) | bank << 8 | place)
+        record = lm.make_record(key[0], key[1], ACK)
+        ack_delay = max(offset - 7, 0)
+        command_delay = max(7 - offset, 0)
+        case.emit(f"ackrace {offset % 2} {record:010x} {ack_delay} {command_delay}")
+        case.model.record(offset % 2, record)
+        case.settle()
+    case.counters()
 
     # 1,024 consecutive PSNs of one connection fill every entry exactly, because
     # the four PSNs that share bits 7 to 0 share their place in every bank and
@@ -1308,6 +1430,60 @@ def gen_replay(directory, seed):
     case.write(directory)
 
 
+def early_landings(case):
+    """Retransmissions from the sender's timer that overtake their own pulls.
+
+    A hole's pull waits in the queue for credit when the retransmission that
+    the sender's timer sent lands. Its return arrives together with the return
+    that brings the credit back to the limit, so the credit passes the limit
+    until the waiting pull is released. Pulls of connections with a limit of 0
+    circulate ahead of it, so that it usually is still queued when both
+    returns arrive. Whatever the order, the connection ends with its credit at
+    the limit and nothing outstanding. The second connection's released pull
+    is then trimmed again, and its TRIM_RETX finds the hole already answered.
+    """
+    case.note("timer retransmission lands while its pull waits for credit")
+    circulating = list(range(130, 162))
+    for conn in circulating:
+        case.ind_write(lm.TARGET_PACER, conn, case.pacer_word(0, 0))
+    for index, conn in enumerate(circulating):
+        case.record(index % 2, conn, 0x20, TRIM, gap=1)
+    case.quiet(100)
+    case.check()
+
+    for conn, first, waiting in ((52, 0x10, 0x21), (53, 0x12, 0x23)):
+        case.ind_write(lm.TARGET_PACER, conn, case.pacer_word(1, 1))
+        case.record(0, conn, first, TRIM)
+        case.quiet(100)
+        case.check()
+        case.record(0, conn, waiting, TRIM)
+        case.wait(30)
+        case.record(1, conn, first, LANDED)
+        case.record(1, conn, waiting, LANDED)
+        case.quiet(150)
+        case.check()
+    case.record(0, 53, 0x23, TRIM_RETX)
+    case.quiet(150)
+    case.check()
+    for conn in (52, 53):
+        case.ind_read(lm.TARGET_PACER, conn)
+    case.ind_read(lm.TARGET_BITMAP, (2 << 7) | 52 // 4)
+    case.ind_read(lm.TARGET_BITMAP, (1 << 7) | 52 // 4)
+    case.counter("stale_landings")
+
+    # Raising the limit releases the circulating pulls
+    for conn in circulating:
+        case.ind_write(lm.TARGET_PACER, conn, case.pacer_word(1, 1))
+    case.quiet(100)
+    case.check()
+    for index, conn in enumerate(circulating):
+        case.record(index % 2, conn, 0x20, LANDED, gap=1)
+    case.settle()
+    case.rd(lm.REG_STATUS)
+    case.ind_read(lm.TARGET_PACER, circulating[-1])
+    case.counters()
+
+
 def gen_credit(directory, seed):
     case = Case("credit", rx_phase_ps=(520, 260))
     case.start()
@@ -1362,6 +1538,9 @@ def gen_credit(directory, seed):
     case.rd(lm.REG_STATUS)
     case.ind_read(lm.TARGET_PACER, conn)
 
+    # The retrim at zero credit pulls again with the credit it returns. A retrim
+    # of a hole that was never marked is stale, so it returns nothing and the
+    # waiting pull stays queued.
     case.note("retrims at zero credit")
     conn = 51
     case.ind_write(lm.TARGET_PACER, conn, case.pacer_word(1, 1))
@@ -1369,24 +1548,30 @@ def gen_credit(directory, seed):
     case.settle()
     case.record(0, conn, 3, TRIM_RETX)
     case.settle()
-    case.record(1, conn, 5, TRIM_RETX)
+    case.record(1, conn, 5, TRIM)
     case.quiet(100)
     case.check()
+    case.rd(lm.REG_STATUS, value=0x3, mask=0x7)
+    case.record(1, conn, 9, TRIM_RETX)
+    case.quiet(100)
+    case.check()
+    case.counter("stale_landings")
     case.rd(lm.REG_STATUS, value=0x3, mask=0x7)
     case.record(1, conn, 3, LANDED)
     case.settle()
     case.record(0, conn, 5, LANDED)
     case.settle()
     case.ind_read(lm.TARGET_PACER, conn)
+    case.ind_read(lm.TARGET_BITMAP, (0 << 7) | conn // 4)
 
     case.note("credit at its limit with retrims")
     conn = 60
     case.ind_write(lm.TARGET_PACER, conn, case.pacer_word(4, 4))
     case.record(0, conn, 7, TRIM)
     case.settle()
-    # Software restores the credit while the pull is out: the return of the
-    # retrim meets a full credit, and the order of release and return inside
-    # the pacer decides only the value between them
+    # Software restores the credit while the pull is out, so the retrim's
+    # return lifts the credit above the limit, where it stays because returns
+    # are not clipped
     case.ind_write(lm.TARGET_PACER, conn, case.pacer_word(4, 4))
     case.record(1, conn, 7, TRIM_RETX)
     case.settle()
@@ -1395,6 +1580,8 @@ def gen_credit(directory, seed):
     case.ind_read(lm.TARGET_PACER, conn)
     case.rd(lm.REG_STATUS)
     case.counters()
+
+    early_landings(case)
 
     # Software writes state on every pacer bank, and a sweep in the middle of
     # traffic that uses every bank must leave credit and limit at the new

@@ -99,23 +99,47 @@ def reverse_bits(value, width):
     return result
 
 
-def replay_sets(conn, psn):
-    """Candidate set of each replay bank.
+def swap_nibbles(value):
+    return ((value << 4) | (value >> 4)) & 0xFF
 
-    Each bank adds its own function of the connection to PSN bits 7 to 0, so
-    consecutive PSNs of one connection take consecutive sets in every bank.
-    The functions here follow the example hash of the plan, rotated per bank;
-    they must be kept equal to the hash that the specification states.
-    """
-    sets = []
-    reversed_conn = reverse_bits(conn & 0x1FF, 9)
-    for bank in range(REPLAY_WAYS):
-        rotated = ((reversed_conn << (2 * bank)) | (reversed_conn >> (9 - 2 * bank))) & 0x1FF
-        sets.append(((psn & 0xFF) + (rotated >> 1)) & 0xFF)
-    return sets
+
+def reverse_nibbles(value):
+    return reverse_bits(value & 0xF, 4) | reverse_bits(value >> 4, 4) << 4
+
+
+# Offset of each replay bank from connection bits 7 to 0, and the value added
+# by XOR when connection bit 8 is 1
+REPLAY_OFFSETS = (
+    (lambda x: reverse_bits(x, 8), 0x5A),
+    (lambda x: swap_nibbles(x) ^ (swap_nibbles(x) << 3), 0xC3),
+    (lambda x: reverse_nibbles(x) ^ (reverse_nibbles(x) << 2), 0x96),
+    (lambda x: x ^ (x << 1) ^ (x << 5), 0x3C),
+)
+
+
+def replay_offsets(conn):
+    offsets = []
+    for function, constant in REPLAY_OFFSETS:
+        offset = function(conn & 0xFF) & 0xFF
+        if conn >> 8 & 1:
+            offset ^= constant
+        offsets.append(offset)
+    return offsets
+
+
+def replay_sets(conn, psn):
+    """Candidate set of a descriptor in each replay bank."""
+    return [((psn & 0xFF) + offset) & 0xFF for offset in replay_offsets(conn)]
+
+
+def psn_for_set(conn, bank, place, high=0):
+    """A PSN whose set in the given bank is place, with bits 23 to 8 from high."""
+    return (high << 8 | ((place - replay_offsets(conn)[bank]) & 0xFF)) & PSN_MASK
 
 
 class PacerWord:
+    CREDIT_BITS = 10
+
     def __init__(self, limit):
         self.credit = limit
         self.limit = limit
@@ -124,21 +148,26 @@ class PacerWord:
         self.returned = 0
         self.deferred_known = True
 
+    @staticmethod
+    def compose(credit, limit, released=0, deferred=0, returned=0):
+        value = credit & 0x3FF
+        value |= (limit & 0xFF) << 10
+        value |= (released & 0x3FFF) << 18
+        value |= (deferred & 0xFFFF) << 32
+        value |= (returned & 0xFFFF) << 48
+        return value
+
     def pack(self):
-        value = self.credit & 0xFF
-        value |= (self.limit & 0xFF) << 8
-        value |= (self.released & 0xFFFF) << 16
-        value |= (self.deferred & 0xFFFF) << 32
-        value |= (self.returned & 0xFFFF) << 48
+        value = self.compose(self.credit, self.limit, self.released, self.deferred, self.returned)
         mask = (1 << 64) - 1
         if not self.deferred_known:
             mask &= ~(0xFFFF << 32)
         return value, mask
 
     def unpack(self, value):
-        self.credit = value & 0xFF
-        self.limit = (value >> 8) & 0xFF
-        self.released = (value >> 16) & 0xFFFF
+        self.credit = value & 0x3FF
+        self.limit = (value >> 10) & 0xFF
+        self.released = (value >> 18) & 0x3FFF
         self.deferred = (value >> 32) & 0xFFFF
         self.returned = (value >> 48) & 0xFFFF
         self.deferred_known = True
@@ -152,7 +181,7 @@ class Engine:
     """
 
     def __init__(self):
-        self.replay = {}
+        self.replay_clear()
         self.core_reset()
 
     # RESET AND INITIALIZATION
@@ -164,7 +193,7 @@ class Engine:
         self.counters = {name: 0 for name in COUNTER_NAMES}
         self.counter_known = {name: True for name in COUNTER_NAMES}
         self.ind_data_mask = (1 << 64) - 1
-        self.replay = {}
+        self.replay_clear()
         self.sweep()
 
     def sweep(self):
@@ -218,17 +247,15 @@ class Engine:
             self.bitmap.add(hole)
             self.queue.append((conn, psn, 0))
         elif kind == TRIM_RETX:
-            if is_set:
-                self.credit_return(conn)
-                if full:
-                    self.bitmap.discard(hole)
-                    self.count("pulls_dropped")
-                    return self.pace()
-            elif full:
-                self.count("pulls_dropped")
+            # A retransmission of a hole that is no longer marked answers nothing
+            if not is_set:
+                self.count("stale_landings")
                 return []
-            else:
-                self.bitmap.add(hole)
+            self.credit_return(conn)
+            if full:
+                self.bitmap.discard(hole)
+                self.count("pulls_dropped")
+                return self.pace()
             self.queue.append((conn, psn, 1))
         else:
             if not is_set:
@@ -238,9 +265,13 @@ class Engine:
             self.credit_return(conn)
         return self.pace()
 
+    # Returns are not clipped at the limit. A return that arrives while the
+    # pull of its hole still waits in the queue leaves that pull's credit in
+    # place, and the pull spends it when it is released.
     def credit_return(self, conn):
         word = self.pacer[conn]
-        word.credit = min(word.credit + 1, word.limit)
+        word.credit += 1
+        assert word.credit < 1 << PacerWord.CREDIT_BITS, "pacer credit field overflows"
         word.returned = (word.returned + 1) & 0xFFFF
 
     def pace(self):
@@ -251,7 +282,7 @@ class Engine:
             word = self.pacer[conn]
             if word.credit > 0:
                 word.credit -= 1
-                word.released = (word.released + 1) & 0xFFFF
+                word.released = (word.released + 1) & 0x3FFF
                 self.count("pulls_released")
                 released.append(("pull", pull_payload(conn, psn, retrim)))
             else:
@@ -262,12 +293,65 @@ class Engine:
         return released
 
     # SEND SIDE
+    # Descriptors take places by the write rule of the specification: the
+    # first free candidate in bank order, else one relocation step, else a wait
+    # in the input buffer until an entry is freed. When a moving occupant has
+    # more than one free place, the specification leaves its choice open, and
+    # from then on the places are no longer exact.
+    def replay_clear(self):
+        self.replay = {}
+        self.places = [[None] * REPLAY_SETS for _ in range(REPLAY_WAYS)]
+        self.where = {}
+        self.waiting = []
+        self.places_exact = True
+
+    def put(self, key, bank, place):
+        self.places[bank][place] = key
+        self.where[key] = (bank, place)
+
+    def take(self, key):
+        bank, place = self.where.pop(key)
+        self.places[bank][place] = None
+
+    def place(self, key):
+        sets = replay_sets(*key)
+        for bank in range(REPLAY_WAYS):
+            if self.places[bank][sets[bank]] is None:
+                self.put(key, bank, sets[bank])
+                return True
+        for bank in range(REPLAY_WAYS):
+            occupant = self.places[bank][sets[bank]]
+            occupant_sets = replay_sets(*occupant)
+            free = [other for other in range(REPLAY_WAYS)
+                    if other != bank and self.places[other][occupant_sets[other]] is None]
+            if free:
+                if len(free) > 1:
+                    self.places_exact = False
+                    self.mark_unknown("descriptors_waiting")
+                self.take(occupant)
+                self.put(occupant, free[0], occupant_sets[free[0]])
+                self.put(key, bank, sets[bank])
+                self.count("relocations")
+                return True
+        return False
+
+    def free(self, key):
+        self.take(key)
+        for waiting in list(self.waiting):
+            if self.place(waiting):
+                self.waiting.remove(waiting)
+        if not self.where and not self.waiting:
+            self.places_exact = True
+
     def descriptor(self, desc):
         key = descriptor_key(desc)
         assert key not in self.replay, "descriptor key already held"
         self.replay[key] = desc
         self.count("descriptors_written")
         self.mark_unknown("desc_ready_low_cycles")
+        if not self.place(key):
+            self.waiting.append(key)
+            self.count("descriptors_waiting")
 
     def replay_pull(self, conn, psn):
         desc = self.replay.get((conn, psn))
@@ -278,14 +362,30 @@ class Engine:
         return [("desc", desc)]
 
     def replay_ack(self, conn, psn):
-        if (conn, psn) in self.replay:
-            del self.replay[(conn, psn)]
-        else:
+        key = (conn, psn)
+        if key not in self.replay:
             self.count("stale_acks")
+            return
+        del self.replay[key]
+        if key in self.where:
+            self.free(key)
+        else:
+            self.waiting.remove(key)
+
+    def replay_entry(self, bank, place):
+        """Tag word of one replay entry and the mask of what is known of it."""
+        key = self.places[bank][place]
+        mask = (1 << 64) - 1 if self.places_exact else 0
+        if key is None:
+            # A free entry's tag bits are left from its last descriptor
+            return 0, mask & 1 << 63
+        return 1 << 63 | key[0] << 24 | key[1], mask
 
     # REGISTERS
     def status(self):
-        value = 0x1 | 0x2
+        value = 0x1
+        if len(self.waiting) < 2:
+            value |= 0x2
         if not self.queue:
             value |= 0x4
         return value, 0xF
@@ -364,10 +464,17 @@ class Engine:
                 return self.pace()
             self.ind_data, self.ind_data_mask = self.pacer[conn].pack()
         elif target == TARGET_REPLAY:
+            bank = (address >> 8) & 0x3
+            place = address & 0xFF
+            key = self.places[bank][place]
             if write:
-                raise ValueError("the replay entry that a free names depends on the hash")
-            self.ind_data_mask = 1 << 63 if not self.replay else 0
-            self.ind_data = 0
+                if not self.places_exact:
+                    raise ValueError("the entry that a free names is not known")
+                if key is not None:
+                    del self.replay[key]
+                    self.free(key)
+            else:
+                self.ind_data, self.ind_data_mask = self.replay_entry(bank, place)
         elif not write:
             self.ind_data = 0
         return []

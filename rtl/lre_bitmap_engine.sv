@@ -213,7 +213,8 @@ module lre_bitmap_engine #(
   end
 
   // BANK OPERATIONS
-  // A TRIM sets its bit only with a reserved pull, a TRIM_RETX keeps it only with one, and a LANDED clears it.
+  // A TRIM sets its bit only with a reserved pull and a LANDED clears it. A TRIM_RETX with a
+  // reserved pull leaves its bit as it is, set or clear, and one without clears it.
   logic       write0;
   logic       write1;
   logic       value0;
@@ -221,10 +222,10 @@ module lre_bitmap_engine #(
   logic [5:0] bit0;
   logic [5:0] bit1;
 
-  assign write0 = (rcv0_type != TYPE_TRIM) | take0;
-  assign write1 = (rcv1_type != TYPE_TRIM) | take1;
-  assign value0 = (rcv0_type != TYPE_LANDED) & take0;
-  assign value1 = (rcv1_type != TYPE_LANDED) & take1;
+  assign write0 = (rcv0_type == TYPE_LANDED) | (take0 ^ (rcv0_type == TYPE_TRIM_RETX));
+  assign write1 = (rcv1_type == TYPE_LANDED) | (take1 ^ (rcv1_type == TYPE_TRIM_RETX));
+  assign value0 = (rcv0_type == TYPE_TRIM);
+  assign value1 = (rcv1_type == TYPE_TRIM);
   assign bit0 = {rcv0_conn[1:0], rcv0_psn[3:0]};
   assign bit1 = {rcv1_conn[1:0], rcv1_psn[3:0]};
 
@@ -399,8 +400,8 @@ module lre_bitmap_engine #(
   assign retx1 = s3_valid1 & (s3_type1 == TYPE_TRIM_RETX);
   assign landed0 = s3_valid0 & (s3_type0 == TYPE_LANDED);
   assign landed1 = s3_valid1 & (s3_type1 == TYPE_LANDED);
-  assign wants_pull0 = retx0 | (trim0 & ~old0);
-  assign wants_pull1 = retx1 | (trim1 & ~old1);
+  assign wants_pull0 = (retx0 & old0) | (trim0 & ~old0);
+  assign wants_pull1 = (retx1 & old1) | (trim1 & ~old1);
 
   // DECISION REGISTERS
   logic duplicate0;
@@ -432,15 +433,15 @@ module lre_bitmap_engine #(
     end else begin
       queue0_valid <= wants_pull0 & s3_take0;
       queue1_valid <= wants_pull1 & s3_take1;
-      queue_unused <= {trim1 & old1 & s3_take1, trim0 & old0 & s3_take0};
+      queue_unused <= {s3_valid1 & s3_take1 & ~wants_pull1, s3_valid0 & s3_take0 & ~wants_pull0};
       credit0_done <= retx0 | landed0;
       credit1_done <= retx1 | landed1;
       credit0_return <= (retx0 | landed0) & old0;
       credit1_return <= (retx1 | landed1) & old1;
       duplicate0 <= trim0 & old0;
       duplicate1 <= trim1 & old1;
-      stale0 <= landed0 & ~old0;
-      stale1 <= landed1 & ~old1;
+      stale0 <= (landed0 | retx0) & ~old0;
+      stale1 <= (landed1 | retx1) & ~old1;
       dropped0 <= wants_pull0 & ~s3_take0;
       dropped1 <= wants_pull1 & ~s3_take1;
       held0 <= rcv0_valid & issue_open & merge_stall0;

@@ -50,8 +50,9 @@ module lre_pacer (
   localparam logic [2:0] IND_IDLE = 3'd0;
   localparam logic [2:0] IND_ISSUE = 3'd1;
   localparam logic [2:0] IND_ACCESS = 3'd2;
-  localparam logic [2:0] IND_CAPTURE = 3'd3;
-  localparam logic [2:0] IND_DONE = 3'd4;
+  localparam logic [2:0] IND_FETCH = 3'd3;
+  localparam logic [2:0] IND_CAPTURE = 3'd4;
+  localparam logic [2:0] IND_DONE = 3'd5;
 
   // INITIALIZATION SWEEP
   logic       sweep_active;
@@ -104,6 +105,9 @@ module lre_pacer (
           end
         end
         IND_ACCESS: begin
+          ind_state <= IND_FETCH;
+        end
+        IND_FETCH: begin
           ind_state <= IND_CAPTURE;
         end
         IND_CAPTURE: begin
@@ -174,6 +178,12 @@ module lre_pacer (
       logic       arrive_hit;
       logic       merge;
       logic       allocate;
+      logic       head_idle;
+      logic       reserve_at_head;
+      logic [2:0] count_reserved;
+      logic [2:0] count_idle;
+      logic [1:0] head_reserved;
+      logic [1:0] head_still;
       logic [1:0] head;
       logic [1:0] tail;
       logic [2:0] count;
@@ -185,11 +195,13 @@ module lre_pacer (
       logic [3:0][3:0] pending_next;
       logic [1:0] slot;
       logic       head_arrival;
-      logic       retire;
+      logic       arrived_here_head;
 
       assign reserve_hit = reserve[l] & (reserve_conn[l][1:0] == p);
       assign arrive_hit = done[l] & (done_conn[l][1:0] == p);
-      assign merge = reserve_hit & (count != 3'd0) & (tail_word == reserve_conn[l][8:2]);
+      // The reservation settles late in the cycle, so every update below is worked out for both
+      // cases and the reservation only selects.
+      assign merge = (count != 3'd0) & (tail_word == reserve_conn[l][8:2]);
       assign allocate = reserve_hit & ~merge;
       assign slot = merge ? tail : tail + 2'd1;
       assign queue_reserve_slot[l][p] = slot;
@@ -205,7 +217,7 @@ module lre_pacer (
         assign arrived_here = arrive_hit & (slot_delay3 == i);
         assign returned_here = arrived_here & done_return[l];
         assign served_here = queue_served[l][p] & (head == i);
-        assign inflight_next[i] = slot_inflight[i] + {1'b0, reserved_here} - {1'b0, arrived_here};
+        assign inflight_next[i] = reserved_here ? slot_inflight[i] + 2'd1 - {1'b0, arrived_here} : slot_inflight[i] - {1'b0, arrived_here};
         assign pending_next[i] = served_here ? 4'd0 : slot_pending[i] + {3'd0, returned_here};
 
         always_ff @(posedge clk) begin
@@ -227,11 +239,17 @@ module lre_pacer (
 
       // HEAD ENTRY
       // A return arriving at the head entry is applied in its arrival cycle when the bank is free.
-      assign head_arrival = arrive_hit & done_return[l] & (slot_delay3 == head);
+      assign arrived_here_head = arrive_hit & (slot_delay3 == head);
+      assign head_arrival = arrived_here_head & done_return[l];
       assign queue_wants[l][p] = (slot_pending[head] != 4'd0) | head_arrival;
       assign queue_head_count[l][p] = slot_pending[head] + {3'd0, head_arrival};
       assign queue_head_word[l][p] = slot_word[head];
-      assign retire = (count != 3'd0) & (inflight_next[head] == 2'd0) & (pending_next[head] == 4'd0);
+      assign head_idle = (count != 3'd0) & (slot_inflight[head] == {1'b0, arrived_here_head}) & (pending_next[head] == 4'd0);
+      assign reserve_at_head = (slot == head);
+      assign count_idle = count - {2'b00, head_idle};
+      assign count_reserved = count + {2'b00, ~merge} - {2'b00, head_idle & ~reserve_at_head};
+      assign head_still = head + {1'b0, head_idle};
+      assign head_reserved = head + {1'b0, head_idle & ~reserve_at_head};
 
       always_ff @(posedge clk) begin
         if (!rst_n | engine_init) begin
@@ -239,9 +257,9 @@ module lre_pacer (
           tail <= 2'd3;
           count <= 3'd0;
         end else begin
-          head <= head + {1'b0, retire};
+          head <= reserve_hit ? head_reserved : head_still;
           tail <= tail + {1'b0, allocate};
-          count <= count + {2'b00, allocate} - {2'b00, retire};
+          count <= reserve_hit ? count_reserved : count_idle;
         end
       end
 
@@ -378,17 +396,17 @@ module lre_pacer (
     end
 
     lre_pacer_bank u_bank (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .engine_init (engine_init),
-      .op_valid    (op_valid),
-      .op_kind     (op_kind),
-      .op_word     (op_word),
-      .op_count    (op_count),
-      .init_limit  (init_limit),
-      .write_data  (ind_data_q),
-      .m_credit    (bank_credit[p]),
-      .m_state     (bank_state[p])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .engine_init  (engine_init),
+      .op_valid     (op_valid),
+      .op_kind      (op_kind),
+      .op_word      (op_word),
+      .op_count     (op_count),
+      .init_limit   (init_limit),
+      .write_data   (ind_data_q),
+      .fetch_credit (bank_credit[p]),
+      .modify_state (bank_state[p])
     );
   end
 
@@ -439,8 +457,10 @@ module lre_pacer (
     end
   end
 
+  // The tail entry is free whenever a release is in the modify stage, so it is written before
+  // the credit decision is known and only the count waits for it.
   always_ff @(posedge clk) begin
-    if (released) begin
+    if (rel_m_valid) begin
       out_entry[out_tail] <= rel_m_entry;
     end
   end

@@ -9,8 +9,8 @@ module lre_pacer_bank (
   input  logic [3:0]  op_count,
   input  logic [7:0]  init_limit,
   input  logic [63:0] write_data,
-  output logic        m_credit,
-  output logic [63:0] m_state
+  output logic        fetch_credit,
+  output logic [63:0] modify_state
 );
 
   localparam logic [2:0] OP_RELEASE = 3'd0;
@@ -44,77 +44,105 @@ module lre_pacer_bank (
     end
   end
 
-  // MODIFY STAGE REGISTERS
-  logic       m_valid;
-  logic [2:0] m_kind;
-  logic [6:0] m_word;
-  logic [3:0] m_count;
-  logic       m_from_write;
-  logic       m_from_last;
-  logic       m_writes;
+  // STAGE REGISTERS
+  // The macro returns the old word for a read up to three cycles behind a write to the same
+  // word. The fetch stage takes the results two and three operations ahead from the write
+  // registers, and the modify stage takes the result one operation ahead.
+  logic        f_valid;
+  logic [2:0]  f_kind;
+  logic [6:0]  f_word;
+  logic [3:0]  f_count;
+  logic        f_from_write;
+  logic        f_from_last;
+  logic        f_behind;
+  logic        f_writes;
 
-  // WRITE STAGE REGISTERS
+  logic        m_valid;
+  logic [2:0]  m_kind;
+  logic [6:0]  m_word;
+  logic [3:0]  m_count;
+  logic [63:0] m_fetched;
+  logic        m_from_write;
+  logic        m_credit;
+  logic        m_writes;
+
   logic        w_valid;
   logic [6:0]  w_word;
   logic [63:0] w_data;
   logic [63:0] last_data;
 
+  assign f_writes = f_valid & (f_kind != OP_READ);
   assign m_writes = m_valid & (m_kind != OP_READ);
 
-  // The macro returns the old word for a read one or two cycles behind a write to the same
-  // word, so the two newest results are kept and compared here.
   always_ff @(posedge clk) begin
     if (!rst_n | engine_init) begin
+      f_valid <= 1'b0;
       m_valid <= 1'b0;
     end else begin
-      m_valid <= r_valid;
+      f_valid <= r_valid;
+      m_valid <= f_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (r_valid) begin
-      m_kind <= r_kind;
-      m_word <= r_word;
-      m_count <= r_count;
-      m_from_write <= m_writes & (m_word == r_word);
-      m_from_last <= w_valid & (w_word == r_word);
+      f_kind <= r_kind;
+      f_word <= r_word;
+      f_count <= r_count;
+      f_from_write <= m_writes & (m_word == r_word);
+      f_from_last <= w_valid & (w_word == r_word);
+      f_behind <= f_writes & (f_word == r_word);
+    end
+  end
+
+  // FETCH
+  logic [63:0] rdata;
+  logic [63:0] fetched;
+  logic        fetched_credit;
+  logic        modify_credit;
+
+  assign fetched = f_from_write ? w_data : (f_from_last ? last_data : rdata);
+  assign fetched_credit = (fetched[9:0] != 10'd0);
+
+  // A release decides on the credit left by the operation just ahead of it, so that credit is
+  // taken straight from the modify stage when both address one word.
+  assign fetch_credit = f_behind ? modify_credit : fetched_credit;
+
+  always_ff @(posedge clk) begin
+    if (f_valid) begin
+      m_kind <= f_kind;
+      m_word <= f_word;
+      m_count <= f_count;
+      m_fetched <= fetched;
+      m_from_write <= f_behind;
+      m_credit <= fetch_credit;
     end
   end
 
   // MODIFY
-  logic [63:0] rdata;
   logic [63:0] old_state;
-  logic [7:0]  credit;
-  logic [7:0]  limit;
-  logic [15:0] released;
+  logic [9:0]  credit;
+  logic [13:0] released;
   logic [15:0] deferred;
   logic [15:0] returned;
-  logic [7:0]  credit_sum;
-  logic [9:0]  credit_excess;
-  logic        credit_over;
-  logic [7:0]  credit_capped;
-  logic [7:0]  credit_less;
-  logic [15:0] released_more;
+  logic [9:0]  credit_more;
+  logic [9:0]  credit_less;
+  logic [13:0] released_more;
   logic [15:0] deferred_more;
   logic [15:0] returned_more;
   logic [63:0] new_state;
 
-  assign old_state = m_from_write ? w_data : (m_from_last ? last_data : rdata);
-  assign credit = old_state[7:0];
-  assign limit = old_state[15:8];
-  assign released = old_state[31:16];
+  assign old_state = m_from_write ? w_data : m_fetched;
+  assign credit = old_state[9:0];
+  assign released = old_state[31:18];
   assign deferred = old_state[47:32];
   assign returned = old_state[63:48];
-  assign m_credit = (credit != 8'd0);
-  assign m_state = old_state;
-  assign credit_sum = credit + {4'd0, m_count};
-  // Credit plus returns exceeds the limit when credit + count + (255 - limit) reaches 256. The three
-  // operands are added at once so the compare does not wait for the sum.
-  assign credit_excess = {2'b00, credit} + {6'd0, m_count} + {2'b00, ~limit};
-  assign credit_over = (credit_excess[9:8] != 2'b00);
-  assign credit_capped = credit_over ? limit : credit_sum;
-  assign credit_less = credit - 8'd1;
-  assign released_more = released + 16'd1;
+  assign modify_state = old_state;
+
+  // Credit is not clipped at the limit, because a return can answer a pull that is still queued.
+  assign credit_more = credit + {6'd0, m_count};
+  assign credit_less = credit - 10'd1;
+  assign released_more = released + 14'd1;
   assign deferred_more = deferred + 16'd1;
   assign returned_more = returned + {12'd0, m_count};
 
@@ -123,21 +151,21 @@ module lre_pacer_bank (
     case (m_kind)
       OP_RELEASE: begin
         if (m_credit) begin
-          new_state[7:0] = credit_less;
-          new_state[31:16] = released_more;
+          new_state[9:0] = credit_less;
+          new_state[31:18] = released_more;
         end else begin
           new_state[47:32] = deferred_more;
         end
       end
       OP_RETURN: begin
-        new_state[7:0] = credit_capped;
+        new_state[9:0] = credit_more;
         new_state[63:48] = returned_more;
       end
       OP_WRITE: begin
         new_state = write_data;
       end
       OP_SWEEP: begin
-        new_state = {48'd0, init_limit, init_limit};
+        new_state = {46'd0, init_limit, 2'd0, init_limit};
       end
       default: begin
         new_state = old_state;
@@ -145,6 +173,9 @@ module lre_pacer_bank (
     endcase
   end
 
+  assign modify_credit = (new_state[9:0] != 10'd0);
+
+  // WRITE STAGE
   always_ff @(posedge clk) begin
     if (!rst_n | engine_init) begin
       w_valid <= 1'b0;

@@ -7,6 +7,10 @@ module lre_tb;
   // is subtracted so that the trim-to-pull figure is never understated.
   localparam int FIFO_CROSSING_CYCLES = 3;
 
+  // The latest core_clk edge after the capture edge at which the decoder pops
+  // a record, at the specified periods and with an idle lane
+  localparam int FIFO_POP_LATEST_CYCLES = 5;
+
   // cfg_phase first rises at this core_clk edge after rst_core_n rises
   localparam int CFG_PHASE_FIRST_EDGE = 3;
 
@@ -1239,6 +1243,59 @@ module lre_tb;
         "tagexp": begin
           void'($sscanf(line, "%s %d %h", op, value_a, wide));
           expect_item(1, tag_descriptor(value_a, wide[94:0]), 1'b0);
+        end
+        "ackrace": begin
+          // An indirect read of a replay entry races an ACK of its descriptor.
+          // desc_ready falls as the read closes the send-side queues. An ACK
+          // that was popped and queued two cycles before that is applied
+          // first, one captured after it waits, and between them either order
+          // is allowed.
+          lane_item_t item;
+          logic [31:0] high;
+          logic [31:0] status;
+          longint start;
+          longint closed;
+          longint queued_by;
+          int tries;
+          void'($sscanf(line, "%s %d %h %d %d", op, lane, record, value_a, value_b));
+          start = core_cycle;
+          closed = -1;
+          latency_capture_cycle = -1;
+          fork
+            begin
+              wait_cycles(value_a);
+              item.record = record;
+              item.gap = 0;
+              item.timed = 1'b1;
+              lane_queue[lane].push_back(item);
+            end
+            begin
+              wait_cycles(value_b);
+              axi_write(12'h01C, 32'h1, 4'hF, 1'b0);
+            end
+            begin
+              while (closed < 0 && core_cycle < start + 400) begin
+                @(posedge core_clk);
+                if (desc_ready === 1'b0) closed = core_cycle;
+              end
+            end
+          join
+          tries = 0;
+          do begin
+            axi_read(12'h01C, status, 1'b0);
+            tries++;
+          end while (status[31] && tries < 200);
+          axi_read(12'h018, high, 1'b0);
+          while (!lanes_idle()) @(posedge core_clk);
+          queued_by = latency_capture_cycle + FIFO_POP_LATEST_CYCLES + 1;
+          $display("note: ACK captured at cycle %0d, send-side queues closed at %0d, entry occupied %0b",
+                   latency_capture_cycle - start, closed - start, high[31]);
+          if (closed < 0 || status[31] || latency_capture_cycle < 0)
+            fail("indirect read of the replay ring did not close the queues or finish, or the ACK was not sent");
+          else if (closed >= queued_by + 2 && high[31] !== 1'b0)
+            fail("indirect read found the entry occupied after an ACK queued ahead of it");
+          else if (closed <= latency_capture_cycle && high[31] !== 1'b1)
+            fail("indirect read found the entry free before an ACK that arrived after it");
         end
         "rxhold": begin
           void'($sscanf(line, "%s %d", op, lane));

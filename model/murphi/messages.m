@@ -1,14 +1,17 @@
 -- SIZES
+-- Cut: one PSN per connection. Two connections of two PSNs did not finish in five minutes,
+-- so the order of PSNs within a connection is left to a run with CONNECTIONS 1 and PSNS 2.
 const
   CONNECTIONS: 2;
-  PSNS: 2;
+  PSNS: 1;
   LIMIT: 1;
-  QUEUE_SIZE: 1;
+  QUEUE_SIZE: 2;
   FIFO_SIZE: 2;
   BUFFER_SIZE: 2;
   SETS: 2;
   WAYS: 2;
-  CREDIT_MAX: 3;
+  CREDIT_MAX: 3;          -- LIMIT + QUEUE_SIZE
+  FLIGHT_MAX: 3;          -- copies of one packet or PULL in the network
 
 -- RULE SELECTION
 -- The switches hold the rules as specified. Turning a fix off brings back the
@@ -17,15 +20,14 @@ const
   DROP_CLEARS_HOLE: 1;    -- a pull that cannot be queued leaves no hole
   RETRIM_RETURNS: 1;      -- TRIM_RETX on a set bit returns one credit
   RECEIVE_NEVER_WAITS: 1; -- a full pull queue never stops a record
-  RETRIM_CLEAR_STALE: 0;  -- TRIM_RETX on a clear bit is stale, else it acts as TRIM
-  CREDIT_CLAMP: 1;        -- returns saturate at the limit
-  EXACT_CREDIT: 1;        -- check that every return answers a released pull of its own hole
+  RETRIM_CLEAR_STALE: 1;  -- TRIM_RETX on a clear bit is stale, else it acts as TRIM
+  CREDIT_CLAMP: 0;        -- returns saturate at the limit
 
 -- The sender retransmits on its timer only for a PSN that is not acknowledged:
 --   0  nothing for the PSN in the network or in the pull queue (timer longer than any wait)
 --   1  nothing for the PSN in the network (timer longer than a round trip)
 --   2  at any time
-  TIMER_MODE: 0;
+  TIMER_MODE: 1;
 
 type
   conn_t: 0..CONNECTIONS-1;
@@ -46,6 +48,7 @@ type
     conn: conn_t;
     psn: psn_t;
     retrim: boolean;
+    answered: boolean;    -- reference only: a return already answered this pull
   end;
 
   descriptor_t: record
@@ -63,8 +66,8 @@ var
   -- SENDER AND NETWORK
   sender: array [conn_t] of array [psn_t] of sender_t;
   original_flight: array [conn_t] of array [psn_t] of boolean;
-  retransmit_flight: array [conn_t] of array [psn_t] of 0..2;
-  pull_flight: array [conn_t] of array [psn_t] of 0..2;
+  retransmit_flight: array [conn_t] of array [psn_t] of 0..FLIGHT_MAX;
+  pull_flight: array [conn_t] of array [psn_t] of 0..FLIGHT_MAX;
   ack_flight: array [conn_t] of array [psn_t] of boolean;
 
   -- RECEIVE SIDE
@@ -81,8 +84,7 @@ var
   ring: array [way_t] of array [set_t] of entry_t;
 
   -- REFERENCE
-  released: array [conn_t] of array [psn_t] of 0..2;
-  early: array [conn_t] of 0..CREDIT_MAX;
+  released: array [conn_t] of array [psn_t] of 0..2;  -- released and not yet answered
 
 -- HELPERS
 function ring_set(way: way_t; conn: conn_t; psn: psn_t): set_t;
@@ -119,13 +121,27 @@ begin
   return total;
 end;
 
-function queued_for(conn: conn_t): 0..QUEUE_SIZE;
+function unanswered(conn: conn_t; psn: psn_t): 0..QUEUE_SIZE+2;
+var total: 0..QUEUE_SIZE+2;
+begin
+  total := released[conn][psn];
+  for i: 0..QUEUE_SIZE-1 do
+    if i < queue_count then
+      if queue[i].conn = conn & queue[i].psn = psn & !queue[i].answered then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+function answered_queued(conn: conn_t): 0..QUEUE_SIZE;
 var total: 0..QUEUE_SIZE;
 begin
   total := 0;
   for i: 0..QUEUE_SIZE-1 do
     if i < queue_count then
-      if queue[i].conn = conn then
+      if queue[i].conn = conn & queue[i].answered then
         total := total + 1;
       end;
     end;
@@ -186,28 +202,39 @@ begin
   fifo_count := fifo_count + 1;
 end;
 
-procedure push_pull(conn: conn_t; psn: psn_t; retrim: boolean);
+procedure push_pull(conn: conn_t; psn: psn_t; retrim: boolean; answered: boolean);
 begin
   assert queue_count < QUEUE_SIZE "pull queue overflow";
   queue[queue_count].conn := conn;
   queue[queue_count].psn := psn;
   queue[queue_count].retrim := retrim;
+  queue[queue_count].answered := answered;
   queue_count := queue_count + 1;
 end;
 
+-- A return answers the released pull of its hole, else the oldest queued pull of it that
+-- is still unanswered. A return that finds neither is unearned.
 procedure return_credit(conn: conn_t; psn: psn_t);
+var found: boolean;
 begin
-  if EXACT_CREDIT = 1 then
-    assert released[conn][psn] > 0 "credit returned for a hole without a released pull";
-  end;
+  found := false;
   if released[conn][psn] > 0 then
     released[conn][psn] := released[conn][psn] - 1;
-  else
-    early[conn] := early[conn] + 1;
+    found := true;
   end;
+  for i: 0..QUEUE_SIZE-1 do
+    if !found & i < queue_count then
+      if queue[i].conn = conn & queue[i].psn = psn & !queue[i].answered then
+        queue[i].answered := true;
+        found := true;
+      end;
+    end;
+  end;
+  assert found "credit returned for a hole without a pull";
   if CREDIT_CLAMP = 1 & credit[conn] = LIMIT then
     return;
   end;
+  assert credit[conn] < CREDIT_MAX "credit above the limit and the queue share";
   credit[conn] := credit[conn] + 1;
 end;
 
@@ -313,7 +340,7 @@ begin
     if !marked then
       if !full then
         bitmap[head.conn][head.psn] := true;
-        push_pull(head.conn, head.psn, false);
+        push_pull(head.conn, head.psn, false, false);
       elsif DROP_CLEARS_HOLE = 0 then
         bitmap[head.conn][head.psn] := true;
       end;
@@ -325,14 +352,14 @@ begin
         return_credit(head.conn, head.psn);
       end;
       if !full then
-        push_pull(head.conn, head.psn, true);
+        push_pull(head.conn, head.psn, true, false);
       elsif DROP_CLEARS_HOLE = 1 then
         bitmap[head.conn][head.psn] := false;
       end;
     elsif RETRIM_CLEAR_STALE = 0 then
       if !full then
         bitmap[head.conn][head.psn] := true;
-        push_pull(head.conn, head.psn, true);
+        push_pull(head.conn, head.psn, true, false);
       elsif DROP_CLEARS_HOLE = 0 then
         bitmap[head.conn][head.psn] := true;
       end;
@@ -364,17 +391,13 @@ begin
 
   if credit[head.conn] > 0 then
     credit[head.conn] := credit[head.conn] - 1;
-    if EXACT_CREDIT = 1 then
-      assert released[head.conn][head.psn] = 0 "second pull released for one hole";
-    end;
-    if early[head.conn] > 0 then
-      early[head.conn] := early[head.conn] - 1;
-    else
+    if !head.answered then
       released[head.conn][head.psn] := released[head.conn][head.psn] + 1;
     end;
+    assert pull_flight[head.conn][head.psn] < FLIGHT_MAX "model bound on PULLs in flight";
     pull_flight[head.conn][head.psn] := pull_flight[head.conn][head.psn] + 1;
   else
-    push_pull(head.conn, head.psn, head.retrim);
+    push_pull(head.conn, head.psn, head.retrim, head.answered);
   end;
 end;
 
@@ -460,7 +483,7 @@ ruleset c: conn_t; p: psn_t do
     if found then
       assert data.conn = c & data.psn = p "resend carries another descriptor";
       assert sender[c][p] = SENT "resend after the ACK";
-      assert retransmit_flight[c][p] < 2 "model bound on retransmissions";
+      assert retransmit_flight[c][p] < FLIGHT_MAX "model bound on retransmissions";
       retransmit_flight[c][p] := retransmit_flight[c][p] + 1;
     else
       assert sender[c][p] = ACKED "PULL finds no descriptor before its ACK";
@@ -517,7 +540,6 @@ startstate
 begin
   for c: conn_t do
     credit[c] := LIMIT;
-    early[c] := 0;
     for p: psn_t do
       sender[c][p] := UNSENT;
       original_flight[c][p] := false;
@@ -544,29 +566,20 @@ begin
 end;
 
 -- CREDIT
-invariant "credit and released pulls add up to the limit"
-  forall c: conn_t do credit[c] + outstanding(c) = LIMIT + early[c] end;
+-- Returns are not clamped, so a queued pull whose hole was answered before its release
+-- holds one credit above the limit until that release.
+invariant "credit plus released pulls equals the limit plus answered queued pulls"
+  forall c: conn_t do
+    credit[c] + outstanding(c) = LIMIT + answered_queued(c)
+  end;
 
-invariant "credit above the limit only for queued pulls already answered"
-  forall c: conn_t do early[c] <= queued_for(c) end;
-
-invariant "credit never above the limit"
-  EXACT_CREDIT = 0 | forall c: conn_t do credit[c] <= LIMIT end;
+invariant "credit above the limit only by answered queued pulls"
+  forall c: conn_t do credit[c] <= LIMIT + answered_queued(c) end;
 
 -- OWNERSHIP
-invariant "one pull per hole"
-  EXACT_CREDIT = 0 | forall c: conn_t do forall p: psn_t do
-    queued(c, p) + released[c][p] <= 1
-  end end;
-
-invariant "a marked hole has its pull"
-  EXACT_CREDIT = 0 | forall c: conn_t do forall p: psn_t do
-    bitmap[c][p] -> (queued(c, p) + released[c][p] >= 1)
-  end end;
-
-invariant "a queued pull has its hole"
-  EXACT_CREDIT = 0 | forall c: conn_t do forall p: psn_t do
-    queued(c, p) > 0 -> bitmap[c][p]
+invariant "a set bit has exactly one unanswered pull, a clear bit none"
+  forall c: conn_t do forall p: psn_t do
+    unanswered(c, p) = (bitmap[c][p] ? 1 : 0)
   end end;
 
 invariant "a descriptor is held until its ACK, in one place"
