@@ -1,0 +1,12 @@
+source [file dirname [info script]]/setup.tcl
+set stage_dir $::env(STAGE_DIR)
+
+# VIEWS
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(STAGE_OUTPUT)
+write_def $stage_dir/$top.def
+write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $stage_dir/$top.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$top.spef

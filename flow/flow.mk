@@ -1,0 +1,138 @@
+# FLOW STAGES
+# Each stage writes under build/flow/STAGE and runs again only when the content of its inputs changes.
+# A stage's inputs.sha256 holds the hashes of its scripts, settings and upstream results, and is rewritten
+# only when that content differs, so file dates alone never start a stage.
+
+FLOW_DIR := flow
+FLOW_BUILD := build/flow
+DESIGN_TOP := lre
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# SETTINGS BY STAGE
+CORE_PERIOD_PS := 888.9
+CORE_UTILIZATION := 52
+BITMAP_BANK_PATTERN := *u_bitmap_engine*
+PACER_BANK_PATTERN := *u_pacer*
+OFF_CHAIN_PATTERNS := *meta_q*
+PLACE_DENSITY := 0.65
+
+FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS=slow
+OPENROAD := openroad -no_init -exit
+FLOW_COMMON := $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)
+
+SYNTH_INPUTS = design.json $(DESIGN_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/platform.tcl
+SYNTH_SETTINGS = $(CORE_PERIOD_PS)
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/$(DESIGN_TOP).v $(FLOW_COMMON) $(FLOW_DIR)/floorplan_stage.tcl \
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/pdn.tcl \
+  $(FLOW_DIR)/reserve_m7.tcl
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(BITMAP_BANK_PATTERN) $(PACER_BANK_PATTERN) $(OFF_CHAIN_PATTERNS)
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl \
+  $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl
+PLACE_SETTINGS = $(PLACE_DENSITY)
+CTS_INPUTS = $(FLOW_BUILD)/place/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/cts.tcl \
+  $(FLOW_DIR)/balance_tx.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/route.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_256x34 fakeram_256x128,$(KIT_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The hash of a stage's inputs is written anew only when it changes.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage runs in its own folder, records its time, and moves its result into place only on success.
+define run_stage
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	( $(3) ) > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1)/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_BUILD)/$(1)/time.txt; \
+	cat $(FLOW_BUILD)/$(1)/time.txt
+	@mv $(FLOW_BUILD)/$(1)/$(2).new $(FLOW_BUILD)/$(1)/$(2)
+endef
+
+.PHONY: synth floorplan place cts route final check-floorplan check-constraints FORCE
+FORCE:
+
+synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
+place: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
+cts: $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
+route: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
+final: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/synth/inputs.sha256
+	$(call run_stage,synth,$(DESIGN_TOP).v,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/synth CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
+	  DESIGN_FILES="$(DESIGN_FILES)" STAGE_OUTPUT=$(FLOW_BUILD)/synth/$(DESIGN_TOP).v.new yosys -c $(FLOW_DIR)/synth.tcl)
+
+# FLOORPLAN, TAPS, GRID AND M7 RESERVATION
+$(FLOW_BUILD)/floorplan/inputs.sha256: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb: $(FLOW_BUILD)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,$(DESIGN_TOP).odb,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/floorplan \
+	  STAGE_INPUT=$(FLOW_BUILD)/synth/$(DESIGN_TOP).v STAGE_OUTPUT=$(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb.new \
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) BITMAP_BANK_PATTERN='$(BITMAP_BANK_PATTERN)' \
+	  PACER_BANK_PATTERN='$(PACER_BANK_PATTERN)' OFF_CHAIN_PATTERNS='$(OFF_CHAIN_PATTERNS)' \
+	  $(OPENROAD) $(FLOW_DIR)/floorplan_stage.tcl)
+
+# PLACEMENT WITH REPAIR
+$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(FLOW_BUILD)/place/$(DESIGN_TOP).odb: $(FLOW_BUILD)/place/inputs.sha256
+	$(call run_stage,place,$(DESIGN_TOP).odb,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/place \
+	  STAGE_INPUT=$(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb STAGE_OUTPUT=$(FLOW_BUILD)/place/$(DESIGN_TOP).odb.new \
+	  PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) $(FLOW_DIR)/place.tcl)
+
+# CLOCK TREES WITH TIMING REPAIR
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$(CTS_INPUTS),)
+
+$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb: $(FLOW_BUILD)/cts/inputs.sha256
+	$(call run_stage,cts,$(DESIGN_TOP).odb,\
+	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/place/$(DESIGN_TOP).odb \
+	    STAGE_OUTPUT=$(FLOW_BUILD)/cts/tree.odb $(OPENROAD) $(FLOW_DIR)/cts.tcl && \
+	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/cts/tree.odb FLOW_CORNERS=fast \
+	    CLOCK_TREE_BUILT=1 REPAIR=hold STAGE_OUTPUT=$(FLOW_BUILD)/cts/hold.odb $(OPENROAD) $(FLOW_DIR)/repair.tcl && \
+	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/cts/hold.odb \
+	    CLOCK_TREE_BUILT=1 REPAIR=setup STAGE_OUTPUT=$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb.new $(OPENROAD) $(FLOW_DIR)/repair.tcl)
+
+# ROUTING
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),)
+
+$(FLOW_BUILD)/route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/route/inputs.sha256
+	$(call run_stage,route,$(DESIGN_TOP).odb,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/route CLOCK_TREE_BUILT=1 \
+	  STAGE_INPUT=$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb STAGE_OUTPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb.new \
+	  $(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+# FINAL VIEWS AND GDS
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$(FINAL_INPUTS),)
+
+$(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/final/inputs.sha256
+	$(call run_stage,final,$(DESIGN_TOP).odb,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/final CLOCK_TREE_BUILT=1 \
+	  STAGE_INPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb STAGE_OUTPUT=$(FLOW_BUILD)/final/$(DESIGN_TOP).odb.new \
+	  $(OPENROAD) $(FLOW_DIR)/final.tcl && \
+	  klayout -zz -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(FLOW_BUILD)/final/$(DESIGN_TOP).def \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top_name=$(DESIGN_TOP) \
+	    -rd out_file=$(FLOW_BUILD)/final/$(DESIGN_TOP).gds -r $(FLOW_DIR)/stream_gds.py)
+
+# CHECKS
+check-floorplan: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
+	$(FLOW_ENV) PLACED_DB=$< $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+
+check-constraints: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
+	$(FLOW_ENV) PLACED_DB=$< CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/check_constraints.tcl
+	$(FLOW_ENV) PLACED_DB=$< CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC) $(OPENROAD) $(FLOW_DIR)/check_constraints.tcl

@@ -1,0 +1,19 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/routing.tcl
+set stage_dir $::env(STAGE_DIR)
+
+# GLOBAL ROUTE
+tee -file $stage_dir/congestion.txt [list global_route -congestion_report_file $stage_dir/congestion.rpt -verbose]
+estimate_parasitics -global_routing
+write_db $stage_dir/global.odb
+
+# FILL
+# Filler cells go in before detailed routing, so the router sees their rails. Decap cells are left out because
+# their M1 shapes may crowd the routes.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+check_placement
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/platform.tcl
+set_thread_count 8
+
+# LIBERTY
+# A session loads one corner unless told otherwise. With both loaded, OpenSTA gives cfg_clk the slow latency up to
+# the divider at the fast corner too, and hold repair then mends misses that no single corner has.
+set corners $::env(FLOW_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [cell_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# DESIGN
+set top $::env(DESIGN_TOP)
+set input $::env(STAGE_INPUT)
+if {[file extension $input] eq ".v"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $input
+  link_design $top
+} else {
+  read_db $input
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONSTRAINTS
+# After the tree is built the SDC propagates every clock and takes port budgets from the mean clock arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FUNC_SDC)
+set_dont_use $dont_use_cells
+
+# PARASITICS
+source $platform_dir/setRC.tcl
+# The platform leaves M8 and M9 without resistance, which stops grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
