@@ -36,3 +36,10 @@ check-cases:
 	rm -rf build/cases-check
 	python3 model/gen_cases.py --out build/cases-check
 	diff -r tests/cases build/cases-check
+
+# Layout picture of the placed design for the README
+.PHONY: picture
+picture: build/flow/place/lre.odb
+	mkdir -p build/picture
+	PICTURE_DB=build/flow/place/lre.odb PICTURE_DUMP=build/picture/placed.txt openroad -no_init -exit flow/picture_dump.tcl > build/picture/dump.log
+	$${PYTHON_EXE:-python3} flow/picture.py build/picture/placed.txt doc/images/placed.png

@@ -1,1 +1,5 @@
-run,commit,stage,core_wns_ps,core_tns_ps,hold_wns_ps,overflow,drc,cells,std_cell_area_um2,utilization_pct,record
+run,rtl_commit,flow_commit,stage,core_wns_ps,core_tns_ps,hold_wns_ps,overflow,drc,instances,std_cell_area_um2,utilization_pct,record
+synth-1,fce93ff,6d8a97c,synthesis,,,,,,55245,7044,,001-first-placement.rst
+place-1,fce93ff,6d8a97c,global placement and repair,5.6,0,23.7,0,,54743,7795,51.5,001-first-placement.rst
+synth-2,e1d5f16,6d8a97c,synthesis,,,,,,56963,7223,,001-first-placement.rst
+place-2,e1d5f16,6d8a97c,global placement and repair,9.7,0,23.6,0,,56119,7962,51.3,001-first-placement.rst
