@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tests/tests.mk
 include model/model.mk
 include flow/flow.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/lre.toml
 

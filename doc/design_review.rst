@@ -3,10 +3,11 @@ Sualocin-LRE design review
 ==========================
 
 The plan was reviewed before any design work by working concrete cases through it and recomputing its budgets. Findings
-R1 to R13 come from that review. A second reading of the fixed plan found six more cases, S1 to S6. Every fix is part of
-the design in *Sualocin-LRE specification*, which also says where the design as built departs from the plan. Those
-departures have not yet had a review of their own. They are the masked bitmap write, the credit return queues, the
-pull queue's stop threshold, and the lookup and relocation rules of the replay ring.
+R1 to R13 come from that review. A second reading of the fixed plan found six more cases, S1 to S6, and the model check
+of the protocol found M1. Every fix is part of the design in *Sualocin-LRE specification*, which also says where the
+design as built departs from the plan. Those departures have not yet had a review of their own. They are the masked
+bitmap write, the credit return queues, the pull queue's stop threshold, the lookup and relocation rules of the replay
+ring, the credit rules that fix M1 and the four-stage pacer bank.
 
 A bench run is named by its plusargs, and every one named here passes. The two Murphi models run under make model and
 find no error. A flow check or run that has not yet been made on this design is marked planned.
@@ -29,7 +30,8 @@ find no error. A flow check or run that has not yet been made on this design is 
      - TRIM_RETX on a set bit returns one credit and LANDED on a clear bit returns nothing, so every released pull is
        answered by exactly one return.
      - test=credit, 16 retrims of one PSN and then LANDED at limit 16, credit back to 16 and 17 pulls released and
-       17 credits returned in the pacer word. Model messages, where switching the rule off breaks the credit invariant.
+       17 credits returned in the pacer word. Model messages, where a set bit gets two unanswered pulls with the rule
+       switched off.
    * - R2
      - A full pull queue deadlocks the engine. Pulls without credit fill the queue, the next TRIM stalls the bitmap
        engine, and the LANDED records that would return credit wait behind it. The FIFOs fill and drop, and the lost
@@ -38,7 +40,8 @@ find no error. A flow check or run that has not yet been made on this design is 
      - No receive-side record waits for the queue. A pull that finds it full is dropped and counted, and the sender's
        retransmission timer recovers the packet (the hole itself is handled as in S5).
      - test=incast, limit 1 and 600 TRIMs fill the queue while LANDED records go on, until every queued pull has left
-       and credit is back at the limit. Model messages, whose progress check fails with the rule switched off.
+       and credit is back at the limit. Model messages passes with the rule switched off, because at its size the
+       queue is never full while a record needs an entry.
    * - R3
      - The stated rates do not hold. Two lanes at 1.0 GHz deliver at most 1.78 records per core cycle, so a rate of 2.0
        cannot be measured in the workload run. Two new holes per cycle overrun a queue that takes one push per cycle.
@@ -138,7 +141,7 @@ find no error. A flow check or run that has not yet been made on this design is 
      - Every lookup also compares both buffer entries, a write in progress and a relocation in flight. An ACK deletes a
        buffered descriptor and counts as found, and a PULL resends it from the buffer.
      - test=replay, ACK and PULL for descriptors waiting in the input buffer under a flood of lookups. Model
-       messages, where an ACK misses a buffered descriptor with the compare switched off.
+       messages, where an ACK finds no descriptor on its first arrival with the compare switched off.
    * - S2
      - A credit merge entry overflows. Each lane has one entry per pacer bank, where a return that lost to a release
        waits. Lane 0 brings a LANDED of connection 0 and then one of connection 4, both of pacer bank 0, while releases
@@ -151,7 +154,8 @@ find no error. A flow check or run that has not yet been made on this design is 
        the newest entry belongs to another connection. A single entry, as first built, held the capacity run to 1.59
        records per cycle.
      - test=credit, returns of connections 0 and 4, 8 and 12, 16 and 20 on pacer bank 0 with releases, credit exact.
-       test=capacity, MERGE_STALLS 0 at two records per cycle. Model pipeline, with the plan's single entry.
+       test=capacity, MERGE_STALLS 0 at two records per cycle. Model pipeline, with return queues of two entries,
+       which overflow when the full check is removed.
    * - S3
      - The pull queue cannot write fast enough. The write stage must take a requeue and two new pulls per cycle, but
        the prefetch reads one of the two single-port banks in every cycle, which leaves one bank for writes. With
@@ -161,8 +165,9 @@ find no error. A flow check or run that has not yet been made on this design is 
      - Pops, and therefore requeues, stop while the eight-entry write stage holds three or more pulls, so both banks
        take writes. The write stage takes three pulls per cycle, in the order requeue, lane 0, lane 1. A pull is
        dropped only when all 512 entries are taken.
-     - test=incast, the queue filled by deferred pulls with new pulls arriving, and two pushes per cycle. Model
-       pipeline, which overflowed a three-entry stage when run with a queue of 8.
+     - test=incast, the queue filled by deferred pulls with new pulls arriving, and two pushes per cycle. An earlier
+       version of model pipeline overflowed a three-entry stage when run with a queue of 8. The present model's queue
+       of 3 never reaches the stop count.
    * - S4
      - A lane reset clears the write pointer and the read side's synchronizer stages asynchronously, at any time
        relative to core_clk, while the decoder may be reading. The read side can then capture a pointer change that is
@@ -194,3 +199,18 @@ find no error. A flow check or run that has not yet been made on this design is 
        is counted.
      - test=replay, five descriptors of one set counted once in SET_FULL_WAITS, and a full ring of 1,024 descriptors
        with entries freed by software
+   * - M1
+     - A timer retransmission that lands while its pull is queued loses a credit. With a limit of 1 and the credit at
+       1, a TRIM queues a pull that waits behind pulls of other connections. The sender's timer resends the packet and
+       it lands. Its LANDED finds the bit set and returns a credit, which the clamp at the limit drops. The queued pull
+       is released later (credit 0), its PULL finds the descriptor already acknowledged, and nothing answers it, so
+       the connection has lost its only credit. A TRIM_RETX on a clear bit, which acted as a TRIM, also marked an
+       answered hole again and queued a pull that nothing would answer.
+     - high
+     - TRIM_RETX on a clear bit is stale. It queues nothing, leaves the bit clear and is counted in STALE_LANDINGS.
+       Credit returns are not clipped at the limit, so the credit exceeds it only by queued pulls whose hole was
+       already answered, and the pacer word's credit field has 10 bits. The model fails with either rule alone.
+     - test=credit, the timer case on connections 52 and 53, where a timer retransmission lands while its pull waits
+       behind circulating pulls, the credit passes the limit until that pull is released, and a later TRIM_RETX of
+       connection 53 is stale. Model messages, with the timer free to fire while a pull is queued. Model pipeline,
+       whose copies with a clip or the old TRIM_RETX bit write fail.

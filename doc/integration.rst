@@ -15,15 +15,16 @@ The engine is correct only while the transport keeps these rules.
 - Connections are numbered 0 to 511 and PSNs wrap at 2^24. The wrap itself is harmless.
 - The transmit scheduler hands over each descriptor once. A second descriptor with the same connection and PSN must not
   be offered while the first is held, because the ring then keeps both and serves either.
-- Every packet that was pulled is answered by exactly one LANDED or TRIM_RETX. Each answer returns the credit that its
-  pull used.
+- Every retransmission reaches the block as exactly one LANDED or TRIM_RETX, whether a pull or the sender's timer caused
+  it. An answer that finds its hole marked returns one credit, and one that finds it clear is counted as stale and
+  returns nothing.
 - The two inbound lanes are not ordered with respect to each other. Records of one lane are processed in their order.
   The round trip between a trim and the retransmission that it causes keeps the records of one PSN in their natural
   order.
-- The sender's retransmission timer does not resend a packet whose pull may still wait in our pull queue. Its timeout
-  must therefore exceed the longest time a pull waits for credit plus the round trip. Otherwise the LANDED of the
-  timer's retransmission returns a credit that no released pull used, the queued pull is released later and never
-  answered, and the connection loses one credit for good. The model check of the protocol found this case.
+- The sender's retransmission timer does not resend a packet while an earlier copy of it, its trimmed header, or a
+  PULL or ACK for it is still on the way, so its timeout must exceed the round trip. It may resend while the packet's
+  pull waits in our pull queue. The landing then returns the credit of that pull early, and the PULL, once released,
+  reaches the sender after the ACK and is counted there as stale.
 
 Records that the block drops, at a full FIFO or for bad parity, lose whatever credit they carried. Software can read a
 connection's pacer word, which counts its pulls released, pulls deferred and credits returned, and write it again to
@@ -35,9 +36,10 @@ Pull queue full
 The pull queue holds 512 pulls. When it is full, a new hole is not kept and its pull is dropped and counted. The
 sender's own retransmission timer then resends the packet. If that retransmission lands, the engine counts a stale
 landing and returns no credit, which is correct because no pull was released. If it is trimmed again, the TRIM_RETX
-creates a new hole and a new pull. A TRIM_RETX whose pull finds the queue full returns its credit and clears its hole,
-and the sender's timer takes over in the same way. Receive-side records never wait for the queue, so a full queue costs
-recovery time but never stalls the engine.
+finds the bit clear and is counted as a stale landing, so no new hole is made and the timer resends the packet again. A
+TRIM_RETX whose pull finds the queue full returns its credit and clears its hole, and the sender's timer takes over in
+the same way. Receive-side records never wait for the queue, so a full queue costs recovery time but never stalls the
+engine.
 
 Replay ring capacity
 ====================

@@ -230,7 +230,8 @@ hold at its pins.
 
 The resets are asynchronous and each goes to a reset synchronizer. Each must stay asserted for at least four cycles of
 its own clock and four core_clk cycles. The core side sees a lane reset through a two-flop synchronizer, so a lane reset
-shorter than three core_clk periods may reset only the capture logic and leave the FIFO's contents. test_mode and
+shorter than three core_clk periods may reset only the capture logic and leave the FIFO's contents. A record that the
+capture flops hold when rst_rxN_n falls is discarded, neither written into the FIFO nor counted as a drop. test_mode and
 scan_en are static in each mode.
 
 Formats
@@ -502,8 +503,8 @@ the command. Software must not change them while BUSY is 1.
        to 4 equal to the bank and bits 3 to 0 equal to i. A write replaces all 64 bits.
    * - 1 pacer
      - [8:0] connection, [11:9] ignored
-     - [7:0] credit, [15:8] limit, [31:16] pulls released, [47:32] pulls deferred, [63:48] credits returned. The three
-       counts wrap. A write replaces all 64 bits as written, even a credit above the limit.
+     - [9:0] credit, [17:10] limit, [31:18] pulls released, [47:32] pulls deferred, [63:48] credits returned. The
+       three counts wrap, the first at 2^14. A write replaces all 64 bits as written, even a credit above the limit.
    * - 2 replay ring
      - [9:8] bank, [7:0] set, [11:10] ignored
      - a read gives [63] occupied, [32:24] the stored connection and [23:0] the stored PSN, other bits 0. The tag
@@ -513,7 +514,8 @@ the command. Software must not change them while BUSY is 1.
      - BUSY never rises, a read sets both data registers to 0 and a write does nothing
 
 The pacer word's counts advance when a pull of that connection is released, when one is deferred and when a credit
-return for that connection reaches the word, whether or not the limit clips it.
+return for that connection reaches the word. The credit can read above the limit while pulls of the connection whose
+holes were already answered wait in the queue (see *Sualocin-LRE specification*, section Pacer).
 
 Counters
 --------
@@ -571,7 +573,7 @@ read 0.
      - TRIM records that found their bit set
    * - 0x144
      - STALE_LANDINGS
-     - LANDED records that found their bit clear
+     - LANDED and TRIM_RETX records that found their bit clear
    * - 0x148
      - PULLS_DROPPED
      - pulls not queued because the queue was full
@@ -665,10 +667,9 @@ The table gives the outcome wherever two requests can meet on one address or res
      - all three are accepted, in the order requeue, lane 0, lane 1
    * - a credit return and a release on one pacer bank or word
      - the return is applied first and the release waits in the queue's prefetch stage. A release of the same
-       connection sees the returned credit, clipped at the limit.
+       connection sees the returned credit.
    * - returns from both lanes' queues on one pacer word
-     - the two queues take turns, and both returns are applied. The order is free, because clipping after each sum gives
-       the same credit.
+     - the two queues take turns, and both returns are applied. The order is free, because the sum is the same.
    * - a pull of a connection that is deferred while a later pull of it is released
      - the later pull leaves first. Pulls of one connection otherwise leave in queue order.
    * - a PULL or ACK and a descriptor write on one replay set
@@ -704,7 +705,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - an indirect access to the pacer against traffic
      - the access enters the state bank's pipeline in order with the releases and returns already issued to it. Returns
        still waiting in a return queue are applied after it, so a read may not yet show them and a written credit is
-       raised by them, clipped at the written limit.
+       raised by them, also above the written limit.
    * - an indirect access to the replay ring against traffic
      - desc_ready and the send-side queues close, the queues, the pipeline and the input buffer drain (a descriptor
        waiting on a full set does not block it), and then the access is made

@@ -142,10 +142,10 @@ more than one cycle. Records of one lane are processed in their order.
 
 An issued record goes into its bank's input flops, which drive the register file's read and write at the same edge.
 The write changes only the record's bit, through the macro's bit write mask, so its data never depends on the read. The
-value is decided at issue: a TRIM writes 1 only when it has reserved a pull queue entry, a TRIM_RETX writes 1 when it
-has reserved one and 0 otherwise, and a LANDED writes 0. The read returns the word as it was before that edge, and the
-old bit reaches the decision stage one cycle later. A record to the same word at any later edge, from either lane, reads
-the updated bit, so the bitmap needs no forwarding register. This relies on the register file returning the old word
+value is decided at issue. A TRIM writes 1 only when it has reserved a pull queue entry, a TRIM_RETX writes nothing
+when it has reserved one and 0 otherwise, and a LANDED writes 0. The read returns the word as it was before that edge,
+and the old bit reaches the decision stage one cycle later. A record to the same word at any later edge, from either
+lane, reads the updated bit, so the bitmap needs no forwarding register. This relies on the register file returning the old word
 when a read and a write of one address meet at an edge, as our model of it does.
 
 The plan had a read-modify-write with a forwarding register per bank. The masked write saves that 64-bit register, its
@@ -179,8 +179,8 @@ old bit and from that reservation.
      - clear the bit, return one credit, count the pull as dropped
    * - TRIM_RETX
      - 0
-     - set the bit, queue a pull with retrim set
-     - leave the bit clear, count the pull as dropped
+     - count a stale landing, give the entry back
+     - count a stale landing
    * - LANDED
      - 1
      - clear the bit, return one credit
@@ -191,8 +191,11 @@ old bit and from that reservation.
      - count a stale landing
 
 A pull that cannot be queued leaves no marked hole. The sender's retransmission timer will resend that packet, and a
-marked bit would then return a credit that no released pull had used. Every credit returned therefore answers exactly
-one released pull, from the LANDED or the TRIM_RETX of its retransmission.
+marked bit would then return a credit that no pull had used. A TRIM_RETX on a clear bit finds its hole already
+answered, by the landing of a timer retransmission or by a dropped pull, so it queues nothing and STALE_LANDINGS counts
+it with the stale LANDED records. Every credit returned therefore answers exactly one pull of its hole, from the LANDED
+or the TRIM_RETX of a retransmission. That pull has normally been released, but when the sender's timer resent the
+packet it may still wait in the queue (see Pacer).
 
 No receive-side record ever waits for the pull queue. LANDED records are the main source of credit, and a pull needs
 credit, so a LANDED that waited for queue space could stall the engine for good.
@@ -264,14 +267,26 @@ of the pull queue and counts it as deferred. A later pull of the same connection
 
 Each state bank makes one operation per cycle, in this order of precedence: sweep, indirect access, credit return,
 release. The two lanes' return queues of a bank take turns. The head of the pull queue is popped only when its bank has
-no return waiting and the output queue has room for every pull in the pipeline. A bank's pipeline registers the
-address, reads the word, modifies it and writes it two edges after the read. The register file returns the old word for
-a read one or two cycles behind a write to the same word, so each bank forwards the results of the two operations ahead
-of it.
+no return waiting and the output queue has room for every pull in the pipeline.
 
-A return adds its count and clips the credit at the limit. A connection whose limit is 0 never releases, and its pulls
-circulate in the queue until software raises the limit. Software rewrites a connection's state word through the
-indirect access. This recovers credit that was lost with records dropped at a full FIFO or with a bad parity.
+A bank's pipeline has four stages. The read stage registers the address and reads the register file. The fetch stage
+registers the word, the modify stage computes the new word from flops, and the write stage writes it. The register file
+returns the old word for a read up to three cycles behind a write to the same word, so there are three forwarding
+sources. The fetch stage takes the results two and three operations ahead from the write register and the register
+behind it, and the modify stage takes the result one operation ahead from the write register. A release decides on
+credit in the fetch stage, from the fetched credit, or from the new credit in the modify stage when the operation just
+ahead addresses the same word. The modify stage then applies that registered decision.
+
+A return adds its count to the credit and is not clipped at the limit. When the sender's timer resends a packet whose
+pull still waits in the queue, its landing returns a credit before that pull is released, and the credit can then
+exceed the limit until the release. Credit exceeds the limit only by the connection's queued pulls whose hole has
+already been answered, and each of them is released later and answered by nothing. The credit field has 10 bits, so a
+limit of at most 255 and a queue of 512 cannot make it wrap. With a limit of 0, a connection releases only pulls whose
+hole has already been answered, and its other pulls circulate in the queue until software raises the limit.
+
+Software reads and rewrites a connection's state word through the indirect access. This recovers credit that was lost
+with records dropped at a full FIFO or with a bad parity. The access takes one cycle of the bank and passes its four
+stages like any other operation, so the pacer finishes it 5 core cycles after the request when no sweep is running.
 
 Replay ring
 ===========
@@ -565,68 +580,95 @@ A PULL reaches the pins as the first descriptor beat 7 cycles after its FIFO pop
 Model checks
 ============
 
-The protocol is model-checked in Murphi. make model runs two models with rumur, and its last run found no error in
-either.
+The protocol is model-checked in Murphi. make model runs two models with rumur on four threads, and its last run found
+no error in either.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 20 20
+   :widths: 14 50 18 18
 
    * - Model
      - Size
      - States
      - Time
    * - messages
-     - 2 connections of 2 PSNs, limit 1, a record FIFO of 2, a pull queue of 1, an input buffer of 2, a ring of 2 sets
+     - 2 connections of 1 PSN, limit 1, a record FIFO of 2, a pull queue of 2, an input buffer of 2, a ring of 2 sets
        in 2 ways with a hash per way
-     - 517,369
-     - 30 s
+     - 126,725
+     - 4 s
    * - pipeline
-     - 3 connections of 2 PSNs, 2 lanes, 2 bitmap banks of 2 words, 2 pacer banks, 3 records per run, a pull queue of 3
-       with a write stage of 3 that stops pops at 2
-     - 386,818
-     - 128 s
+     - 3 connections of 2 PSNs, 2 lanes, 2 bitmap banks of 2 words, 2 pacer banks, return queues of 2 entries, a pull
+       queue of 3 with the write stage of 8 that stops pops at 3, 3 records per run
+     - 808,097
+     - 103 s
 
-The message model holds the sender, the network, the bitmap, the pacer and the replay ring at the message level. It
-checks credit, one pull per hole, one copy of each descriptor until its ACK, and that every PSN is finally acknowledged
-with all credit back. Each rule in the table was forced by a counterexample when it was switched off, and a bench run
-covers it.
+The message model holds the sender, the network, the record FIFO, the bitmap, the pull queue, the pacer and the replay
+ring at the message level. The sender's timer may resend a packet whenever nothing of that PSN is in the network, also
+while its pull waits in the queue. A message that a state does not expect is an error, for example a PULL or an ACK for
+a PSN never sent, or an ACK that finds no descriptor on its first arrival. The model checks that the credit plus the
+released pulls not yet answered equals the limit plus the queued pulls already answered, that a set bit has exactly
+one unanswered pull and a clear bit none, and that a descriptor is held in exactly one place from its transmission to
+its ACK. It also checks that every PSN is finally acknowledged with all credit back and the queue empty. Two connections
+of two PSNs did not finish in five minutes, so make model runs one PSN per connection. The same model with one
+connection of two PSNs, which covers the order of PSNs within a connection, was run once outside make model and found
+no error in 88,711 states.
+
+Each rule in the table below was switched off in a copy of the message model, and the copy failed as shown.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 44 16
 
    * - Rule
-     - Counterexample without it
+     - Failure without it
      - Review case
    * - TRIM_RETX on a set bit returns one credit
-     - a credit leaks and one pull per hole no longer holds
+     - a set bit has two unanswered pulls
      - R1
-   * - no receive-side record waits for a full queue
-     - LANDED records stick behind a TRIM, and not every PSN is acknowledged
-     - R2
    * - a pull that cannot be queued leaves no hole
-     - a marked hole has no pull, and its landing returns an unearned credit
+     - a set bit has no unanswered pull
      - S5
    * - lookups compare the input buffer
-     - an ACK misses a buffered descriptor
+     - an ACK finds no descriptor on its first arrival
      - S1
+   * - TRIM_RETX on a clear bit is stale
+     - a PSN is never acknowledged with all credit back
+     - M1
+   * - credit returns are not clipped at the limit
+     - the credit invariant fails
+     - M1
 
-The writer had to decide two things. TRIM_RETX on a clear bit acts like TRIM, and returns clip at the limit. The model
-also showed a fault outside the block. When the sender's timer resends a packet whose pull still waits in our queue
-for credit, its LANDED returns a credit that no released pull used, and the queued pull, once released, is never
-answered. The connection then loses one credit for good. The model therefore lets the timer fire only when nothing for
-the PSN is in the network or in the pull queue, and the integration notes make that a rule of the transport.
+With a record that waits for a full pull queue, the model found no error, because at this size the queue is never full
+while a record needs an entry. R2 is therefore covered by the bench alone.
 
-The pipeline model steps the bitmap engine, the pull queue and the pacer cycle by cycle against a sequential
-reference. It checks the bitmap, the credit, queue order and capacity, and that records and returns drain. Run with a
-queue of 8 entries, it overflowed a three-entry write stage that stops pops at two, and a four-entry stage held. The
-RTL's stage holds eight entries and stops at three.
+The model found one fault in the rules as first written (M1 in *Sualocin-LRE design review*). When the sender's timer
+resends a packet whose pull still waits in our queue, the LANDED of that retransmission returns a credit before the
+pull is released. With returns clipped at the limit this credit was lost, and the pull, once released, was answered by
+nothing, so the connection kept one credit less for good. A TRIM_RETX on a clear bit, which then acted like a TRIM,
+marked an answered hole again and queued a pull that nothing would answer. The two rules at the end of the table fix
+this together, and the copies above show that either one alone fails. A timer that resends while an earlier copy of
+the packet or its PULL is still in the network is outside the model, and the integration notes exclude it.
 
-The pipeline model was written from the plan. It keeps the plan's forwarding register, its single merge entry per lane
-and pacer bank, and one level of pacer forwarding, so the masked bit write, the return queues and the second forwarding
-level are covered by the bench alone. The models leave out the outbound lanes, the lane FIFOs and resets, relocation in
-flight, and the order between the two lanes on the send side.
+The writer of the message model had to decide which pull an early return answers. It answers the released pull of its
+hole if there is one, else the oldest queued pull of that hole not yet answered, and a return that finds neither is an
+error.
+
+The pipeline model steps the bitmap engine, the return queues, the pull queue and the pacer's state banks cycle by
+cycle, with the stalls and forwarding of the RTL and with its tables scaled down. Two connections of one pacer bank
+fill a return queue of two entries. Against a sequential reference it checks every old bit read, every credit that a
+state bank reads, that no credit return is lost, that no return queue overflows and every answer reaches its own
+entry, that the pull queue keeps order and holds each pull once with an exact count of taken entries, and that records
+and returns drain. Copies without the lane 1 bank wait, without the return queue's full check or without the oldest
+forwarding source of a state bank fail, and so do copies with the old TRIM_RETX bit write or with a clip at the limit.
+An earlier version of this model, run with a queue of 8 entries, overflowed a write stage of three entries that stopped
+pops at two, and the RTL's write stage was sized from that case.
+
+The pipeline model's state banks have three stages, read, modify and write, with forwarding from the write register
+and the register behind it. The fetch stage of the RTL's four-stage bank, its third forwarding source and the release's
+early credit decision are covered by the bench alone. With a queue of 3 the write stage never reaches its stop count,
+so its bound of eight entries rests on the argument under Pull queue and on the bench. The models leave out the
+decoder, the outbound lanes, the lane FIFOs and resets, the sweep and the indirect access, loss in the network,
+relocation in flight, and the order between the two lanes on the send side.
 
 Floorplan
 =========
