@@ -123,8 +123,8 @@ so that the core side sees it. A lane reset also works with the lane clock stopp
 record written into the FIFO is the one captured at the later of two rx_fclkN edges, the fourth after the release and
 the second after the core side's lane clear ends. The lane clear ends four core_clk edges after the release. rst_cfg_n
 is released in cfg_clk, which runs only while the core domain is out of reset. Releasing rst_core_n no later than
-rst_cfg_n therefore gives the shortest start-up. A record or descriptor offered in the cycle in which a reset is
-asserted may be lost.
+rst_cfg_n therefore gives the shortest start-up. A descriptor offered in the cycle in which rst_core_n is asserted may be lost,
+and a record that a lane's capture flops hold when its reset falls is discarded without being counted.
 
 Lane timing
 ===========

@@ -866,6 +866,29 @@ module lre_tb;
     else rst_rx1_n = 1'b1;
   endtask
 
+  // A lane reset that falls between the capture edge of a record and the next
+  // lane edge, so the capture flops hold that record as the reset asserts
+  task automatic reset_after_record(input int which, input int cycles, input int lane, input logic [39:0] record);
+    lane_item_t item;
+    longint sent;
+    while (lane_queue[lane].size() != 0 || lane_busy[lane]) @(posedge core_clk);
+    sent = lane_sent[lane];
+    item.record = record;
+    item.gap = 0;
+    item.timed = 1'b0;
+    lane_queue[lane].push_back(item);
+    wait (lane_sent[lane] != sent);
+    if (lane == 0) @(posedge rx_fclk0);
+    else @(posedge rx_fclk1);
+    #((rx_ps[lane] / 4) * 1ps);
+    if (which == 2) rst_rx0_n = 1'b0;
+    else rst_rx1_n = 1'b0;
+    wait_cycles(cycles);
+    #(core_ps * 1ps / 3);
+    if (which == 2) rst_rx0_n = 1'b1;
+    else rst_rx1_n = 1'b1;
+  endtask
+
   // COMMAND INTERPRETER
   logic [31:0] snap_value [8];
   longint snap_cycle [8];
@@ -1304,6 +1327,10 @@ module lre_tb;
         "resetsend": begin
           void'($sscanf(line, "%s %d %d %d", op, value_a, value_b, lane));
           reset_send(value_a, value_b, lane);
+        end
+        "resetlast": begin
+          void'($sscanf(line, "%s %d %d %d %h", op, value_a, value_b, lane, record));
+          reset_after_record(value_a, value_b, lane, record);
         end
         "end": begin
           check_expected();
