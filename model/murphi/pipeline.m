@@ -82,14 +82,32 @@ type
     index: entry_index_t;
   end;
 
-  state_op_t: record      -- one operation in a state bank stage
+  state_op_t: record      -- operation in the read stage
     valid: boolean;
     release: boolean;
     word: state_word_t;
     count: count_t;
-    from_write: boolean;
-    from_last: boolean;
+  end;
+
+  state_fetch_t: record
+    valid: boolean;
+    release: boolean;
+    word: state_word_t;
+    count: count_t;
+    behind: boolean;      -- one operation ahead, taken from the modify stage
+    from_write: boolean;  -- two ahead, in the write register
+    from_last: boolean;   -- three ahead, in the last write register
     rdata: credit_t;
+  end;
+
+  state_modify_t: record
+    valid: boolean;
+    release: boolean;
+    word: state_word_t;
+    count: count_t;
+    fetched: credit_t;
+    from_write: boolean;
+    credit: boolean;      -- release decision taken at the fetch stage
   end;
 
   state_write_t: record
@@ -119,7 +137,8 @@ var
   -- STATE BANKS
   state_mem: array [state_bank_t] of array [state_word_t] of credit_t;
   read_stage: array [state_bank_t] of state_op_t;
-  modify_stage: array [state_bank_t] of state_op_t;
+  fetch_stage: array [state_bank_t] of state_fetch_t;
+  modify_stage: array [state_bank_t] of state_modify_t;
   write_stage: array [state_bank_t] of state_write_t;
   last_write: array [state_bank_t] of state_write_t;
 
@@ -253,11 +272,26 @@ begin
      & read_stage[state_bank_of(c)].word = state_word_of(c) then
     total := total + read_stage[state_bank_of(c)].count;
   end;
+  if fetch_stage[state_bank_of(c)].valid & !fetch_stage[state_bank_of(c)].release
+     & fetch_stage[state_bank_of(c)].word = state_word_of(c) then
+    total := total + fetch_stage[state_bank_of(c)].count;
+  end;
   if modify_stage[state_bank_of(c)].valid & !modify_stage[state_bank_of(c)].release
      & modify_stage[state_bank_of(c)].word = state_word_of(c) then
     total := total + modify_stage[state_bank_of(c)].count;
   end;
   return total;
+end;
+
+-- a release decided at the fetch stage and not yet written into the credit
+function decided(c: conn_t): 0..1;
+begin
+  if modify_stage[state_bank_of(c)].valid & modify_stage[state_bank_of(c)].release
+     & modify_stage[state_bank_of(c)].credit
+     & modify_stage[state_bank_of(c)].word = state_word_of(c) then
+    return 1;
+  end;
+  return 0;
 end;
 
 function queue_held(): 0..STAGE_DEPTH+CAPACITY+2+PREFETCH_DEPTH;
@@ -285,7 +319,7 @@ begin
   return total;
 end;
 
-function pipeline_empty(): boolean;
+function records_empty(): boolean;
 begin
   for l: lane_t do
     if decode[l].valid | access[l].valid | decision[l].valid | answer[l].valid
@@ -299,11 +333,22 @@ begin
     end;
   end;
   for b: state_bank_t do
-    if read_stage[b].valid | modify_stage[b].valid | write_stage[b].valid then
+    if (read_stage[b].valid & !read_stage[b].release) | (fetch_stage[b].valid & !fetch_stage[b].release)
+       | (modify_stage[b].valid & !modify_stage[b].release) then
       return false;
     end;
   end;
   return true;
+end;
+
+function pipeline_empty(): boolean;
+begin
+  for b: state_bank_t do
+    if read_stage[b].valid | fetch_stage[b].valid | modify_stage[b].valid | write_stage[b].valid then
+      return false;
+    end;
+  end;
+  return records_empty();
 end;
 
 function idle(): boolean;
@@ -312,10 +357,11 @@ begin
        & !requeue.valid & !released_flag;
 end;
 
--- Nothing left but pulls of connections without credit going round the queue.
+-- Nothing left but pulls of connections without credit going round the queue. A pull going
+-- round keeps a release in the state bank stages at every cycle.
 function settled(): boolean;
 begin
-  if offered < RECORDS | !pipeline_empty() then
+  if offered < RECORDS | !records_empty() then
     return false;
   end;
   for c: conn_t do
@@ -373,6 +419,9 @@ ruleset input0: 0..18; input1: 0..18; ready: boolean do
     bank_returns: array [state_bank_t] of boolean;
     operation: array [state_bank_t] of state_op_t;
     result: array [state_bank_t] of state_write_t;
+    modify_credit: array [state_bank_t] of boolean;
+    fetched: credit_t;
+    fetch_credit: boolean;
     q: return_queue_t;
     e: return_entry_t;
     slot: entry_index_t;
@@ -401,8 +450,8 @@ ruleset input0: 0..18; input1: 0..18; ready: boolean do
     c: conn_t;
     input: 0..18;
     merged: boolean;
-    next_read: array [state_bank_t] of state_op_t;
-    next_modify: array [state_bank_t] of state_op_t;
+    next_fetch: array [state_bank_t] of state_fetch_t;
+    next_modify: array [state_bank_t] of state_modify_t;
     next_write: array [state_bank_t] of state_write_t;
   begin
     -- ISSUE STAGE
@@ -476,26 +525,21 @@ ruleset input0: 0..18; input1: 0..18; ready: boolean do
     end;
 
     -- MODIFY STAGE
-    -- The macro returns the old word for a read one or two edges behind a write to that
-    -- word, so both newer results are forwarded.
-    credit_ok := false;
     for b: state_bank_t do
       undefine result[b];
       result[b].valid := false;
+      modify_credit[b] := false;
       if modify_stage[b].valid then
         if modify_stage[b].from_write then
           value := write_stage[b].data;
-        elsif modify_stage[b].from_last then
-          value := last_write[b].data;
         else
-          value := modify_stage[b].rdata;
+          value := modify_stage[b].fetched;
         end;
         c := conn_of(b, modify_stage[b].word);
         assert value = bank_credit[c] "state bank reads a stale credit";
         if modify_stage[b].release then
-          assert release_modify.valid & release_modify.pull.conn = c "release out of step with its bank";
-          credit_ok := value > 0;
-          if credit_ok then
+          if modify_stage[b].credit then
+            assert value > 0 "credit below zero";
             value := value - 1;
           end;
         else
@@ -506,6 +550,49 @@ ruleset input0: 0..18; input1: 0..18; ready: boolean do
         result[b].valid := true;
         result[b].word := modify_stage[b].word;
         result[b].data := value;
+        modify_credit[b] := value > 0;
+      end;
+    end;
+
+    -- FETCH STAGE
+    -- The macro returns the old word for a read up to three edges behind a write to that word,
+    -- so the three newer results are forwarded. A release decides here, on the credit left by
+    -- every operation ahead of it in its bank.
+    credit_ok := false;
+    for b: state_bank_t do
+      undefine next_modify[b];
+      next_modify[b].valid := false;
+      if fetch_stage[b].valid then
+        undefine fetched;
+        if fetch_stage[b].from_write then
+          fetched := write_stage[b].data;
+        elsif fetch_stage[b].from_last then
+          fetched := last_write[b].data;
+        elsif !fetch_stage[b].behind then
+          fetched := fetch_stage[b].rdata;
+        end;
+        if fetch_stage[b].behind then
+          fetch_credit := modify_credit[b];
+        else
+          fetch_credit := fetched > 0;
+        end;
+        c := conn_of(b, fetch_stage[b].word);
+        if fetch_stage[b].release then
+          assert release_modify.valid & release_modify.pull.conn = c "release out of step with its bank";
+          assert fetch_credit = (bank_credit[c] > 0) "pacer decides on a stale credit";
+          credit_ok := fetch_credit;
+        end;
+        next_modify[b].valid := true;
+        next_modify[b].release := fetch_stage[b].release;
+        next_modify[b].word := fetch_stage[b].word;
+        next_modify[b].count := fetch_stage[b].count;
+        next_modify[b].from_write := fetch_stage[b].behind;
+        if !fetch_stage[b].behind then
+          next_modify[b].fetched := fetched;
+        end;
+        if fetch_stage[b].release then
+          next_modify[b].credit := fetch_credit;
+        end;
       end;
     end;
 
@@ -679,14 +766,18 @@ ruleset input0: 0..18; input1: 0..18; ready: boolean do
     -- STATE BANKS UPDATE
     -- The read of this edge returns the word before this edge's write.
     for b: state_bank_t do
-      undefine next_modify[b];
-      next_modify[b].valid := false;
+      undefine next_fetch[b];
+      next_fetch[b].valid := false;
       if read_stage[b].valid then
-        next_modify[b] := read_stage[b];
-        next_modify[b].from_write := modify_stage[b].valid & modify_stage[b].word = read_stage[b].word;
-        next_modify[b].from_last := write_stage[b].valid & write_stage[b].word = read_stage[b].word;
-        if !next_modify[b].from_write & !next_modify[b].from_last then
-          next_modify[b].rdata := state_mem[b][read_stage[b].word];
+        next_fetch[b].valid := true;
+        next_fetch[b].release := read_stage[b].release;
+        next_fetch[b].word := read_stage[b].word;
+        next_fetch[b].count := read_stage[b].count;
+        next_fetch[b].behind := fetch_stage[b].valid & fetch_stage[b].word = read_stage[b].word;
+        next_fetch[b].from_write := modify_stage[b].valid & modify_stage[b].word = read_stage[b].word;
+        next_fetch[b].from_last := write_stage[b].valid & write_stage[b].word = read_stage[b].word;
+        if !next_fetch[b].behind & !next_fetch[b].from_write & !next_fetch[b].from_last then
+          next_fetch[b].rdata := state_mem[b][read_stage[b].word];
         end;
       end;
       if write_stage[b].valid then
@@ -695,6 +786,7 @@ ruleset input0: 0..18; input1: 0..18; ready: boolean do
       last_write[b] := write_stage[b];
       write_stage[b] := result[b];
       modify_stage[b] := next_modify[b];
+      fetch_stage[b] := next_fetch[b];
       read_stage[b] := operation[b];
     end;
 
@@ -878,6 +970,8 @@ begin
     end;
     undefine read_stage[b];
     read_stage[b].valid := false;
+    undefine fetch_stage[b];
+    fetch_stage[b].valid := false;
     undefine modify_stage[b];
     modify_stage[b].valid := false;
     undefine write_stage[b];
@@ -931,7 +1025,7 @@ invariant "credit equals the reference when idle"
 
 invariant "no credit return lost"
   forall c: conn_t do
-    reference_credit[c] = bank_credit[c] + unapplied(c)
+    reference_credit[c] + decided(c) = bank_credit[c] + unapplied(c)
   end;
 
 invariant "every queued pull held once"
