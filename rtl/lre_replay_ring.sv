@@ -484,14 +484,19 @@ module lre_replay_ring (
 
   // STAGE 4: WAY COMPARE
   // Flags were sampled in stage 2, so clears made since then by operations ahead are applied here.
+  logic [3:0][32:0]     read_key;
   logic [3:0]           key_match;
   logic [3:0]           recent_clear;
   logic [3:0]           hit;
   logic                 capture_load;
 
+  for (genvar b = 0; b < 4; b++) begin : g_read_key
+    assign read_key[b] = ram_rd[b][127:95];
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      key_match[b] = ram_rd[b][127:95] == st4_key;
+      key_match[b] = read_key[b] == st4_key;
       recent_clear[b] = (st5_clear[b] & (st5_idx[b] == st4_idx[b]))
           | (hist1_clear[b] & (hist1_idx[b] == st4_idx[b]))
           | (hist2_clear[b] & (hist2_idx[b] == st4_idx[b]));
@@ -603,12 +608,15 @@ module lre_replay_ring (
 
   // Places of the four occupants in the other banks
   logic [3:0][3:0][7:0] alt_next;
+  logic [3:0][32:0]     capture_key;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        alt_next[i][j] = set_index(j[1:0], capture[i][127:119], capture[i][102:95]);
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_occupant
+    assign capture_key[i] = capture[i][127:95];
+
+    for (genvar j = 0; j < 4; j++) begin : g_place
+      localparam logic [1:0] BANK = j;
+
+      assign alt_next[i][j] = set_index(BANK, capture_key[i][32:24], capture_key[i][7:0]);
     end
   end
 
@@ -646,7 +654,7 @@ module lre_replay_ring (
     if (!rst_n) begin
       rr_ind_rdata <= 64'd0;
     end else if (st5_valid & (st5_op == OP_IND)) begin
-      rr_ind_rdata <= {st5_occ[st5_ind_bank], 30'd0, capture[st5_ind_bank][127:95]};
+      rr_ind_rdata <= {st5_occ[st5_ind_bank], 30'd0, capture_key[st5_ind_bank]};
     end
   end
 
@@ -677,7 +685,9 @@ module lre_replay_ring (
 
   // STAGE 7: RELOCATION CHOICE
   // The first occupant, in bank order, with a free place in another bank moves there.
-  logic [3:0][3:0] move;
+  logic [3:0]      occupant_free [4];
+  logic [3:0][7:0] occupant_sets [4];
+  logic [3:0]      move [4];
   logic [3:0]      move_from;
   logic            move_found;
   logic [127:0]    move_data;
@@ -685,13 +695,18 @@ module lre_replay_ring (
   logic [1:0]      move_new_bank;
   logic [7:0]      move_new_set;
 
+  for (genvar i = 0; i < 4; i++) begin : g_choice
+    assign occupant_free[i] = st7_free[i];
+    assign occupant_sets[i] = st7_alt[i];
+  end
+
   always_comb begin
     logic taken;
     taken = 1'b0;
-    move = '0;
     for (int i = 0; i < 4; i++) begin
+      move[i] = 4'b0000;
       for (int j = 0; j < 4; j++) begin
-        if ((i != j) && st7_free[i][j] && !taken) begin
+        if ((i != j) && occupant_free[i][j] && !taken) begin
           move[i][j] = 1'b1;
           taken = 1'b1;
         end
@@ -709,7 +724,7 @@ module lre_replay_ring (
         if (move[i][j]) begin
           move_old_bank = i[1:0];
           move_new_bank = j[1:0];
-          move_new_set = st7_alt[i][j];
+          move_new_set = occupant_sets[i][j];
         end
       end
     end

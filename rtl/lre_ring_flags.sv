@@ -16,8 +16,8 @@ module lre_ring_flags (
   logic [3:0][255:0] occupied;
 
   // UPDATE
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    always_ff @(posedge clk) begin
       for (int s = 0; s < 256; s++) begin
         if (!rst_n) begin
           occupied[b][s] <= 1'b0;
@@ -33,22 +33,18 @@ module lre_ring_flags (
   assign freed = clear_valid != 4'b0000;
 
   // CANDIDATE SETS
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      read_occupied[b] = occupied[b][read_index[b]];
-    end
+  for (genvar b = 0; b < 4; b++) begin : g_read
+    assign read_occupied[b] = occupied[b][read_index[b]];
   end
 
   // RELOCATION TARGETS
   // Entry [i][j] is the place in bank j of the occupant of bank i; the diagonal is never a target.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (i == j) begin
-          alt_occupied[i][j] = 1'b1;
-        end else begin
-          alt_occupied[i][j] = occupied[j][alt_index[i][j]];
-        end
+  for (genvar i = 0; i < 4; i++) begin : g_occupant
+    for (genvar j = 0; j < 4; j++) begin : g_place
+      if (i == j) begin : g_own_bank
+        assign alt_occupied[i][j] = 1'b1;
+      end else begin : g_other_bank
+        assign alt_occupied[i][j] = occupied[j][alt_index[i][j]];
       end
     end
   end

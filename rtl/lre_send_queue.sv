@@ -16,6 +16,7 @@ module lre_send_queue (
 );
 
   logic [3:0][33:0] entries;
+  logic [33:0]      head_entry;
   logic [1:0]       write_ptr;
   logic [1:0]       read_ptr;
   logic [2:0]       count;
@@ -53,8 +54,9 @@ module lre_send_queue (
 
   // HEAD
   assign head_valid = count != 3'd0;
-  assign head_ack = entries[read_ptr][33];
-  assign head_conn = entries[read_ptr][32:24];
-  assign head_psn = entries[read_ptr][23:0];
+  assign head_entry = entries[read_ptr];
+  assign head_ack = head_entry[33];
+  assign head_conn = head_entry[32:24];
+  assign head_psn = head_entry[23:0];
 
 endmodule
