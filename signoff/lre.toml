@@ -35,3 +35,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; functional mode holds scan_en and test_mode low"
+
+# PORT BUDGETS THE SPECIFICATION LEAVES OPEN
+# Scan ports and cfg_phase take the descriptor port's 400 ps, the budget of a core_clk port at the block edge.
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*", "cfg_phase"]
+output_ns = [0.0, 0.4]
+
+# Shift mode keeps the functional budgets as absolute times on its 10 ns clocks.
+[[timing.port]]
+name = ["desc_*", "rx0_*", "rx1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["desc_*", "tx0_*", "tx1_*", "tx_fclk*"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.89]
+output_ns = [0.0, 0.89]
