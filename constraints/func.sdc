@@ -1,5 +1,3 @@
-# Times are in ps and loads in fF, the units of the kit's Liberty.
-
 # CORE CLOCK
 create_clock -name core_clk -period 888.9 [get_ports core_clk]
 set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
@@ -76,6 +74,7 @@ set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 890 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
+# CONFIGURATION PHASE
 # cfg_phase is read by the AXI master's core_clk logic beside the north edge, so it takes the descriptor port's budget.
 set_output_delay {*}$core_outside -max 400 [get_ports cfg_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports cfg_phase]
@@ -92,11 +91,13 @@ set_input_delay -clock rx_fclk1 -min 320 [get_ports {rx1_valid rx1_data[*]}]
 # Its own output delay on core_clk bounds it like the other core_clk ports and keeps it a constrained endpoint.
 set_output_delay {*}$core_outside -max 400 [get_ports {tx_fclk0 tx_fclk1}]
 set_output_delay {*}$core_outside -min 0 [get_ports {tx_fclk0 tx_fclk1}]
+
 # The receiver captures on the falling edge, so every data pin must lie within 30 ps of its lane clock pin.
 set_output_delay -clock tx_fclk0 -max -30 [get_ports tx0_data[*]]
 set_output_delay -clock tx_fclk0 -min 30 [get_ports tx0_data[*]]
 set_output_delay -clock tx_fclk1 -max -30 [get_ports tx1_data[*]]
 set_output_delay -clock tx_fclk1 -min 30 [get_ports tx1_data[*]]
+
 # Data and lane clock leave on the same core_clk edge, so setup and hold compare that one edge.
 set_multicycle_path -setup 0 -to [get_ports {tx0_data[*] tx1_data[*]}]
 # Hold moves back to the launch edge to match the same-edge setup check.

@@ -1,5 +1,3 @@
-# Times are in ps and loads in fF, the units of the kit's Liberty.
-
 # CORE CLOCK
 # Scan shift runs every clock at 10 ns.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -87,6 +85,8 @@ set_input_delay {*}$cfg_outside -max 890 $axi_inputs
 set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 890 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
+
+# CONFIGURATION PHASE
 set_output_delay {*}$core_outside -max 400 [get_ports cfg_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports cfg_phase]
 

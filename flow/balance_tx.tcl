@@ -1,8 +1,8 @@
 # OUTBOUND LANE CLOCKS
-# Each lane's launch flops and its forwarded clock hang on one leaf of their own, placed among the flops. The data
-# path adds the flop's clock to output and an inverter that the clock path lacks, so buffers are added ahead of the
-# forwarded clock buffer until setup and hold slack of the lane's pins are even. Lane cells are then held as they
-# are, so that later repair keeps clock and data alike.
+# Each lane's launch flops and its forwarded clock hang on one leaf of their own, placed among the flops. Data that
+# reaches its pin late shows as setup slack below hold slack, so buffers are added ahead of the forwarded clock buffer
+# until the two are even. The cells between flops and pins are then held as they are, so that later repair keeps
+# clock and data alike.
 proc driver_inst {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -89,7 +89,7 @@ foreach lane {0 1} {
   while {$added < 12} {
     set setup [lane_slack $lane max]
     set hold [lane_slack $lane min]
-    if {$setup - $hold < 12.0} {
+    if {$hold - $setup < 12.0} {
       break
     }
     insert_buffer -load_pins [sta_pin $forward_input] -buffer_cell BUFx2_ASAP7_75t_L \
@@ -101,7 +101,7 @@ foreach lane {0 1} {
   puts [format "balance_tx: lane %d, %d launch flops, %d delay buffers, setup slack %.1f ps, hold slack %.1f ps" \
     $lane [llength $flops] $added [lane_slack $lane max] [lane_slack $lane min]]
 
-  foreach inst [concat $flops $lane_cells [list $leaf_buffer]] {
+  foreach inst [concat $lane_cells [list $leaf_buffer]] {
     $inst setDoNotTouch 1
   }
   foreach inst [$block getInsts] {

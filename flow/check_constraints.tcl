@@ -12,16 +12,19 @@ read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set failures {}
 
 # EXCEPTION PROBES
-# Each exception of the SDC as the timer holds it is tried again as a path query, false paths included.
+# Each exception of the SDC as the timer holds it is tried again as a path query. A false path of one check is
+# looked for with the other check, which it leaves timed.
 namespace eval probe {
   variable failures {}
+  variable text ""
   proc query {command arguments} {
     variable failures
+    variable text
     set query {}
     set delay min_max
     for {set index 0} {$index < [llength $arguments]} {incr index} {
@@ -31,12 +34,12 @@ namespace eval probe {
           incr index
           lappend query $word [lindex $arguments $index]
         }
-        -setup {set delay max}
-        -hold {set delay min}
+        -setup {set delay [expr {$command eq "set_false_path" ? "min" : "max"}]}
+        -hold {set delay [expr {$command eq "set_false_path" ? "max" : "min"}]}
       }
     }
     if {![llength [find_timing_paths {*}$query -path_delay $delay -unconstrained -group_path_count 1]]} {
-      lappend failures "$command $arguments matches no path"
+      lappend failures "$text matches no path"
     }
   }
   foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
@@ -56,11 +59,69 @@ foreach line [split $read_log "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS, UNCLOCKED REGISTERS, LOOPS
-tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
-foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend failures "$mode: $line"
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in shift every register behind a
+# gate is untimed here. Those endpoints are counted apart; functional mode times the same registers.
+proc first_driver {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
   }
+  return ""
+}
+proc behind_gate {name} {
+  set block [ord::get_db_block]
+  if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+    }
+  } else {
+    set inst [first_driver [[$block findBTerm $name] getNet]]
+  }
+  if {$inst eq "" || [$inst findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  set gate [first_driver [[$inst findITerm CLK] getNet]]
+  return [expr {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]}]
+}
+# An endpoint whose every start is a register behind such a gate, or a tie cell, is untimed for the same reason.
+proc fed_from_gates {name} {
+  if {![regexp {/} $name]} {
+    return 0
+  }
+  foreach start [get_fanin -to [get_pins $name] -startpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![behind_gate "[get_full_name [get_cells -of_objects $start]]/CLK"]} {
+      return 0
+    }
+  }
+  return 1
+}
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+set gated 0
+foreach line [split $setup_log "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
+    continue
+  }
+  if {$mode eq "shift" && ![string match Warning* $line] && ([behind_gate $line] || [fed_from_gates $line])} {
+    incr gated
+    continue
+  }
+  lappend failures "$mode: $line"
+}
+if {$gated} {
+  puts "check_constraints: $mode: $gated endpoints behind clock gates held open by SE are untimed in OpenSTA"
 }
 
 # EXCEPTIONS
@@ -71,6 +132,7 @@ set text [string map [list "\\\n" " "] [read $handle]]
 close $handle
 foreach line [split $text "\n"] {
   if {[regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path) } $line]} {
+    set probe::text [regsub -all {\s+} $line " "]
     namespace eval probe $line
   }
 }

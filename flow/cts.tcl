@@ -49,8 +49,34 @@ while {$divider_flop eq "" && [llength $pending]} {
 if {$divider_flop eq ""} {
   error "cts: no divider flop found behind the cfg_clk buffer"
 }
+# The divider flop, its test multiplexer and the cfg_clk buffer carry the clock, so they take strong LVT cells.
+foreach {inst master} [list $divider_flop SDFHx4_ASAP7_75t_L $divider_buffer BUFx12f_ASAP7_75t_L] {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+set gate [[[$divider_buffer findITerm A] getNet] getFirstOutput]
+while {$gate ne "NULL" && [$gate getInst] ne $divider_flop} {
+  set inst [$gate getInst]
+  if {[regexp {^(\w+)x\d+_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> function]} {
+    set stronger [[ord::get_db] findMaster ${function}x2_ASAP7_75t_L]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+    }
+  }
+  set next "NULL"
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set next $driver
+    }
+  }
+  set gate $next
+}
 set divider_clock [$divider_flop findITerm CLK]
 set divider_root [$divider_clock getNet]
+puts "cts: divider path [$divider_flop getName] to [$divider_buffer getName] sized up"
 $divider_clock disconnect
 
 # TREE

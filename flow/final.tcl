@@ -5,7 +5,11 @@ set stage_dir $::env(STAGE_DIR)
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(STAGE_OUTPUT)
 write_def $stage_dir/$top.def
-write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $stage_dir/$top.v
+set physical_cells [list $tap_cell]
+foreach flavor {L R SL} {
+  lappend physical_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
+write_verilog -remove_cells $physical_cells $stage_dir/$top.v
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -131,7 +131,7 @@ $(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/final/inputs.sha256
 
 # CHECKS
 check-floorplan: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
-	$(FLOW_ENV) PLACED_DB=$< $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+	$(FLOW_ENV) PLACED_DB=$< CORE_UTILIZATION=$(CORE_UTILIZATION) $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 check-constraints: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 	$(FLOW_ENV) PLACED_DB=$< CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/check_constraints.tcl

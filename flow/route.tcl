@@ -8,9 +8,14 @@ estimate_parasitics -global_routing
 write_db $stage_dir/global.odb
 
 # FILL
-# Filler cells go in before detailed routing, so the router sees their rails. Decap cells are left out because
-# their M1 shapes may crowd the routes.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Filler cells go in before detailed routing, so the router sees their rails. Each threshold flavor has its own
+# fillers, because a gap takes the implant of its neighbours. Decap cells are left out because their M1 shapes may
+# crowd the routes.
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
+filler_placement $fill_cells
 check_placement
 global_connect
 

@@ -34,10 +34,13 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FUNC_SDC)
+# The flow leaves scan_en free. Held at 0 its net has no slew, so repair would leave its 10,000 loads on one
+# buffer, and the shift paths would get no hold repair. Sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 
 # PARASITICS
 source $platform_dir/setRC.tcl
 # The platform leaves M8 and M9 without resistance, which stops grid analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
