@@ -3,3 +3,6 @@ synth-1,fce93ff,6d8a97c,synthesis,,,,,,55245,7044,,001-first-placement.rst
 place-1,fce93ff,6d8a97c,global placement and repair,5.6,0,23.7,0,,54743,7795,51.5,001-first-placement.rst
 synth-2,e1d5f16,6d8a97c,synthesis,,,,,,56963,7223,,001-first-placement.rst
 place-2,e1d5f16,6d8a97c,global placement and repair,9.7,0,23.6,0,,56119,7962,51.3,001-first-placement.rst
+place-3,6149bb4,c15ea96,global placement and repair,11.8,0,23.2,0,,56721,8171,51.9,002-clock-trees-and-first-route.rst
+cts-1,6149bb4,c15ea96,clock trees with hold repair at FF and setup repair at SS,1.2,0,2.1,0,,71243,9562,55.9,002-clock-trees-and-first-route.rst
+route-1,6149bb4,c15ea96,detailed routing stopped (DRT-0255 at macro pins),,,,0,,71243,9562,55.9,002-clock-trees-and-first-route.rst
