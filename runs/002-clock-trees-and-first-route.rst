@@ -34,5 +34,10 @@ for example::
    [ERROR DRT-0255] Maze Route cannot find path of net net15170 in worker of routeBox ( 183540 63840 ) ( 187530 67830 ).
    Failed to find a path between pin u_replay_ring.g_bank\[2\].u_ram.u_macro/wd_in[35] ...
 
-The failures are spread over the replay banks and bitmap banks 5 to 7, all on the macros' M4 pin edges. Not checked in
-these runs: routed timing, antennas, DRC, LVS and the lane table.
+The failures are spread over the replay banks and bitmap banks 5 to 7, all on the macros' M4 pin edges. The placed
+picture shows why: the 12 um channels between the replay pairs and the bitmap channel are packed with cells right up to
+the pin edges, while global routing, which counts only tracks, saw no overflow there. The next run keeps a placement
+keep-out of a few micrometres along every macro pin edge and caps the cell density in the channels, so that each M4
+pin has free tracks on M2 to M5 around it.
+
+Not checked in these runs: routed timing, antennas, DRC, LVS and the lane table.
