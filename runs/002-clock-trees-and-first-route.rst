@@ -34,10 +34,15 @@ for example::
    [ERROR DRT-0255] Maze Route cannot find path of net net15170 in worker of routeBox ( 183540 63840 ) ( 187530 67830 ).
    Failed to find a path between pin u_replay_ring.g_bank\[2\].u_ram.u_macro/wd_in[35] ...
 
-The failures are spread over the replay banks and bitmap banks 5 to 7, all on the macros' M4 pin edges. The placed
-picture shows why: the 12 um channels between the replay pairs and the bitmap channel are packed with cells right up to
-the pin edges, while global routing, which counts only tracks, saw no overflow there. The next run keeps a placement
-keep-out of a few micrometres along every macro pin edge and caps the cell density in the channels, so that each M4
-pin has free tracks on M2 to M5 around it.
+The failures are spread over the replay banks and bitmap banks 5 to 7, all on the macros' M4 pin edges. We examined
+one of them in the global-routed database. Replay bank 2 (MY, pins on its east edge at x = 184.15 um) has its net's
+other end at x = 186.45 um, just inside the first cell rows, which start at 186.19 um after the 2 um halo. Exactly
+there the core grid puts a VSS and a VDD strap on M5 (186.00 to 186.31 um), with an M2 to M5 via stack on every rail
+beside them and tap cells at the row ends, so each net leaving the pin edge must cross a wall of strap, via landings
+and taps. Global routing counts tracks per tile and saw no overflow there. The placed picture also shows the channels
+between the replay pairs and in the bitmap channel packed with cells up to the halo.
+
+The next run moves the first strap pair of the core grid off each macro pin edge (or stops the rail via stacks within
+a few micrometres of it) and keeps a wider keep-out along the pin edges, then repeats clock tree synthesis and routing.
 
 Not checked in these runs: routed timing, antennas, DRC, LVS and the lane table.
