@@ -599,8 +599,8 @@ no error in either.
    * - pipeline
      - 3 connections of 2 PSNs, 2 lanes, 2 bitmap banks of 2 words, 2 pacer banks, return queues of 2 entries, a pull
        queue of 3 with the write stage of 8 that stops pops at 3, 3 records per run
-     - 808,097
-     - 103 s
+     - 951,669
+     - 109 s
 
 The message model holds the sender, the network, the record FIFO, the bitmap, the pull queue, the pacer and the replay
 ring at the message level. The sender's timer may resend a packet whenever nothing of that PSN is in the network, also
@@ -660,12 +660,12 @@ state bank reads, that no credit return is lost, that no return queue overflows 
 entry, that the pull queue keeps order and holds each pull once with an exact count of taken entries, and that records
 and returns drain. Copies without the lane 1 bank wait, without the return queue's full check or without the oldest
 forwarding source of a state bank fail, and so do copies with the old TRIM_RETX bit write or with a clip at the limit.
-An earlier version of this model, run with a queue of 8 entries, overflowed a write stage of three entries that stopped
-pops at two, and the RTL's write stage was sized from that case.
+An earlier version of this model, which followed the plan, showed that a write stage of three entries overflows whether
+pops stop or not. The RTL's write stage has eight entries and stops pops at three.
 
-The pipeline model's state banks have three stages, read, modify and write, with forwarding from the write register
-and the register behind it. The fetch stage of the RTL's four-stage bank, its third forwarding source and the release's
-early credit decision are covered by the bench alone. With a queue of 3 the write stage never reaches its stop count,
+The pipeline model's state banks have the RTL's four stages, read, fetch, modify and write, with its three forwarding
+sources, and the release decides on credit at the fetch stage as in the RTL. A check holds each release's decision to
+the credit in bank order, and a copy without any one of the three forwarding sources fails it. With a queue of 3 the write stage never reaches its stop count,
 so its bound of eight entries rests on the argument under Pull queue and on the bench. The models leave out the
 decoder, the outbound lanes, the lane FIFOs and resets, the sweep and the indirect access, loss in the network,
 relocation in flight, and the order between the two lanes on the send side.
@@ -734,6 +734,11 @@ At 1.3 to 1 with the long side east to west, and rounded to rows and sites, the 
 eight rows on each side makes the die 215.6 x 166.9 um. The plan's estimate of 6,000 um2 of standard cells gave
 198 x 153 um. The outline is fixed at RTL freeze, and the script derives every position below from the netlist it is
 given.
+
+The plan's size of about 50,000 placed instances is corrected here from the runs. After placement and repair the block
+has about 56,700 instances, 5,763 of them taps (run place-3). Hold repair after the clock trees adds about 14,500
+buffers, mostly on the scan paths, which raises the count to about 71,200 and the utilization to 55.9% (run cts-1).
+That repair is the first target of the next runs. No logic is added or removed to move the count.
 
 Placement
 ---------
