@@ -8,32 +8,49 @@ it. Pulls and resends leave on two outbound lanes with forwarded clocks. It is o
 
 ![Placed layout: macros in dark grey, cells coloured by unit](doc/images/placed.png)
 
-The picture is the placed design of run place-2 (`make picture`). Rx lanes (blue) sit on the west edge, the bitmap
+The picture is the placed design of run place-3 (`make picture`). Rx lanes (blue) sit on the west edge, the bitmap
 banks stand in two columns around their channel, the pacer banks back to back with the second column, the pull queue
 banks beyond the pacer channel, and the replay banks (red logic) in the east part with the tx lanes (purple) above
 them.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the models and the flow through global placement are in
-place; clock trees, routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The RTL, the testbench, the models and the flow through global placement and clock
+tree synthesis are in place and meet their targets at those stages. Detailed routing stopped at SRAM pins in its first
+run (route-1), so there is no routed database, GDS or whole sign-off run yet.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk setup slack at SS, placed, ideal clocks | no worse than -44 ps at this stage | +9.7 ps, TNS 0 | place-2 | e1d5f16 (RTL), 6d8a97c (flow) |
-| cfg_clk, rx_fclk0/1 setup slack at SS, placed | within 5% of the period | +466.9, +216.0, +224.9 ps | place-2 | e1d5f16, 6d8a97c |
-| Spread records per core cycle | at least 2.0 | 2.000 | bench test=capacity | e1d5f16 |
-| Single-connection records per core cycle | at least 1.0 | 1.998 | bench test=capacity | e1d5f16 |
-| Trim to pull, core cycles | at most 12 | 10 (upper bound) | bench test=latency | e1d5f16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants | e1d5f16 |
-| Placed instances | about 50,000 planned | 56,119 with 5,763 taps | place-2 | e1d5f16, 6d8a97c |
-| Utilization at RTL freeze | 52% | 51.3% (before freeze) | place-2 | e1d5f16, 6d8a97c |
-| Outline | 1.3 to 1, long side east-west | 212.7 x 163.6 um core (1.30) | place-2 | e1d5f16, 6d8a97c |
-| SLVT share of cells | at most 25% | 8.4% | place-2 | e1d5f16, 6d8a97c |
-| Global-route overflow at placement | none | 0 | place-2 | e1d5f16, 6d8a97c |
+| core_clk setup slack at SS, placed, ideal clocks | no worse than -44 ps at this stage | +11.8 ps, TNS 0 | place-3 | 6149bb4 (RTL), c15ea96 (flow) |
+| cfg_clk, rx_fclk0/1 setup slack at SS, placed | within 5% of the period | +489.2, +225.6, +227.8 ps | place-3 | 6149bb4, c15ea96 |
+| core_clk setup slack at SS after the tree (estimated wires) | 0 | +1.2 ps, TNS 0 | cts-1 | 6149bb4, c15ea96 |
+| Hold slack at FF after the tree (estimated wires) | 0 | +2.1 ps | cts-1 | 6149bb4, c15ea96 |
+| Spread records per core cycle | at least 2.0 | 2.000 | bench test=capacity | ca7d13b |
+| Single-connection records per core cycle | at least 1.0 | 1.998 | bench test=capacity | ca7d13b |
+| Trim to pull, core cycles | at most 12 | 10 (upper bound) | bench test=latency | ca7d13b |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants | ca7d13b |
+| Placed instances | about 50,000 planned | 56,721 with 5,763 taps; 71,243 after hold repair | place-3, cts-1 | 6149bb4, c15ea96 |
+| Utilization at RTL freeze | 52% | 51.9% placed, 55.9% after hold repair (before freeze) | place-3, cts-1 | 6149bb4, c15ea96 |
+| Outline | 1.3 to 1, long side east-west | 212.7 x 163.6 um core (1.30) | place-3 | 6149bb4, c15ea96 |
+| SLVT share of cells | at most 25% | 8.7% placed, 7.6% after the tree | place-3, cts-1 | 6149bb4, c15ea96 |
+| M7 tracks reserved | a third | 1,110 of 3,324 (33.4%) | place-3, floorplan check | c15ea96 |
+| Global-route overflow | none | 0 | route-1 | 6149bb4, c15ea96 |
 
-Open items are listed in `signoff/pending` and in the run records under `runs/`. Figures from the SRAM macros rest on
-their typical-only views and are estimates.
+Timing after the tree uses wire parasitics estimated from placement, and every figure that involves the SRAMs rests on
+their typical-only views, so these are estimates.
+
+Open, in order of the work ahead:
+
+- Detailed routing: 46 SRAM pins could not be reached (DRT-0255) where a strap pair of the core grid and its rail via
+  stacks stand at the edge of the pin halo (runs/002-clock-trees-and-first-route.rst).
+- Hold repair added about 14,500 buffers, mostly on scan paths.
+- The outbound lane window (30 ps between each tx data pin and its forwarded clock) and the per-lane table are not
+  measured yet; the forwarded clock carries two delay buffers that matched the launch flops within 4.3 ps without wires.
+- GDS, the whole sign-off run, IR drop, DRC and LVS, gate-level simulation, equivalence, coverage at the bar and RTL
+  freeze.
+- The locked limits give tx_fclk0/1 8 ps of setup uncertainty where the specification asks 3% for every clock
+  (signoff/pending).
+- Five mutants survive; each changes no port behaviour or needs 2^17 events (runs/003-bench-and-mutants.rst).
 
 ## Tools
 
