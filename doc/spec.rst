@@ -736,9 +736,9 @@ eight rows on each side makes the die 215.6 x 166.9 um. The plan's estimate of 6
 given.
 
 The plan's size of about 50,000 placed instances is corrected here from the runs. After placement and repair the block
-has about 56,700 instances, 5,763 of them taps (run place-3). Hold repair after the clock trees adds about 14,500
-buffers, mostly on the scan paths, which raises the count to about 71,200 and the utilization to 55.9% (run cts-1).
-That repair is the first target of the next runs. No logic is added or removed to move the count.
+has about 56,700 instances, 5,763 of them taps (run place-3). The clock trees and their repair add about 14,500 more,
+6,849 of them hold buffers, which raises the count to about 71,200 and the utilization to 55.9% (run cts-1). That
+repair is the first target of the next runs. No logic is added or removed to move the count.
 
 Placement
 ---------

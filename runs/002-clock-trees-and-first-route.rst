@@ -18,11 +18,21 @@ Clock trees and repair
    setup_tns_ps 0.0
 
 Setup holds at SS with 1.2 ps to spare; the worst paths end at clock gate enables in the pacer and at the register
-block's read data. Hold repair at FF added about 14,500 cells, most of them on the scan paths from QN to the next
-flop's SI, where the scan_en net is left free in the flow so that shift paths are repaired. That lifts the instance count
-from 56,721 to 71,243 and the utilization from 51.9% to 55.9%. The hold buffer count is far above the 800 per 2,900 flops
-seen on other ASAP7 blocks and is the first thing to reduce: a lower skew between neighbouring chain flops and chain
-order by clock leaf rather than by location alone would remove most of them.
+block's read data. The tree and its repair added 14,522 instances (56,721 to 71,243, utilization 51.9% to 55.9%), 6,849
+of them hold buffers. Before repair 3,438 endpoints missed hold at FF, most of them SRAM write data and mask pins, the
+desc_data inputs and shift paths from QN to the next flop's SI (scan_en is left free in the flow so that shift paths
+are repaired). That is far above the 800 buffers per 2,900 flops seen on other ASAP7 blocks and is the first thing to
+reduce.
+
+The clock targets are not met yet. core_clk leaves arrive at 126 ps (the divider, tapped at the root on purpose) to
+445 ps against 350 ps of insertion, because the tree builder puts about 120 ps of delay buffers at the register tree's
+root to balance it against the clock gate branches. cfg_clk leaves arrive at about 410 ps (420 ps allowed), and the rx
+lane leaves at 156 to 207 ps against 150 ps.
+
+The tx lanes miss their window. After balance_tx.tcl gave each lane its own leaf with delay buffers ahead of u_fclk_buf,
+setup passed but hold missed by 34.3 and 38.3 ps at SS and by 9.7 and 11.9 ps at FF. The data path has an inverter that
+the clock path lacks, rise and fall differ, and 5% derates on about 170 ps of unshared path take most of the 60 ps
+window. Placement repair also removed the two delay buffers of lre_clock_forward, which are not marked dont_touch.
 
 First routing attempt
 ---------------------
@@ -42,7 +52,9 @@ beside them and tap cells at the row ends, so each net leaving the pin edge must
 and taps. Global routing counts tracks per tile and saw no overflow there. The placed picture also shows the channels
 between the replay pairs and in the bitmap channel packed with cells up to the halo.
 
-The next run moves the first strap pair of the core grid off each macro pin edge (or stops the rail via stacks within
-a few micrometres of it) and keeps a wider keep-out along the pin edges, then repeats clock tree synthesis and routing.
+A second cause may add to it: the macro origins are off the M4 track grid in y (by 5, 14, 23 and 32 nm depending on
+the bank), so their pins sit differently on the M3 and M5 track grids. The next run puts macro origins and pin edges on
+track and moves the first strap pair of the core grid off each macro pin edge, then repeats clock tree synthesis and
+routing.
 
 Not checked in these runs: routed timing, antennas, DRC, LVS and the lane table.

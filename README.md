@@ -43,9 +43,11 @@ Open, in order of the work ahead:
 
 - Detailed routing: 46 SRAM pins could not be reached (DRT-0255) where a strap pair of the core grid and its rail via
   stacks stand at the edge of the pin halo (runs/002-clock-trees-and-first-route.rst).
-- Hold repair added about 14,500 buffers, mostly on scan paths.
-- The outbound lane window (30 ps between each tx data pin and its forwarded clock) and the per-lane table are not
-  measured yet; the forwarded clock carries two delay buffers that matched the launch flops within 4.3 ps without wires.
+- The tree and its repair added 14,522 instances, 6,849 of them hold buffers (SRAM write data and mask pins, desc_data
+  inputs, shift paths).
+- Clock insertion: core_clk leaves up to 445 ps against 350 ps, rx lane leaves 156 to 207 ps against 150 ps.
+- The outbound lane window (30 ps between each tx data pin and its forwarded clock) misses hold by 34 and 38 ps at SS
+  and 10 and 12 ps at FF after the tree (estimated wires); the per-lane table from a routed database does not exist yet.
 - GDS, the whole sign-off run, IR drop, DRC and LVS, gate-level simulation, equivalence, coverage at the bar and RTL
   freeze.
 - The locked limits give tx_fclk0/1 8 ps of setup uncertainty where the specification asks 3% for every clock
