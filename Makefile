@@ -23,7 +23,7 @@ test:
 	bash .ci/run
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place/lre.odb --out build/signoff-early

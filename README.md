@@ -29,6 +29,7 @@ run (route-1), so there is no routed database, GDS or whole sign-off run yet.
 | Single-connection records per core cycle | at least 1.0 | 1.998 | bench test=capacity | ca7d13b |
 | Trim to pull, core cycles | at most 12 | 10 (upper bound) | bench test=latency | ca7d13b |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants | ca7d13b |
+| RTL coverage over all bench runs | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | signoff coverage | ca7d13b |
 | Placed instances | about 50,000 planned | 56,721 with 5,763 taps; 71,243 after hold repair | place-3, cts-1 | 6149bb4, c15ea96 |
 | Utilization at RTL freeze | 52% | 51.9% placed, 55.9% after hold repair (before freeze) | place-3, cts-1 | 6149bb4, c15ea96 |
 | Outline | 1.3 to 1, long side east-west | 212.7 x 163.6 um core (1.30) | place-3 | 6149bb4, c15ea96 |
@@ -64,7 +65,7 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (`.ci/run`): bench and mutants, flow through global placement, constraint and floorplan checks, early sign-off |
+| `make test` | the CI run (`.ci/run`): bench, mutants and coverage, flow through global placement, constraint and floorplan checks, early sign-off |
 | `make bench` | the testbench runs in Verilator |
 | `make cases` | regenerates `tests/cases` from the reference model in `model/` |
 | `make model` | the Murphi model checks (outside CI) |
