@@ -29,6 +29,18 @@ The clock targets are not met yet. core_clk leaves arrive at 126 ps (the divider
 root to balance it against the clock gate branches. cfg_clk leaves arrive at about 410 ps (420 ps allowed), and the rx
 lane leaves at 156 to 207 ps against 150 ps.
 
+The project's own clock report (checks/clock_report.tcl) on the cts-1 database, with parasitics estimated and clock
+wires taken as M5, without OCV::
+
+   SS  core_clk_skew          135.6 ps  target   80 ps  miss
+   SS  core_clk_insertion     392.3 ps  target  350 ps  miss
+   SS  cfg_clk_insertion      418.2 ps  target  420 ps  pass
+   SS  rx_fclk0_insertion     178.8 ps  target  150 ps  miss
+   SS  rx_fclk0_spread          1.7 ps  target   25 ps  pass
+   SS  rx_fclk1_insertion     174.4 ps  target  150 ps  miss
+   FF  core_clk_skew           81.6 ps  target   80 ps  miss
+   FF  core_clk_insertion     237.7 ps  target  350 ps  pass
+
 The tx lanes miss their window. After balance_tx.tcl gave each lane its own leaf with delay buffers ahead of u_fclk_buf,
 setup passed but hold missed by 34.3 and 38.3 ps at SS and by 9.7 and 11.9 ps at FF. The data path has an inverter that
 the clock path lacks, rise and fall differ, and 5% derates on about 170 ps of unshared path take most of the 60 ps

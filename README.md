@@ -46,7 +46,9 @@ Open, in order of the work ahead:
   stacks stand at the edge of the pin halo (runs/002-clock-trees-and-first-route.rst).
 - The tree and its repair added 14,522 instances, 6,849 of them hold buffers (SRAM write data and mask pins, desc_data
   inputs, shift paths).
-- Clock insertion: core_clk leaves up to 445 ps against 350 ps, rx lane leaves 156 to 207 ps against 150 ps.
+- Clock trees (own clock report, cts-1, estimated wires): core_clk skew 135.6 ps and insertion 392.3 ps at SS against
+  80 and 350 ps; rx lane insertion 178.8 and 174.4 ps against 150 ps; cfg_clk insertion 418.2 ps and rx spread 1.7 ps
+  meet their targets.
 - The outbound lane window (30 ps between each tx data pin and its forwarded clock) misses hold by 34 and 38 ps at SS
   and 10 and 12 ps at FF after the tree (estimated wires); the per-lane table from a routed database does not exist yet.
 - GDS, the whole sign-off run, IR drop, DRC and LVS, gate-level simulation, equivalence, coverage at the bar and RTL
