@@ -43,3 +43,10 @@ analysis did not finish on 9, 23, 98 and 99. Earlier survivors (AXI write-data h
 the lane 1 send-side queue filling, records during a lane reset, the sweep with a changed default limit, the replay
 ring freed by software, indirect access racing an ACK, and a record held in the capture flops at a lane reset) each
 gained a test.
+
+Own checks on the RTL
+---------------------
+
+The four-state Icarus check (checks/xprop.py) builds since the replay ring's selects were rewritten in 6149bb4, and
+passes: no control output is unknown after reset, and desc_ready and the AXI ready outputs are 1 once the sweep has
+ended. signoff coverage on ca7d13b gives 99.1% of lines and 97.5% of branches over all runs.
