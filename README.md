@@ -42,8 +42,10 @@ their typical-only views, so these are estimates.
 
 Open, in order of the work ahead:
 
-- Detailed routing: 46 SRAM pins could not be reached (DRT-0255) where a strap pair of the core grid and its rail via
-  stacks stand at the edge of the pin halo (runs/002-clock-trees-and-first-route.rst).
+- Detailed routing: 46 SRAM pin nets could not be reached (DRT-0255). Two causes were found by experiment: a strap
+  pair of the core grid with its rail via stacks at the edge of the pin halo, and macro pins off the M4 track grid
+  (runs/002-clock-trees-and-first-route.rst, runs/004-routing-experiments.rst). The floorplan and grid scripts do not
+  yet carry either fix.
 - The tree and its repair added 14,522 instances, 6,849 of them hold buffers (SRAM write data and mask pins, desc_data
   inputs, shift paths).
 - Clock trees (own clock report, cts-1, estimated wires): core_clk skew 135.6 ps and insertion 392.3 ps at SS against
