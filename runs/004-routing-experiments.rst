@@ -22,7 +22,8 @@ change.
        to 3 still fail
    * - route-x2
      - as route-x1, and every macro moved in y by at most 24 nm so that its M4 pins sit on the M4 track grid
-     - no DRT-0255 through 30% of the first iteration, where route-1 and route-x1 had stopped
+     - no DRT-0255 through 60% of the first iteration (9,695 ordinary markers left for the later iterations),
+       past the 20% where route-1 and route-x1 had stopped; the run was ended there
 
 The macros' pin offsets from the M4 track grid were 5, 14, 23 and 32 nm for the regfile banks in each column, 13 and
 23 nm for the pull queue banks and 24 nm for the replay banks. The banks that failed in route-x1 are exactly the regfile

@@ -7,4 +7,4 @@ place-3,6149bb4,c15ea96,global placement and repair,11.8,0,23.2,0,,56721,8171,51
 cts-1,6149bb4,c15ea96,clock trees with hold repair at FF and setup repair at SS,1.2,0,2.1,0,,71243,9562,55.9,002-clock-trees-and-first-route.rst
 route-1,6149bb4,c15ea96,detailed routing stopped (DRT-0255 at macro pins),,,,0,,71243,9562,55.9,002-clock-trees-and-first-route.rst
 route-x1,6149bb4,c15ea96,detailed routing experiment (straps off the pin edges) stopped (DRT-0255),,,,0,,71243,9562,55.9,004-routing-experiments.rst
-route-x2,6149bb4,c15ea96,detailed routing experiment (straps off the pin edges and macros on track) passed 30% of the first iteration,,,,0,,71243,9562,55.9,004-routing-experiments.rst
+route-x2,6149bb4,c15ea96,detailed routing experiment (straps off the pin edges and macros on track) passed 60% of the first iteration,,,,0,,71243,9562,55.9,004-routing-experiments.rst
