@@ -1,5 +1,4 @@
-# Fails on an unconstrained endpoint, a constraint or exception that matches nothing, an illegal or overlapping
-# macro, or an unconnected supply pin. One mode's SDC is read per run, on the placed database.
+# DATABASE AND ONE MODE
 source [file dirname [info script]]/platform.tcl
 set_thread_count 8
 define_corners slow fast

@@ -1,4 +1,4 @@
-# Holds the placed design and the flow settings to the floorplan and scan targets.
+# DATABASE
 source [file dirname [info script]]/platform.tcl
 foreach lib [concat [cell_libs slow] $macro_libs] {
   read_liberty $lib

@@ -1,4 +1,3 @@
-"""Streams the final DEF into GDS with the kit's cell layouts, run by klayout -zz -r."""
 import re
 import sys
 
