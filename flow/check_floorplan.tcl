@@ -117,6 +117,81 @@ if {$intruders > 5} {
   fail "[expr {$intruders - 5}] more cells lie within a macro keep-out"
 }
 
+# MACRO PIN ACCESS
+# Every SRAM signal pin on M4 must lie on an M4 track, and no rail via stack (a via with its bottom on M2, M3 or M4)
+# may stand within 3 um of a pin edge over the edge's span: both left pins without access in run route-1.
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_y [$m4_tracks getGridY]
+set m4_first [lindex $m4_y 0]
+set m4_pitch [expr {[lindex $m4_y 1] - $m4_first}]
+set pin_clearance [expr {round(3.0 * $dbu)}]
+set off_track 0
+set pins_checked 0
+set fronts {}
+foreach inst $macros {
+  lassign [box_of $inst] x1 y1 x2 y2
+  if {[$inst getOrient] eq "MY"} {
+    lappend fronts [list $x2 [expr {$x2 + $pin_clearance}] $y1 $y2 [$inst getName]]
+  } else {
+    lappend fronts [list [expr {$x1 - $pin_clearance}] $x1 $y1 $y2 [$inst getName]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    # Every SRAM signal pin is one M4 bar in the kit's views, so its bounding box is the bar.
+    set box [$iterm getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pins_checked
+    if {($center - $m4_first) % $m4_pitch != 0} {
+      incr off_track
+      if {$off_track <= 5} {
+        fail "pin [[$iterm getMTerm] getName] of [$inst getName] is [expr {($center - $m4_first) % $m4_pitch}] nm off the M4 track grid"
+      }
+    }
+  }
+}
+if {$off_track > 5} {
+  fail "[expr {$off_track - 5}] more macro pins off the M4 track grid"
+}
+if {$pins_checked == 0} {
+  fail "no macro pin shapes on M4 found"
+}
+set stacks_near 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} {
+        continue
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      foreach front $fronts {
+        lassign $front fx1 fx2 fy1 fy2 name
+        if {$x > $fx1 && $x < $fx2 && $y > $fy1 - $pin_clearance && $y < $fy2 + $pin_clearance} {
+          incr stacks_near
+          if {$stacks_near <= 5} {
+            fail "supply via [$via getName] at [um $x] [um $y] um is within 3 um of the pin edge of $name"
+          }
+          break
+        }
+      }
+    }
+  }
+}
+if {$stacks_near > 5} {
+  fail "[expr {$stacks_near - 5}] more supply vias beside macro pin edges"
+}
+puts [format "check_floorplan: %d macro pin shapes on M4, %d off track; %d supply vias beside pin edges" \
+  $pins_checked $off_track $stacks_near]
+
 # PIN SIDES
 # Each interface sits on its edge, and each lane clock in the middle of its data pins.
 proc pin_place {name} {

@@ -123,13 +123,35 @@ if {$tx_band_top > $core_height - 10.0} {
 }
 
 # PLACE MACROS
-# Pins are on the west edge in R0, so MY turns them east.
+# Pins are on the west edge in R0, so MY turns them east. The signal pins are M4 bars at a multiple of the M4 track
+# pitch, so each macro is moved in y by less than half a pitch to put them on the M4 tracks. Off-track pins leave the
+# detailed router no access point on some of them (DRT-0255 in run route-1; on track in run route-x2).
 proc place_at {inst x y orientation} {
-  global margin dbu
+  global margin dbu block
   set grid 0.001
   set x [expr {round(($margin + $x) / $grid) * $grid}]
   set y [expr {round(($margin + $y) / $grid) * $grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set track_y [$tracks getGridY]
+  set track_first [lindex $track_y 0]
+  set track_pitch [expr {[lindex $track_y 1] - $track_first}]
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  if {$pin_box eq ""} {
+    error "floorplan: macro [$inst getName] has no signal pin"
+  }
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset [expr {($pin_y - $track_first) % $track_pitch}]
+  set shift [expr {$offset <= $track_pitch / 2 ? -$offset : $track_pitch - $offset}]
+  lassign [$inst getLocation] placed_x placed_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $placed_x [expr {$placed_y + $shift}]
   $inst setPlacementStatus FIRM
 }
 for {set bank 0} {$bank < 4} {incr bank} {

@@ -22,3 +22,7 @@ global_connect
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 write_db $::env(STAGE_OUTPUT)
+
+# ANTENNA CHECK
+# The kit's technology LEF states no antenna rules, so this report is expected empty; it is kept as the record.
+check_antennas -report_file $stage_dir/antenna.rpt -verbose
