@@ -28,8 +28,21 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place/lre.odb --out build/signoff-early
 
+# The whole sign-off run and then every own check, each to the end whatever the one before gave. The make exits
+# with a failure if any of them failed; each check's log is in build/checks.
+OWN_CHECKS := xcheck scan-check clock-report area-report lane-table
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lre
+	@mkdir -p build/checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lre || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
+	    echo "own check $$check: PASS"; \
+	  else \
+	    echo "own check $$check: FAIL, see build/checks/$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Committed cases must equal what the generator makes now
 .PHONY: check-cases

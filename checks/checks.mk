@@ -19,8 +19,8 @@ scan-check: $(CHECKS_FLOW)/final/lre.odb $(CHECKS_FLOW)/place/lre.odb
 	  --chains $(CHECKS_FLOW)/place/scan_chains.txt --out $(CHECKS_BUILD)/scan_shift \
 	  --result $(CHECKS_BUILD)/scan_shift.txt
 
-# Clock trees after CTS, at SS and FF
-clock-report: $(CHECKS_FLOW)/cts/lre.odb
+# Clock trees of the final layout, with extracted parasitics, at SS and FF
+clock-report: $(CHECKS_FLOW)/final/lre.odb
 	@mkdir -p $(CHECKS_BUILD)
 	CLOCK_DB=$< CHECK_SDC=constraints/func.sdc CHECK_OUT=$(CHECKS_BUILD) \
 	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_report.tcl

@@ -79,18 +79,28 @@ set divider_root [$divider_clock getNet]
 puts "cts: divider path [$divider_flop getName] to [$divider_buffer getName] sized up"
 $divider_clock disconnect
 
+# CLOCK GATES
+# Synthesis maps the clock gates to ICGx1 in RVT. They carry the clock, so they take LVT and the next size up.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # TREE
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
   -repair_clock_nets
 write_db $stage_dir/tree.odb
 
 # SRAMS ON THE TREE
 # An SRAM clock pin loads 25 fF, so each SRAM gets a clock buffer of its own beside its pins. The buffer is fed from
-# the net two levels above the nearest leaf, which clocks the SRAM about a buffer ahead of the flops around it.
-# Its read paths gain that time, and its inputs need fewer hold buffers for their 50 ps of hold.
+# the net two levels above the nearest leaf, so that it starts early; the balance below then delays it into the
+# window of the flops, since the SRAM clock pins count in the core_clk skew.
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
@@ -196,6 +206,7 @@ puts "cts: divider [$divider_flop getName] clocked from [$tap getName]"
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+source [file dirname [info script]]/balance_clock.tcl
 source [file dirname [info script]]/balance_tx.tcl
 detailed_placement
 estimate_parasitics -placement

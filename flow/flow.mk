@@ -25,16 +25,18 @@ FLOW_COMMON := $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)
 SYNTH_INPUTS = design.json $(DESIGN_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/platform.tcl
 SYNTH_SETTINGS = $(CORE_PERIOD_PS)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/$(DESIGN_TOP).v $(FLOW_COMMON) $(FLOW_DIR)/floorplan_stage.tcl \
-  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/pdn.tcl \
-  $(FLOW_DIR)/reserve_m7.tcl
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/tx_launch.tcl \
+  $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/reserve_m7.tcl
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(BITMAP_BANK_PATTERN) $(PACER_BANK_PATTERN) $(OFF_CHAIN_PATTERNS)
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl \
   $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl
 PLACE_SETTINGS = $(PLACE_DENSITY)
 CTS_INPUTS = $(FLOW_BUILD)/place/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/cts.tcl \
-  $(FLOW_DIR)/balance_tx.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl
+  $(FLOW_DIR)/balance_clock.tcl $(FLOW_DIR)/balance_tx.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/route.tcl
-FINAL_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
+ECO_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/eco.tcl \
+  $(FLOW_DIR)/report.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x34 fakeram_256x128,$(KIT_DIR)/lef/$(macro).lef)
@@ -57,7 +59,7 @@ define run_stage
 	@mv $(FLOW_BUILD)/$(1)/$(2).new $(FLOW_BUILD)/$(1)/$(2)
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan check-constraints FORCE
+.PHONY: synth floorplan place cts route eco final check-floorplan check-constraints FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
@@ -65,6 +67,7 @@ floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 place: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 cts: $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
 route: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
+eco: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 final: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 
 # SYNTHESIS
@@ -117,13 +120,23 @@ $(FLOW_BUILD)/route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/route/inputs.sha256
 	  STAGE_INPUT=$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb STAGE_OUTPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb.new \
 	  $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
+# TIMING ECO ON THE ROUTED DATABASE
+# Both corners in one session: setup is repaired at SS and hold at FF on the extracted parasitics.
+$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$(ECO_INPUTS),)
+
+$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,$(DESIGN_TOP).odb,$(FLOW_ENV) FLOW_CORNERS="slow fast" STAGE_DIR=$(FLOW_BUILD)/eco \
+	  CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb \
+	  STAGE_OUTPUT=$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb.new $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
 # FINAL VIEWS AND GDS
-$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb FORCE
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb FORCE
 	$(call content_stamp,$(FINAL_INPUTS),)
 
 $(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/final/inputs.sha256
 	$(call run_stage,final,$(DESIGN_TOP).odb,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/final CLOCK_TREE_BUILT=1 \
-	  STAGE_INPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb STAGE_OUTPUT=$(FLOW_BUILD)/final/$(DESIGN_TOP).odb.new \
+	  STAGE_INPUT=$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb STAGE_OUTPUT=$(FLOW_BUILD)/final/$(DESIGN_TOP).odb.new \
 	  $(OPENROAD) $(FLOW_DIR)/final.tcl && \
 	  klayout -zz -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(FLOW_BUILD)/final/$(DESIGN_TOP).def \
 	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd top_name=$(DESIGN_TOP) \

@@ -8,3 +8,10 @@ cts-1,6149bb4,c15ea96,clock trees with hold repair at FF and setup repair at SS,
 route-1,6149bb4,c15ea96,detailed routing stopped (DRT-0255 at macro pins),,,,0,,71243,9562,55.9,002-clock-trees-and-first-route.rst
 route-x1,6149bb4,c15ea96,detailed routing experiment (straps off the pin edges) stopped (DRT-0255),,,,0,,71243,9562,55.9,004-routing-experiments.rst
 route-x2,6149bb4,c15ea96,detailed routing experiment (straps off the pin edges and macros on track) passed 60% of the first iteration,,,,0,,71243,9562,55.9,004-routing-experiments.rst
+place-4,6149bb4,d6d13ea,global placement and repair,13.7,0,23.6,0,,56521,8058,51.6,005-first-full-pass.rst
+cts-2,6149bb4,d6d13ea,clock trees with hold repair at FF and setup repair at SS,1.1,0,5.6,0,,71173,9463,55.7,005-first-full-pass.rst
+cts-x1,6149bb4,c15ea96,clock tree experiment (SRAM pins on leaf nets) on place-3,,,,,,,,,006-clock-balance.rst
+cts-x2,6149bb4,c15ea96,clock tree experiment (no BUFx4) on place-3,,,,,,,,,006-clock-balance.rst
+cts-x3,6149bb4,c15ea96,clock tree experiment (pads out and own balance) on place-3,,,,,,,,,006-clock-balance.rst
+cts-x5,6149bb4,c15ea96,clock tree experiment (own balance with rounded steps) on place-3,,,,,,,,,006-clock-balance.rst
+cts-x4,6149bb4,c15ea96,clock tree experiment (own balance and BUFx12f sink clusters) on place-3,,,,,,,,,006-clock-balance.rst
