@@ -1,8 +1,21 @@
 # OUTBOUND LANE CLOCKS
-# Each lane's launch flops and its forwarded clock hang on one leaf of their own, placed among the flops. Data that
-# reaches its pin late shows as setup slack below hold slack, so buffers are added ahead of the forwarded clock buffer
-# until the two are even. The cells between flops and pins are then held as they are, so that later repair keeps
-# clock and data alike.
+# Each lane's launch flops and its forwarded clock chain hang on one leaf of their own, placed among the flops.
+# Every data bit then runs flop, inverter and port buffer, each of one size, beside its pin, so that the bits
+# reach their pins together. Data that reaches its pin late shows as setup slack below hold slack, so delay
+# buffers are added ahead of the forwarded clock chain until the two are even. The cells between flops and pins
+# are then held as they are, so that later repair keeps clock and data alike. The flops stay free, because hold
+# repair buffers their inputs.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+# Trim sizes for an added delay buffer
+set trim_masters {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set trim_width 0
+foreach name $trim_masters {
+  set trim_width [expr {max($trim_width, [[[ord::get_db] findMaster $name] getWidth])}]
+}
+
 proc driver_inst {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -18,6 +31,19 @@ proc input_net {inst} {
   }
   return "NULL"
 }
+proc output_net {inst} {
+  set output [$inst getFirstOutput]
+  return [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+}
+proc sink_count {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
 proc sta_pin {iterm} {
   return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
@@ -26,37 +52,164 @@ proc lane_slack {lane delay} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Free place for a cell in row y at or west of x, clear of fixed cells near the east edge
+proc free_spot {x y width} {
+  global block site fixed_boxes
+  set core [$block getCoreArea]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  while {1} {
+    set clash 0
+    foreach box $fixed_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x < $x_max && $x_min < $x + $width && $y < $y_max && $y_min < $y + 1} {
+        set clash 1
+        set x [expr {[$core xMin] + (($x_min - $width - [$core xMin]) / $site) * $site}]
+        break
+      }
+    }
+    if {!$clash} {
+      return $x
+    }
+  }
+}
+proc fix_at {inst x y} {
+  global block fixed_boxes
+  set width [[$inst getMaster] getWidth]
+  set x [free_spot $x $y $width]
+  $inst setPlacementStatus PLACED
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $width} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend fixed_boxes [list $x $y [expr {$x + $width}] [expr {$y + [[$inst getMaster] getHeight]}]]
+}
+
+set site [expr {round(0.054 * $dbu)}]
+set fixed_boxes {}
+set east_band [expr {[[$block getCoreArea] xMax] - round(12.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && [$box xMax] > $east_band} {
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 foreach lane {0 1} {
-  # Launch flops: each data pin is driven through its port buffer and an inverter from one flop's QN.
+  # PORT PATHS
+  # Each data pin is driven through its port buffer and an inverter from one flop's QN. Buffers that repair
+  # added between inverter and port buffer go, and the port buffer takes the place beside its inverter.
   set flops {}
   set lane_cells {}
+  set lane_nets {}
   foreach bterm [$block getBTerms] {
     if {![string match "tx${lane}_data*" [$bterm getName]]} {
       continue
     }
-    set inst [driver_inst [$bterm getNet]]
-    while {$inst ne "" && [$inst findITerm CLK] eq "NULL"} {
-      lappend lane_cells $inst
+    set port_buffer [driver_inst [$bterm getNet]]
+    set inst [driver_inst [input_net $port_buffer]]
+    while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
       set inst [driver_inst [input_net $inst]]
     }
-    if {$inst eq ""} {
-      error "balance_tx: no launch flop behind [$bterm getName]"
+    set inverter $inst
+    set flop [driver_inst [input_net $inverter]]
+    if {$flop eq "" || [$flop findITerm CLK] eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
+      error "balance_tx: no launch flop and inverter behind [$bterm getName]"
     }
-    lappend flops $inst
+    set inverter_net [output_net $inverter]
+    set old_net [input_net $port_buffer]
+    if {$old_net ne $inverter_net} {
+      set buffer_input [$port_buffer findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $inverter_net
+      # Repair buffers left without loads
+      while {$old_net ne $inverter_net && [sink_count $old_net] == 0} {
+        set unused [driver_inst $old_net]
+        set next_net [input_net $unused]
+        odb::dbInst_destroy $unused
+        odb::dbNet_destroy $old_net
+        set old_net $next_net
+      }
+    }
+    $port_buffer swapMaster $port_buffer_master
+    lassign [$inverter getLocation] x y
+    fix_at $port_buffer [expr {$x + [[$inverter getMaster] getWidth]}] $y
+
+    # Scan and any other loads of the flop output move behind a buffer beside the flop, so that every flop drives
+    # one inverter and one buffer, and hold repair on the scan path leaves the launch path alone. A load of the
+    # inverter other than the port buffer takes an inverter of its own behind that buffer.
+    set flop_net [input_net $inverter]
+    set scan_buffer [odb::dbInst_create $block $scan_buffer_master tx${lane}_scan_buf[llength $flops]]
+    set scan_net [odb::dbNet_create $block tx${lane}_scan_[llength $flops]]
+    foreach iterm [$flop_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+        $iterm disconnect
+        $iterm connect $scan_net
+      }
+    }
+    [$scan_buffer findITerm A] connect $flop_net
+    [$scan_buffer findITerm Y] connect $scan_net
+    lassign [$flop getLocation] x y
+    fix_at $scan_buffer [expr {$x - [$scan_buffer_master getWidth]}] $y
+    set side_loads {}
+    foreach iterm [$inverter_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
+        lappend side_loads $iterm
+      }
+    }
+    if {[llength $side_loads]} {
+      set side_inverter [odb::dbInst_create $block $inverter_master tx${lane}_side_inv[llength $flops]]
+      set side_net [odb::dbNet_create $block tx${lane}_side_[llength $flops]]
+      [$side_inverter findITerm A] connect $scan_net
+      [$side_inverter findITerm Y] connect $side_net
+      foreach iterm $side_loads {
+        $iterm disconnect
+        $iterm connect $side_net
+      }
+      $side_inverter setLocation [expr {$x - [$scan_buffer_master getWidth]}] [expr {$y + round(0.27 * $dbu)}]
+      $side_inverter setPlacementStatus PLACED
+    }
+    lappend lane_cells $scan_buffer
+    lappend lane_nets $flop_net
+    lappend flops $flop
+    lappend lane_cells $inverter $port_buffer
+    lappend lane_nets $inverter_net [$bterm getNet]
   }
 
-  # Forwarded clock buffer behind the lane clock pin and its port buffer.
-  set forward [driver_inst [[$block findBTerm tx_fclk$lane] getNet]]
-  while {$forward ne "" && ![string match *u_fclk_buf [$forward getName]]} {
-    lappend lane_cells $forward
-    set forward [driver_inst [input_net $forward]]
-  }
-  if {$forward eq ""} {
+  # FORWARDED CLOCK CHAIN
+  # The wrapper's cells from the chain's first delay buffer to the clock pin's port buffer
+  set port_buffer [driver_inst [[$block findBTerm tx_fclk$lane] getNet]]
+  set forward [driver_inst [input_net $port_buffer]]
+  if {$forward eq "" || ![string match *u_fclk_buf [$forward getName]]} {
     error "balance_tx: no forwarded clock buffer behind tx_fclk$lane"
   }
-  lappend lane_cells $forward
+  set chain_head $forward
+  while {[string match *u_forward.* [[driver_inst [input_net $chain_head]] getName]]} {
+    set chain_head [driver_inst [input_net $chain_head]]
+  }
+  $port_buffer swapMaster $port_buffer_master
+  lassign [$forward getLocation] x y
+  fix_at $port_buffer [expr {$x + [[$forward getMaster] getWidth]}] $y
+  lappend lane_cells $port_buffer
+  set forward_cells {}
+  set inst $forward
+  while {1} {
+    set forward_cells [linsert $forward_cells 0 $inst]
+    lappend lane_cells $inst
+    lappend lane_nets [output_net $inst]
+    if {$inst eq $chain_head} {
+      break
+    }
+    set inst [driver_inst [input_net $inst]]
+  }
+  lappend lane_nets [[$block findBTerm tx_fclk$lane] getNet]
 
-  # Lane leaf: a buffer among the flops, fed from the net above the leaf that clocked the first flop.
+  # LANE LEAF
+  # A buffer among the flops, fed from the net above the leaf that clocked the first flop. Tree buffers that
+  # clocked only these flops are removed.
   set old_leaf [[[lindex $flops 0] findITerm CLK] getNet]
   set feed [input_net [driver_inst $old_leaf]]
   set sum_x 0
@@ -73,40 +226,91 @@ foreach lane {0 1} {
   [$leaf_buffer findITerm Y] connect $leaf_net
   $leaf_buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
   $leaf_buffer setPlacementStatus PLACED
+  set old_leaves {}
   foreach flop $flops {
     set clock_pin [$flop findITerm CLK]
+    dict set old_leaves [[$clock_pin getNet] getName] 1
     $clock_pin disconnect
     $clock_pin connect $leaf_net
   }
-  set forward_input [$forward findITerm A]
-  $forward_input disconnect
-  $forward_input connect $leaf_net
+  set chain_input [$chain_head findITerm A]
+  dict set old_leaves [[$chain_input getNet] getName] 1
+  $chain_input disconnect
+  $chain_input connect $leaf_net
+  foreach name [dict keys $old_leaves] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [sink_count $net] == 0 && [driver_inst $net] ne ""} {
+      odb::dbInst_destroy [driver_inst $net]
+      odb::dbNet_destroy $net
+    }
+  }
 
-  # Delay ahead of the forwarded clock buffer until the lane's setup and hold slack are even.
+  # BALANCE
+  # A delay buffer ahead of the chain moves the clock later by its delay, which adds to setup slack and takes from
+  # hold slack. Buffers are added while they bring the two closer.
   estimate_parasitics -placement
-  lassign [$forward getLocation] forward_x forward_y
-  set added 0
-  while {$added < 12} {
-    set setup [lane_slack $lane max]
-    set hold [lane_slack $lane min]
-    if {$hold - $setup < 12.0} {
+  set added {}
+  while {[llength $added] < 12} {
+    set difference [expr {[lane_slack $lane min] - [lane_slack $lane max]}]
+    if {$difference <= 0} {
       break
     }
-    insert_buffer -load_pins [sta_pin $forward_input] -buffer_cell BUFx2_ASAP7_75t_L \
-      -location [list [expr {$forward_x / double($dbu)}] [expr {$forward_y / double($dbu)}]] \
-      -buffer_name tx${lane}_fclk_delay -net_name tx${lane}_fclk_delay
+    set delay [odb::dbInst_create $block $delay_master tx${lane}_fclk_delay[llength $added]]
+    set delay_net [odb::dbNet_create $block tx${lane}_fclk_delay[llength $added]]
+    $delay_net setSigType CLOCK
+    set chain_input [$chain_head findITerm A]
+    $chain_input disconnect
+    [$delay findITerm A] connect $leaf_net
+    [$delay findITerm Y] connect $delay_net
+    $chain_input connect $delay_net
+    lassign [$chain_head getLocation] head_x head_y
+    fix_at $delay [expr {$head_x - $trim_width}] $head_y
     estimate_parasitics -placement
-    incr added
+    if {abs([lane_slack $lane min] - [lane_slack $lane max]) >= $difference} {
+      [$delay findITerm A] disconnect
+      [$delay findITerm Y] disconnect
+      $chain_input disconnect
+      $chain_input connect $leaf_net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
+    set chain_head $delay
+    lappend added $delay
+    lappend lane_nets $delay_net
+  }
+  # Each cell of the chain in turn takes the size or threshold that leaves setup and hold closest. An added buffer
+  # has room for every trim size; the wrapper's cells keep their footprint and change threshold only.
+  foreach inst [concat $added $forward_cells] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $added $inst] >= 0} {
+      set variants $trim_masters
+    } else {
+      set variants {}
+      foreach vt {L R SL} {
+        lappend variants [regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_$vt]
+      }
+    }
+    set best [list $master [expr {abs([lane_slack $lane min] - [lane_slack $lane max])}]]
+    foreach name $variants {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+      set difference [expr {abs([lane_slack $lane min] - [lane_slack $lane max])}]
+      if {$difference < [lindex $best 1]} {
+        set best [list $name $difference]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
   }
   puts [format "balance_tx: lane %d, %d launch flops, %d delay buffers, setup slack %.1f ps, hold slack %.1f ps" \
-    $lane [llength $flops] $added [lane_slack $lane max] [lane_slack $lane min]]
+    $lane [llength $flops] [llength $added] [lane_slack $lane max] [lane_slack $lane min]]
 
-  foreach inst [concat $lane_cells [list $leaf_buffer]] {
+  foreach inst [concat $lane_cells $added [list $leaf_buffer]] {
     $inst setDoNotTouch 1
   }
-  foreach inst [$block getInsts] {
-    if {[string match tx${lane}_fclk_delay* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
+  foreach net $lane_nets {
+    $net setDoNotTouch 1
   }
 }

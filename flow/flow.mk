@@ -105,8 +105,8 @@ $(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb FORCE
 $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb: $(FLOW_BUILD)/cts/inputs.sha256
 	$(call run_stage,cts,$(DESIGN_TOP).odb,\
 	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/place/$(DESIGN_TOP).odb \
-	    STAGE_OUTPUT=$(FLOW_BUILD)/cts/tree.odb $(OPENROAD) $(FLOW_DIR)/cts.tcl && \
-	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/cts/tree.odb FLOW_CORNERS=fast \
+	    STAGE_OUTPUT=$(FLOW_BUILD)/cts/balanced.odb $(OPENROAD) $(FLOW_DIR)/cts.tcl && \
+	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/cts/balanced.odb FLOW_CORNERS=fast \
 	    CLOCK_TREE_BUILT=1 REPAIR=hold STAGE_OUTPUT=$(FLOW_BUILD)/cts/hold.odb $(OPENROAD) $(FLOW_DIR)/repair.tcl && \
 	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/cts/hold.odb \
 	    CLOCK_TREE_BUILT=1 REPAIR=setup STAGE_OUTPUT=$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb.new $(OPENROAD) $(FLOW_DIR)/repair.tcl)

@@ -1,38 +1,65 @@
-# OUTBOUND LAUNCH FLOPS
-# Each lane's launch flops stand in two columns beside the east edge, in the rows of their own pins, so that every
-# data bit takes the same short way out. The forwarded clock buffer stands in the row of its clock pin. All are fixed
-# before global placement, and the inverters and port buffers between them and the pins are placed around them.
+# OUTBOUND LAUNCH CELLS
+# Each data bit leaves through its launch flop, an inverter and a port buffer. The three stand side by side in the
+# row of the bit's pin, two bits a row, so that every bit drives the same cells over the same short wires. The
+# forwarded clock chain takes the first place in the row of its clock pin. Flops, inverters and the clock chain
+# are fixed before global placement. The port buffers come with placement, and the buffer that keeps scan and
+# other loads off each flop's output comes with the clock tree, so their places are held by soft blockages, which
+# placement removes, and the clock tree stage sets the buffers into them.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set launch_flop_master [[ord::get_db] findMaster SDFHx2_ASAP7_75t_L]
+set launch_inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
 proc driver_of {net} {
   set driver [$net getFirstOutput]
   return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
 }
-proc launch_cell {port} {
-  set inst [driver_of [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {$inst ne "" && [$inst findITerm CLK] eq "NULL" && ![string match *u_fclk_buf [$inst getName]]} {
-    set next ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set next [driver_of [$iterm getNet]]
-      }
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
     }
-    set inst $next
   }
-  if {$inst eq ""} {
-    error "tx_launch: no launch cell behind $port"
+  return "NULL"
+}
+
+# Cells from a data pin back to its launch flop, flop first
+proc launch_path {port} {
+  set cells {}
+  set inst [driver_of [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {$inst ne "" && [$inst findITerm CLK] eq "NULL"} {
+    set cells [linsert $cells 0 $inst]
+    set inst [driver_of [signal_input $inst]]
   }
-  return $inst
+  if {$inst eq "" || [llength $cells] == 0} {
+    error "tx_launch: no launch flop behind $port"
+  }
+  return [linsert $cells 0 $inst]
+}
+
+# Cells of the forwarded clock wrapper behind a lane clock pin, in signal order
+proc forward_path {port} {
+  set cells {}
+  set inst [driver_of [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {$inst ne "" && [$inst findITerm CLK] eq "NULL"} {
+    if {[string match *u_forward.* [$inst getName]]} {
+      set cells [linsert $cells 0 $inst]
+    } elseif {[llength $cells]} {
+      break
+    }
+    set inst [driver_of [signal_input $inst]]
+  }
+  if {[llength $cells] == 0 || ![string match *u_fclk_buf [[lindex $cells end] getName]]} {
+    error "tx_launch: no forwarded clock buffer behind $port"
+  }
+  return $cells
 }
 
 set row_height [expr {round(0.27 * $dbu)}]
 set site [expr {round(0.054 * $dbu)}]
 set core [$block getCoreArea]
-set occupied {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box xMax] > [$core xMax] - round(12.0 * $dbu)} {
-    lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+
+# First place at or west of x in row y where width fits between fixed cells
 proc free_spot {x y width} {
   global occupied site
   while {1} {
@@ -49,46 +76,131 @@ proc free_spot {x y width} {
     set x [expr {$x - $site}]
   }
 }
-proc fix_near_pin {inst port column} {
-  global block core row_height site dbu occupied
+proc pin_row {port} {
+  global block core row_height
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set row_index [expr {($pin_y - [$core yMin]) / $row_height}]
-  set y [expr {[$core yMin] + $row_index * $row_height}]
-  set width [[$inst getMaster] getWidth]
-  set x [expr {[$core xMax] - round(0.5 * $dbu) - ($column + 1) * ($width + 2 * $site)}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
-  set x [free_spot $x $y $width]
+  return [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $row_height}]
+}
+proc row_orient {x y width} {
+  global block
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $width} {
-      $inst setOrient [$row getOrient]
-      break
+      return [$row getOrient]
     }
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  lappend occupied [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
-  return [expr {$y}]
+  error "tx_launch: no row at $x $y"
 }
 
+# A group of cells, with room for lead cells before the first and the port buffer after the last, placed west of
+# the next free edge of its row
+proc place_group {cells row_index lead} {
+  global block core row_height site occupied port_buffer_master
+  set y [expr {[$core yMin] + $row_index * $row_height}]
+  set width [expr {$lead + [$port_buffer_master getWidth]}]
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set east [$core xMax]
+  foreach box $occupied {
+    if {[lindex $box 1] == $y && [lindex $box 2] - [lindex $box 0] > 2 * $site} {
+      set east [expr {min($east, [lindex $box 0])}]
+    }
+  }
+  set x [expr {$east - $width}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  set x [free_spot $x $y $width]
+  set orient [row_orient $x $y $width]
+  set start $x
+  if {$lead > 0} {
+    set lead_box [odb::dbBlockage_create $block $x $y [expr {$x + $lead}] [expr {$y + $row_height}]]
+    $lead_box setSoft
+    incr x $lead
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+  }
+  set buffer_box [odb::dbBlockage_create $block $x $y [expr {$x + [$port_buffer_master getWidth]}] [expr {$y + $row_height}]]
+  $buffer_box setSoft
+  lappend occupied [list $start $y [expr {$start + $width}] [expr {$y + $row_height}]]
+}
+
+# LAUNCH PATHS
+set groups {}
+set lane_cells {}
 foreach lane {0 1} {
-  set rows_used {}
-  set placed 0
+  set forward [forward_path tx_fclk$lane]
+  lappend groups [list $forward [pin_row tx_fclk$lane] 0]
+  set lane_cells [concat $lane_cells $forward]
+  set bits 0
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {![string match "tx${lane}_data*" $port]} {
       continue
     }
-    set flop [launch_cell $port]
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set row_index [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $row_height}]
-    set column [expr {[dict exists $rows_used $row_index] ? [dict get $rows_used $row_index] : 0}]
-    dict set rows_used $row_index [expr {$column + 1}]
-    fix_near_pin $flop $port $column
-    incr placed
+    set path [launch_path $port]
+    set flop [lindex $path 0]
+    set inverter [lindex $path 1]
+    if {![string match INV* [[$inverter getMaster] getName]] || [[$inverter findITerm A] getNet] ne [[$flop findITerm QN] getNet]} {
+      # Synthesis merged this flop with an equal register of the lane arbiter, so the pin hangs on a buffered chain
+      # that also feeds the arbiter. The pin gets an inverter of its own on the flop's QN, and the chain keeps
+      # its other loads.
+      set inversions 0
+      foreach inst [lrange $path 1 end] {
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+          incr inversions
+        } elseif {![string match BUF* $master]} {
+          error "tx_launch: $port is driven through $master, neither buffer nor inverter"
+        }
+      }
+      if {$inversions % 2 == 0} {
+        error "tx_launch: $port is not an inverted copy of its flop's QN"
+      }
+      set pin_net [$bterm getNet]
+      set driver [lindex $path end]
+      [$driver getFirstOutput] disconnect
+      set inverter [odb::dbInst_create $block $launch_inverter_master tx${lane}_launch_inverter_$bits]
+      [$inverter findITerm A] connect [[$flop findITerm QN] getNet]
+      [$inverter findITerm Y] connect $pin_net
+      # Chain cells left without loads are removed, from the pin side back.
+      foreach inst [lreverse [lrange $path 1 end]] {
+        set output [$inst getFirstOutput]
+        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          break
+        }
+        set dead_net [$output getNet]
+        odb::dbInst_destroy $inst
+        if {$dead_net ne "NULL"} {
+          odb::dbNet_destroy $dead_net
+        }
+      }
+      puts "tx_launch: $port takes an inverter of its own on [$flop getName]"
+    }
+    # Launch cells of one drive and threshold for every bit
+    $flop swapMaster $launch_flop_master
+    $inverter swapMaster $launch_inverter_master
+    lappend groups [list [list $flop $inverter] [pin_row $port] [$scan_buffer_master getWidth]]
+    lappend lane_cells $flop $inverter
+    incr bits
   }
-  set forward [launch_cell tx_fclk$lane]
-  fix_near_pin $forward tx_fclk$lane 2
-  puts "tx_launch: lane $lane, $placed launch flops and [$forward getName] fixed beside their pins"
+  puts "tx_launch: lane $lane, $bits launch flops with their inverters and [[lindex $forward end] getName] beside their pins"
+}
+
+# PLACEMENT
+# Fixed cells near the east edge, taps and macros, are kept clear.
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && [$box xMax] > [$core xMax] - round(12.0 * $dbu)
+      && [lsearch -exact $lane_cells $inst] < 0} {
+    lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach group $groups {
+  place_group {*}$group
 }
