@@ -7,8 +7,8 @@ receive pipeline passes us its header as a 40-bit record. We mark the hole in a 
 it and release pulls as fast as each connection's credit allows. On the send side we hold every transmitted descriptor
 in a replay ring, resend it when the peer pulls it and free it when the peer acknowledges it.
 
-The block is one flat level in ASAP7. It runs on core_clk at 1.125 GHz and contains 18 SRAM macros. Its first synthesis
-gave 55,245 cells, the macros included. Ports, registers and the outcome of every collision are specified in
+The block is one flat level in ASAP7. It runs on core_clk at 1.125 GHz and contains 18 SRAM macros. Its frozen RTL
+synthesizes to 56,902 cells, the macros included. Ports, registers and the outcome of every collision are specified in
 *Sualocin-LRE interface*, and what the surrounding chip must provide is in *Sualocin-LRE integration notes*.
 
 Data flow
@@ -365,13 +365,19 @@ left. Only one descriptor starts per cycle, so at most one lane is in a second b
 waits while a pull and the other lane's second beat take both lanes. Each lane numbers its valid beats modulo 16 from 0
 after a core reset, so the receiver can detect a lost beat.
 
-Each lane's 72 bits are launched from identical flop and output-buffer pairs placed at the east pins, all on one leaf
-net of the core_clk tree. The forwarded clock tx_fclkN is taken from the same leaf net and passes u_fclk_buf, a kit cell
-of the same kind as the data output buffers, so that clock and data share their launch point and differ in placement
-and wire. The data path also holds the launch flop's clock-to-output delay, about 50 to 70 ps at SS, which the clock path
-does not. The clock path is to hold a chain of cells of matching delay, sized from the timing report of the placed
-lanes, but lre_clock_forward holds u_fclk_buf alone so far. Until the chain is in place the 60 ps window is not met by
-construction. The 73 pins of a lane lie within a few micrometres of each other.
+Each lane's 72 bits leave through identical cells, placed side by side in the row of their own pin at the east edge.
+A bit runs from its launch flop (SDFHx2) through an inverter (INVx2) and a port buffer (BUFx4), all in LVT, and the scan
+path and any other load of the flop hang behind a buffer of their own, so every flop drives the same load. The launch
+flops and the forwarded clock hang on one leaf buffer per lane. The forwarded clock tx_fclkN passes lre_clock_forward
+(two BUFx2 and u_fclk_buf) and a port buffer, in the row of its clock pin. The data path holds the flop's
+clock-to-output delay, which the clock path does not, so after the tree is built the flow adds delay buffers ahead of
+the forwarded clock while they bring the lane's setup and hold slack closer together, and then trims each cell of the
+clock chain in size and threshold to centre the window. The cells between the flops and the pins are then kept from
+later repair.
+
+Synthesis merges the flop of bit 65 (the beat type) with an equal register of the lane arbiter. For lane 0 the pin
+then hangs on a buffered chain that also feeds the arbiter, so the floorplan stage gives that pin an inverter of its
+own on the flop's output.
 
 The window at the pins is checked as a same-edge comparison of each data pin against tx_fclkN (multicycle 0 for setup,
 -1 for hold), at SS and FF. Its derivation is in *Sualocin-LRE interface*, section Port timing.
@@ -708,10 +714,15 @@ the kit's LEF.
      - 5,618.0
      - 7.0
 
-The outline below rests on the first synthesis, our own Yosys flow at the SS corner. It gave 55,245 cells, the 18
-macros included, of which 10,241 are sequential (10,083 flops and 158 clock gates). Its 16,581 um2 count the macros at
-their Liberty areas, 9,537 um2, which leaves 7,044 um2 of standard cells. Scan insertion then swaps 10,019 flops for
-SDFH, and the floorplan script counts the placed netlist from the LEF.
+RTL freeze
+----------
+
+The RTL is frozen at commit 6149bb4, its last change. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and its run record gives that reason.
+
+The outline is derived from the frozen netlist. Synthesis (our own Yosys flow at SS) gives 56,902 cells, the 18 macros
+included, and 16,760 um2 with the macros at their Liberty areas. Scan insertion swaps 10,348 flops for SDFH, and the
+floorplan script then counts the netlist from the LEF and estimates the taps.
 
 .. list-table::
    :header-rows: 1
@@ -720,25 +731,25 @@ SDFH, and the floorplan script counts the placed netlist from the LEF.
    * - Item, as the floorplan script counts it
      - Area (um2)
    * - standard cells after scan insertion
-     - 7,775
+     - 7,977.5
    * - tap cells, estimated
-     - 352
+     - 355.2
    * - macros
-     - 9,739
+     - 9,738.8
    * - total
-     - 17,866
+     - 18,071.5
    * - core at 52% utilization
-     - 34,357
+     - 34,753
 
-At 1.3 to 1 with the long side east to west, and rounded to rows and sites, the core is 211.3 x 162.5 um. A margin of
-eight rows on each side makes the die 215.6 x 166.9 um. The plan's estimate of 6,000 um2 of standard cells gave
-198 x 153 um. The outline is fixed at RTL freeze, and the script derives every position below from the netlist it is
-given.
+At 1.3 to 1 with the long side east to west, and rounded to rows and sites, the core is 212.706 x 163.620 um
+(34,803 um2). A margin of eight rows on each side makes the die 217.026 x 167.940 um. The plan's estimate of 6,000 um2
+of standard cells gave 198 x 153 um.
 
-The plan's size of about 50,000 placed instances is corrected here from the runs. After placement and repair the block
-has about 56,700 instances, 5,763 of them taps (run place-3). The clock trees and their repair add about 14,500 more,
-6,849 of them hold buffers, which raises the count to about 71,200 and the utilization to 55.9% (run cts-1). That
-repair is the first target of the next runs. No logic is added or removed to move the count.
+The placed tap cells take 168.0 um2 (5,763 of them), less than the estimate, so the placed design starts just under 52%.
+Clock trees, hold buffers and repair add to it. The measured areas of each stage are in the run records, and the README
+gives those of the latest full run. The plan's size of about 50,000 placed instances is corrected here from the runs.
+After placement and repair the block has about 56,500 instances, 5,763 of them taps (run place-4), and about 71,000
+after the clock trees and their repair (run cts-2). No logic is added or removed to move the count.
 
 Placement
 ---------
@@ -756,13 +767,13 @@ by the macros and two back-to-back gaps of 4 um among the rx band and the channe
      - Width (um)
      - Contents
    * - rx band
-     - 25.3
+     - 25.7
      - capture flops and FIFOs, lane 0 in the north half and lane 1 in the south half
    * - bitmap column A
      - 8.36
      - four banks, MY, pins east
    * - bitmap channel
-     - 27.6
+     - 28.0
      - decoder, bank issue and decision logic
    * - bitmap column B
      - 8.36
@@ -771,7 +782,7 @@ by the macros and two back-to-back gaps of 4 um among the rx band and the channe
      - 8.36
      - four banks, MY, pins east, abutting bitmap column B
    * - pacer channel
-     - 21.9
+     - 22.2
      - pacer and pull queue logic
    * - pull queue column
      - 8.93
@@ -780,17 +791,17 @@ by the macros and two back-to-back gaps of 4 um among the rx band and the channe
      - 4.0
      - back to back
    * - replay pair 0
-     - 47.3
-     - banks 0 (MY) and 1 (R0) around a 13.8 um channel with the way comparators and the read multiplexer
+     - 47.4
+     - banks 0 (MY) and 1 (R0) around a 14.0 um channel with the way comparators and the read multiplexer
    * - gap
      - 4.0
      - back to back
    * - replay pair 1
-     - 47.3
+     - 47.4
      - banks 2 (MY) and 3 (R0) in the same way, bank 3 flush with the east core edge
 
-Each regfile column holds its four banks with 7.0 um between them and half that at the core edges. The two pull queue
-banks stand 7.0 um apart at mid height, from 35.8 um to 126.8 um. The replay banks are raised 15 um off the south edge,
+Each regfile column holds its four banks with 7.3 um between them and half that at the core edges. The two pull queue
+banks stand 7.3 um apart at mid height, from 36.2 um to 127.5 um. The replay banks are raised 15 um off the south edge,
 which leaves a row of descriptor input registers under them beside the descriptor pins. Their tops are at 99 um, and the
 tx band of 50 um above them along the east edge holds the lane arbiter, the final replay read multiplexer and both tx
 lanes. The 128-bit read data therefore runs north over a short distance, and neither the read bus nor the 72-bit lanes
@@ -798,7 +809,13 @@ cross the macro field eastward.
 
 The gaps between stacked macros carry soft blockages, because their wires cross the columns there. The floorplan script
 finds objects by query and stops when a channel, a gap or the tx band does not fit. A check in CI holds the placed
-design to the utilization, outline, keep-outs, pin sides, macro orientation, scan chains and routing layers.
+design to the utilization, outline, keep-outs, pin sides, macro orientation, macro pin access, scan chains and routing
+layers.
+
+Every SRAM signal pin is an M4 bar at the M4 track pitch, so each macro is moved in y by less than half a pitch to put
+its pins on the M4 tracks. With pins off the track grid the detailed router found no access point on some of them.
+For the same reason no rail via stack stands within 3 um of a pin edge, over the edge's span. Those stacks would land
+on M3 and M4 across the tracks that reach the pins, and the rails keep their stacks on the next straps.
 
 Pins
 ----
@@ -844,6 +861,13 @@ Clock trees
 
 The core_clk tree starts at its south pin and balances flops and SRAM clock pins together, to 80 ps of skew and 350 ps of
 insertion.
+
+The tree builder puts the 162 clock gates on a tree of their own and pads both that tree and the register tree with
+chains of delay buffers from its own latency model. Those pads set both the insertion and most of the skew, so the
+flow removes them and balances the tree again from timed arrivals at SS. A subtree whose earliest sink comes more than
+60 ps before the latest sink of the whole tree gets BUFx4 cells ahead of its driver, as many as its own latest sink
+allows, and a subtree that cannot move as a whole is taken child by child. The clock gates are ICGx2 in LVT, and the
+tree builder's sink clusters use BUFx12f. Each SRAM clock pin pair has a BUFx8 of its own beside the pins.
 
 The divider is clocked from a tap near the root of the core_clk tree and kept out of leaf balancing. cfg_clk gets its own
 tree from u_cfg_clk_buf, so that its leaves arrive about 70 ps after the core_clk leaves and within 420 ps of the
