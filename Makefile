@@ -57,3 +57,9 @@ picture: build/flow/place/lre.odb
 	mkdir -p build/picture
 	PICTURE_DB=build/flow/place/lre.odb PICTURE_DUMP=build/picture/placed.txt openroad -no_init -exit flow/picture_dump.tcl > build/picture/dump.log
 	$${PYTHON_EXE:-python3} flow/picture.py build/picture/placed.txt doc/images/placed.png
+
+# Layout picture of the routed design for the README
+.PHONY: picture-routed
+picture-routed: build/flow/final/lre.odb
+	$${PYTHON_EXE:-python3} flow/picture_gds.py build/flow/final/lre.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  doc/images/routed.png

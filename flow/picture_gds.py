@@ -12,6 +12,14 @@ def main(gds_path, layer_properties, image_path):
     view.set_config("text-visible", "false")
     view.load_layout(gds_path)
     view.load_layer_props(layer_properties)
+    # The M8 and M9 mesh covers the whole block, so it is left out to show the routing below.
+    hidden = {80, 85, 90}
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        if node.source_layer in hidden:
+            node.visible = False
+        iterator.next()
     view.max_hier()
     view.zoom_fit()
     view.save_image(image_path, 1600, 1240)
