@@ -1,5 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/routing.tcl
+# Detailed routing is most of the run, so these stages take 14 threads where the others take 8.
+set_thread_count 14
 set stage_dir $::env(STAGE_DIR)
 
 # TIMING ECO ON THE ROUTED DATABASE
