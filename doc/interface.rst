@@ -228,6 +228,14 @@ The receiver of an outbound lane captures on the falling edge of tx_fclkN. Data 
 edge and changes at the earliest 30 ps before the next one, so the receiver sees 444.4 - 30 = 414.4 ps of setup and of
 hold at its pins.
 
+The two multicycle settings on the tx data ports follow from the structure of the lanes. A beat is launched by a
+rising core_clk edge at its flop, and the forwarded clock edge that goes with it is that same core_clk edge, passed
+through buffers only (lre_clock_forward and the lane's delay and port buffers), with no register or gate that could
+shift it by a cycle. The edge to compare each data pin with is therefore the tx_fclkN edge of the same launch, not the
+next one that a default setup check takes or the one before it that the default hold check takes. Multicycle 0 for
+setup moves the capture edge onto the launch edge, and multicycle -1 for hold moves the hold edge back to it, so both
+checks measure the data pin against the clock pin of the same edge, which is the 30 ps window above.
+
 The resets are asynchronous and each goes to a reset synchronizer. Each must stay asserted for at least four cycles of
 its own clock and four core_clk cycles. The core side sees a lane reset through a two-flop synchronizer, so a lane reset
 shorter than three core_clk periods may reset only the capture logic and leave the FIFO's contents. A record that the

@@ -15,3 +15,6 @@ cts-x2,6149bb4,c15ea96,clock tree experiment (no BUFx4) on place-3,,,,,,,,,006-c
 cts-x3,6149bb4,c15ea96,clock tree experiment (pads out and own balance) on place-3,,,,,,,,,006-clock-balance.rst
 cts-x5,6149bb4,c15ea96,clock tree experiment (own balance with rounded steps) on place-3,,,,,,,,,006-clock-balance.rst
 cts-x4,6149bb4,c15ea96,clock tree experiment (own balance and BUFx12f sink clusters) on place-3,,,,,,,,,006-clock-balance.rst
+route-2,6149bb4,d6d13ea,detailed routing stopped by hand in its second iteration (24731 markers after the first),,,,0,24731,71173,9463,55.7,005-first-full-pass.rst
+place-5,6149bb4,23f762d,global placement and repair,10.6,0,23.5,0,,56560,8149,51.9,005-first-full-pass.rst
+cts-3,6149bb4,23f762d,clock trees with own balance; hold repair at FF and setup repair at SS,-0.1,-0.1,9.8,0,,67932,9282,55.1,005-first-full-pass.rst
