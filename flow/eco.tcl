@@ -28,6 +28,14 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
+# A routed design that meets setup and hold needs no ECO, and is passed on as it is.
+if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} {
+  puts "eco: routed timing met, no changes"
+  write_db $::env(STAGE_OUTPUT)
+  source [file dirname [info script]]/report.tcl
+  exit
+}
+
 # STATE BEFORE THE ECO
 # Each instance's master and place, and each net's pins, so that changed nets can be found afterwards.
 set before_insts {}
