@@ -30,11 +30,13 @@ signoff-early: place
 
 # The whole sign-off run and then every own check, each to the end whatever the one before gave. The make exits
 # with a failure if any of them failed; each check's log is in build/checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the record check holds later runs to.
 OWN_CHECKS := xcheck scan-check clock-report area-report lane-table
+SIGNOFF_FLAGS ?=
 signoff: final
 	@mkdir -p build/checks
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lre || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/lre || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
 	    echo "own check $$check: PASS"; \
