@@ -23,14 +23,16 @@ set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
 
 # Setup is worst at SS and hold at FF, so the worst of the two corners is each check's figure.
 proc report_slack {label} {
-  puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps" $label \
-    [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd max]]
+  puts "eco: $label: worst setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+    worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+    setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 }
 report_slack "routed"
 
-# A routed design that meets setup and hold needs no ECO, and is passed on as it is.
-if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} {
-  puts "eco: routed timing met, no changes"
+# A routed design that meets setup and hold needs no ECO, and is passed on as it is. ECO_REPAIR=0 passes it on
+# in any case, with its slack reported.
+if {$::env(ECO_REPAIR) == 0 || ([sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0)} {
+  puts "eco: no changes (ECO_REPAIR $::env(ECO_REPAIR))"
   write_db $::env(STAGE_OUTPUT)
   source [file dirname [info script]]/report.tcl
   exit
@@ -60,7 +62,10 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# The resizer estimates the nets it changes from global routes, which a fresh session does not have, so the routed
+# design is routed globally once more before the incremental session starts (RSZ-0074 otherwise).
 remove_fillers
+global_route
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose

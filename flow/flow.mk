@@ -17,6 +17,7 @@ BITMAP_BANK_PATTERN := *u_bitmap_engine*
 PACER_BANK_PATTERN := *u_pacer*
 OFF_CHAIN_PATTERNS := *meta_q*
 PLACE_DENSITY := 0.65
+ECO_REPAIR := 1
 
 FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS=slow
 OPENROAD := openroad -no_init -exit
@@ -123,11 +124,11 @@ $(FLOW_BUILD)/route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/route/inputs.sha256
 # TIMING ECO ON THE ROUTED DATABASE
 # Both corners in one session: setup is repaired at SS and hold at FF on the extracted parasitics.
 $(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb FORCE
-	$(call content_stamp,$(ECO_INPUTS),)
+	$(call content_stamp,$(ECO_INPUTS),$(ECO_REPAIR))
 
 $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/inputs.sha256
 	$(call run_stage,eco,$(DESIGN_TOP).odb,$(FLOW_ENV) FLOW_CORNERS="slow fast" STAGE_DIR=$(FLOW_BUILD)/eco \
-	  CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb \
+	  CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb ECO_REPAIR=$(ECO_REPAIR) \
 	  STAGE_OUTPUT=$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb.new $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # FINAL VIEWS AND GDS
