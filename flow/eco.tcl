@@ -67,6 +67,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route
 global_route -start_incremental
+# Long routed nets on weak drivers break the slew limit at SS (375 ps on one AO21x1 in the second full pass).
+repair_design
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 report_slack "repaired, before legalisation"
