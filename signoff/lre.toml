@@ -36,6 +36,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; functional mode holds scan_en and test_mode low"
 
+# PORTS THAT CARRY NO INFORMATION
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the register map of the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so address bits 1 and 0 are ignored"
+
 # PORT BUDGETS THE SPECIFICATION LEAVES OPEN
 # Scan ports and cfg_phase take the descriptor port's 400 ps, the budget of a core_clk port at the block edge.
 [[timing.port]]
