@@ -18,6 +18,32 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed away from instance names"
 
+# SUPPLY PINS
+# global_connect leaves cells that are held don't-touch alone, and the outbound lanes' scan buffers were held before
+# their supply pins were tied. Held cells are released for it and held again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "final: $unconnected supply pins on no net"
+}
+
 # VIEWS
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(STAGE_OUTPUT)

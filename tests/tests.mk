@@ -4,7 +4,6 @@ BENCH_TESTS := workload capacity latency reset_core reset_cfg reset_rx errors re
 BENCH_PERIOD_NS := 0.8889
 BENCH_THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_MODELS = $(filter-out $(BENCH_RTL),$(wildcard sim/*.v))
 BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
@@ -14,11 +13,18 @@ BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-s
 cases:
 	python3 model/gen_cases.py --out tests/cases
 
-$(BENCH_DIR)/lre_tb: design.json tests/lre_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+# The kit's Verilog covers RVT only, so the kit cells that the RTL instantiates get models from their Liberty.
+$(BENCH_DIR)/kit_cells.v: design.json $(BENCH_RTL) checks/kit_models.py
+	mkdir -p $(BENCH_DIR)
+	python3 -c "import json, sys; sys.path.insert(0, 'checks'); import kit_models; \
+	  cells = kit_models.kit_cells(json.load(open('design.json'))['files']); \
+	  missing = kit_models.write_models(cells, '$@', '$(BENCH_DIR)/kit_cells.log'); \
+	  sys.exit('no model for ' + ' '.join(sorted(missing)) if missing else 0)"
+
+$(BENCH_DIR)/lre_tb: design.json tests/lre_tb.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_DIR)/kit_cells.v
 	mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --top-module lre_tb --Mdir $(BENCH_DIR)/obj -o ../lre_tb \
-	  $(BENCH_RTL) $(BENCH_MODELS) tests/lre_tb.sv \
-	  -v $(BENCH_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(BENCH_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+	  $(BENCH_RTL) $(BENCH_MODELS) tests/lre_tb.sv $(BENCH_DIR)/kit_cells.v
 
 # A run passes when its last line, Verilator's own report aside, is BENCH PASS
 bench: $(BENCH_DIR)/lre_tb
