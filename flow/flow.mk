@@ -17,7 +17,9 @@ BITMAP_BANK_PATTERN := *u_bitmap_engine*
 PACER_BANK_PATTERN := *u_pacer*
 OFF_CHAIN_PATTERNS := *meta_q*
 PLACE_DENSITY := 0.65
-ECO_REPAIR := 1
+# The ECO's repair path has not yet routed cleanly (runs/007), so until it does the routed design passes through
+# the ECO stage with its slack reported.
+ECO_REPAIR := 0
 
 FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS=slow
 OPENROAD := openroad -no_init -exit
