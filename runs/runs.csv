@@ -18,3 +18,6 @@ cts-x4,6149bb4,c15ea96,clock tree experiment (own balance and BUFx12f sink clust
 route-2,6149bb4,d6d13ea,detailed routing stopped by hand in its second iteration (24731 markers after the first),,,,0,24731,71173,9463,55.7,005-first-full-pass.rst
 place-5,6149bb4,23f762d,global placement and repair,10.6,0,23.5,0,,56560,8149,51.9,005-first-full-pass.rst
 cts-3,6149bb4,23f762d,clock trees with own balance; hold repair at FF and setup repair at SS,-0.1,-0.1,9.8,0,,67932,9282,55.1,005-first-full-pass.rst
+route-3,6149bb4,f0ef9d6,detailed routing to no markers on 14 threads (7209 s); timed routed with extracted parasitics,-120.6,-6299,-40.9,0,0,67932,9282,55.1,007-routing-and-eco.rst
+eco-1,6149bb4,56e301e,ECO stopped in repair_timing (RSZ-0074),,,,,,,,,007-routing-and-eco.rst
+eco-2,6149bb4,ec0f186,ECO stopped by hand in detailed routing (856634 markers at 30% of the first iteration),1.0,,5.0,,856634,,,,007-routing-and-eco.rst
