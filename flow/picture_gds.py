@@ -12,13 +12,12 @@ def main(gds_path, layer_properties, image_path):
     view.set_config("text-visible", "false")
     view.load_layout(gds_path)
     view.load_layer_props(layer_properties)
-    # The M8 and M9 mesh covers the whole block, so it is left out to show the routing below.
-    hidden = {80, 85, 90}
+    # Signal routing layers only: cell layers and the M8 and M9 mesh would cover the routing.
+    shown = {20, 30, 40, 50, 60, 70, 100}
     iterator = view.begin_layers()
     while not iterator.at_end():
         node = iterator.current()
-        if node.source_layer in hidden:
-            node.visible = False
+        node.visible = node.source_layer in shown
         iterator.next()
     view.max_hier()
     view.zoom_fit()
