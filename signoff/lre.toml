@@ -73,3 +73,55 @@ name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.89]
 output_ns = [0.0, 0.89]
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane0.lane_enable", "u_rx_lane0.u_fifo.drop_count_rx[1]", "u_rx_lane0.u_fifo.drop_gray_q[0]", "u_rx_lane0.u_fifo.read_gray_q", "u_rx_lane0.u_fifo.u_write_pointer_sync.d", "u_rx_lane1.lane_enable", "u_rx_lane1.u_fifo.drop_count_rx[1]", "u_rx_lane1.u_fifo.drop_gray_q[0]", "u_rx_lane1.u_fifo.read_gray_q", "u_rx_lane1.u_fifo.u_write_pointer_sync.d"]
+reason = "the inbound FIFO's Gray-coded pointers and drop counts and the lane enable cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx0_n"]
+to = ["u_rx_lane0.u_fifo.u_lane_reset_sync.meta_q"]
+reason = "the lane reset enters the core domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx0_n"]
+to = ["u_rx_lane0.capture_rst_n", "u_rx_lane0.u_capture_reset_sync.meta_q"]
+reason = "the lane reset is released to the capture flops through a reset synchronizer on the lane clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx1_n"]
+to = ["u_rx_lane1.u_fifo.u_lane_reset_sync.meta_q"]
+reason = "the lane reset enters the core domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx1_n"]
+to = ["u_rx_lane1.capture_rst_n", "u_rx_lane1.u_capture_reset_sync.meta_q"]
+reason = "the lane reset is released to the capture flops through a reset synchronizer on the lane clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_axi_slave.slave_up", "u_axi_slave.u_slave_reset_sync.meta_q"]
+reason = "the AXI reset is released through a reset synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_rst_n", "u_axi_slave.core_up", "u_axi_slave.u_core_reset_sync.meta_q", "u_core_reset_sync.meta_q"]
+reason = "the core reset is released through reset synchronizers on core_clk and on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_rx_lane0.u_fifo.lane_clear_q", "u_rx_lane1.u_fifo.lane_clear_q"]
+reason = "the synchronized core reset and the lane clear reach the FIFO's write side through reset synchronizers on the lane clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane0.u_fifo.entry_data", "u_rx_lane1.u_fifo.entry_data"]
+reason = "a FIFO word is read only after the synchronized write pointer has passed it, so it is held while the core side reads it"
