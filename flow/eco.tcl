@@ -10,10 +10,14 @@ set stage_dir $::env(STAGE_DIR)
 # changed lose their wires; the router then routes those nets in the existing layout.
 
 # PARASITICS
-# The platform has one extraction model, so one SPEF serves both corners, read for each.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
+# Extraction drops the router's patches from the database, so it runs in a session of its own on a copy (without
+# patches the sign-off routing check found 26,000 minimum-area markers). The platform has one extraction model, so
+# one SPEF serves both corners, read for each.
+write_db $stage_dir/routed.odb
+set ::env(EXTRACT_DB) $stage_dir/routed.odb
+set ::env(EXTRACT_RULES) $platform_dir/rcx_patterns.rules
+set ::env(EXTRACT_SPEF) $stage_dir/routed.spef
+exec openroad -no_init -exit -threads 14 [file dirname [info script]]/extract.tcl > $stage_dir/extract.log 2>@1
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/routed.spef
 }
@@ -33,7 +37,7 @@ report_slack "routed"
 # in any case, with its slack reported.
 if {$::env(ECO_REPAIR) == 0 || ([sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0)} {
   puts "eco: no changes (ECO_REPAIR $::env(ECO_REPAIR))"
-  write_db $::env(STAGE_OUTPUT)
+  file copy -force $stage_dir/routed.odb $::env(STAGE_OUTPUT)
   source [file dirname [info script]]/report.tcl
   exit
 }
@@ -148,9 +152,9 @@ global_connect
 write_db $::env(STAGE_OUTPUT)
 
 # SLACK AFTER THE ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/eco.spef
+set ::env(EXTRACT_DB) $::env(STAGE_OUTPUT)
+set ::env(EXTRACT_SPEF) $stage_dir/eco.spef
+exec openroad -no_init -exit -threads 14 [file dirname [info script]]/extract.tcl > $stage_dir/extract_eco.log 2>@1
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/eco.spef
 }
