@@ -93,9 +93,12 @@ module lre_axi_slave (
   assign s_axi_awready = awready_q & port_open;
   assign s_axi_wready = wready_q & port_open;
   assign s_axi_arready = arready_q & port_open;
-  assign s_axi_bvalid = bvalid_q;
+  // Valid outputs are masked until the slave's reset has ended, since cfg_clk is
+  // stopped while the core reset holds the divider and their flops keep their
+  // power-up state until its first edge.
+  assign s_axi_bvalid = bvalid_q & slave_up;
   assign s_axi_bresp = 2'b00;
-  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rvalid = rvalid_q & slave_up;
   assign s_axi_rdata = rdata_q;
   assign s_axi_rresp = 2'b00;
 
