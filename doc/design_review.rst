@@ -10,7 +10,7 @@ bitmap write, the credit return queues, the pull queue's stop threshold, the loo
 ring, the credit rules that fix M1 and the four-stage pacer bank.
 
 A bench run is named by its plusargs, and every one named here passes. The two Murphi models run under make model and
-find no error. A flow check or run that has not yet been made on this design is marked planned.
+find no error.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,8 @@ find no error. A flow check or run that has not yet been made on this design is 
        pin to pin is 888.9 - 400 - 400 - 26.7 = 62.2 ps, less than the port buffers alone.
      - high
      - A two-entry descriptor input buffer, with desc_ready from a flop.
-     - test=replay, a full set holds desc_ready low and DESC_READY_LOW_CYCLES counts. signoff timing on the desc_* port
-       paths at SS (planned, no routed design yet).
+     - test=replay, a full set holds desc_ready low and DESC_READY_LOW_CYCLES counts. signoff slack and sdc time the
+       desc_* port paths on the routed design (run final-1, which misses setup and hold at other endpoints).
    * - R5
      - Replay slots chosen by PSN alone collide across connections. Connections A and B, both at PSN 0, need slot 0, and
        desc_ready stays low for a round trip. With N descriptors outstanding, about N/1,024 of the new ones stall.
@@ -75,8 +75,8 @@ find no error. A flow check or run that has not yet been made on this design is 
      - medium
      - The divider is clocked from a tap near the root and kept out of leaf balancing, so cfg leaves land about 70 ps
        after core leaves. A phase flop makes the core side act once per cfg_clk cycle.
-     - own clock report after CTS, cfg_clk insertion (planned, no clock tree yet). signoff timing on core-cfg paths
-       (planned).
+     - own clock report on the final layout, cfg_clk insertion 363.2 ps at SS against 420 ps (run final-1). signoff
+       slack times the core-cfg paths in the same run.
    * - R7
      - The outbound window cannot be met with the first limits. With 26.7 ps of setup uncertainty on tx_fclkN, data may
        lag its clock by only 30 - 26.7 = 3.3 ps, and OCV on about 115 ps of unshared path on each side takes 11 to 23 ps.
@@ -84,9 +84,9 @@ find no error. A flow check or run that has not yet been made on this design is 
      - tx_fclk0 and tx_fclk1 get a limit of their own with 8 ps of uncertainty both ways, because clock and data leave
        on one edge and share its jitter. Launch flops and output buffers are identical and on one leaf net, the
        forwarded clock comes from the same leaf through a cell of the same kind, and a lane's 73 pins sit together.
-     - per-lane table of outbound pin skew at SS and FF (planned, no routed design yet). signoff port budgets (planned).
-       Early sign-off on the placed design in CI. The delay chain that is to match the launch flop's clock-to-output is
-       not yet in lre_clock_forward, so this finding stays open.
+     - per-lane table of outbound pin skew on the final layout (run final-1): both lanes pass at FF and lane 0 at SS,
+       and lane 1 misses its late slack by 0.6 ps at SS, so this finding stays open. signoff sdc holds the port budgets
+       as locked. Early sign-off on the placed design in CI.
    * - R8
      - Neither cfg_clk nor its phase reaches the boundary. An AXI master that divides core_clk itself is one core period
        off after half of all resets (0.890 + 0.889 = 1.779 ns against 1.778 ns). The divider is reset by rst_cfg_n,
@@ -125,13 +125,14 @@ find no error. A flow check or run that has not yet been made on this design is 
        into rx_fclkN) exceeds the 0.889 ns source period.
      - medium
      - Drop counts cross as Gray codes like the pointers, and every crossing is bounded by the shorter period, 0.888 ns.
-     - signoff crossings and constrained checks (planned, no netlist run yet)
+     - signoff constrained passes on the final netlist (run final-1). The crossings were listed after that run and
+       are not yet checked by one.
    * - R13
      - The limit of 100,000 cells lets a netlist of 150,000 cells pass the size check. A limit of 50,000 was proposed.
      - low
      - Not adopted. The figure is a ceiling of twice the estimate, because synthesis settings alone move the count by
        half. The planned size of about 50,000 placed instances is tracked by our own figures.
-     - cells of each synthesis in the runs table (planned, no row yet). The first synthesis gave 55,245 cells.
+     - cells of each synthesis in the runs table. signoff size passes with 56,884 synthesized cells (run final-1).
    * - S1
      - A PULL or ACK meets its descriptor in the input buffer. Lookups go before writes, so under steady PULLs and ACKs
        or a set-full wait a descriptor stays in the buffer. A PULL for it finds nothing in the ring and counts as stale,

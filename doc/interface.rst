@@ -218,8 +218,8 @@ edge and share its jitter).
    * - s_axi_*
      - 890 ps input and output delay on cfg_clk
      - 1777.8 - 890 - 53.3 = 834.4 ps each way. A path from pin to pin would have 1777.8 - 890 - 890 - 53.3 = -55.5 ps,
-       so none exists. Every AXI output comes from a flop, and the three ready outputs pass one AND gate with the
-       outputs of the slave's two reset synchronizers.
+       so none exists. Every AXI output comes from a flop. The three ready outputs pass one AND gate with the
+       outputs of the slave's two reset synchronizers, and bvalid and rvalid one with the slave's.
    * - cfg_phase
      - 400 ps output delay on core_clk, as the descriptor port
      - 888.9 - 400 - 26.7 = 462.2 ps from flop to pin

@@ -717,8 +717,10 @@ the kit's LEF.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6149bb4, its last change. From freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and its run record gives that reason.
+The RTL was frozen at commit 6149bb4. From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and its run record gives that reason. One change has been made since, for the sign-off gate-level
+runs: the AXI slave masks bvalid and rvalid until its reset has ended, because cfg_clk has no edge while the core
+reset holds the divider (commit fb1e1b6).
 
 The outline is derived from the frozen netlist. Synthesis (our own Yosys flow at SS) gives 56,902 cells, the 18 macros
 included, and 16,760 um2 with the macros at their Liberty areas. Scan insertion swaps 10,348 flops for SDFH, and the

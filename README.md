@@ -6,58 +6,78 @@ every transmitted descriptor in a replay ring, resends it when the peer pulls it
 it. Pulls and resends leave on two outbound lanes with forwarded clocks. It is one flat block in ASAP7 at 1.125 GHz with
 18 SRAM macros, configured over AXI4-Lite, and is signed off in two modes, func and shift.
 
-![Placed layout: macros in dark grey, cells coloured by unit](doc/images/placed.png)
+![Routed layout, routing layers M2 to M7 only](doc/images/routed.png)
 
-The picture is the placed design of run place-3 (`make picture`). Rx lanes (blue) sit on the west edge, the bitmap
-banks stand in two columns around their channel, the pacer banks back to back with the second column, the pull queue
-banks beyond the pacer channel, and the replay banks (red logic) in the east part with the tx lanes (purple) above
-them.
+The picture is the final GDS of run final-1 (`make picture-routed`), with only the routing layers shown. The SRAM
+macros are the light rectangles: two columns of bitmap banks on the west, the pacer banks back to back with the
+second column, the pull queue banks beyond the pacer channel, and the four replay banks at the south-east with the
+outbound lanes in the band above them. `doc/images/placed.png` shows the placed cells by unit (run place-3).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the models and the flow through global placement and clock
-tree synthesis are in place and meet their targets at those stages. Detailed routing stopped at SRAM pins in its first
-run (route-1), so there is no routed database, GDS or whole sign-off run yet.
+The design is **not signed off**. `make signoff` runs from a clean checkout through synthesis, floorplan, placement,
+clock trees, routing, the ECO stage, the final views and GDS, and then the whole sign-off run and our own checks, and
+it reaches the end. Every miss stands in `signoff/pending`. The RTL is frozen (see below), with one change since for a
+failing gate-level test, which the layout does not carry yet.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| core_clk setup slack at SS, placed, ideal clocks | no worse than -44 ps at this stage | +11.8 ps, TNS 0 | place-3 | 6149bb4 (RTL), c15ea96 (flow) |
-| cfg_clk, rx_fclk0/1 setup slack at SS, placed | within 5% of the period | +489.2, +225.6, +227.8 ps | place-3 | 6149bb4, c15ea96 |
-| core_clk setup slack at SS after the tree (estimated wires) | 0 | +1.2 ps, TNS 0 | cts-1 | 6149bb4, c15ea96 |
-| Hold slack at FF after the tree (estimated wires) | 0 | +2.1 ps | cts-1 | 6149bb4, c15ea96 |
-| Spread records per core cycle | at least 2.0 | 2.000 | bench test=capacity | ca7d13b |
-| Single-connection records per core cycle | at least 1.0 | 1.998 | bench test=capacity | ca7d13b |
-| Trim to pull, core cycles | at most 12 | 10 (upper bound) | bench test=latency | ca7d13b |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants | ca7d13b |
-| RTL coverage over all bench runs | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | signoff coverage | ca7d13b |
-| Placed instances | about 50,000 planned | 56,721 with 5,763 taps; 71,243 after hold repair | place-3, cts-1 | 6149bb4, c15ea96 |
-| Utilization at RTL freeze | 52% | 51.9% placed, 55.9% after hold repair (before freeze) | place-3, cts-1 | 6149bb4, c15ea96 |
-| Outline | 1.3 to 1, long side east-west | 212.7 x 163.6 um core (1.30) | place-3 | 6149bb4, c15ea96 |
-| SLVT share of cells | at most 25% | 8.7% placed, 7.6% after the tree | place-3, cts-1 | 6149bb4, c15ea96 |
-| M7 tracks reserved | a third | 1,110 of 3,324 (33.4%) | place-3, floorplan check | c15ea96 |
-| Global-route overflow | none | 0 | route-1 | 6149bb4, c15ea96 |
+The figures below come from the second full pass: RTL 6149bb4, placement and trees at commit 23f762d, routing at
+f0ef9d6, ECO pass-through and final views at 82138f0 (runs place-5, cts-3, route-3, final-2). Every figure that
+involves the SRAMs rests on their typical-only views, so timing, power and IR drop are estimates.
 
-Timing after the tree uses wire parasitics estimated from placement, and every figure that involves the SRAMs rests on
-their typical-only views, so these are estimates.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core_clk setup slack at SS, routed | 0 | -120.6 ps, 305 endpoints, TNS -6.3 ns | final-1, sign-off slack |
+| Hold slack at FF, routed | 0 | -40.9 ps, 383 endpoints | final-1, sign-off slack |
+| Setup slack at TT and FF, routed | 0 | +6.5 ps, +10.3 ps | final-1, sign-off slack |
+| Setup slack after the tree (estimated wires) | 0 | -0.1 ps at SS, hold +9.8 ps at FF | cts-3 |
+| core_clk skew and insertion at SS | 80 ps, 350 ps | 154.3 ps, 409.3 ps routed (67.9 and 333.4 ps before routing, estimated) | final-1 own clock report; cts-x4 |
+| cfg_clk insertion at SS | 420 ps | 363.2 ps | final-1 own clock report |
+| rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 150.0 and 146.8 ps, 4.0 and 3.5 ps | final-1 own clock report |
+| Outbound window at the pins, SS and FF | within 30 ps of tx_fclkN | lanes 0 and 1 pass at FF; at SS lane 0 passes, lane 1 misses by 0.6 ps | final-1 own lane table |
+| Inbound capture, SS and FF | data valid 320 ps either side | at least 237.5 ps of slack | final-1 own lane table |
+| Detailed routing | no marker | none from the router; sign-off's checker found 33,727 (26,000 of them minimum area, from patches that extraction dropped) | route-3, final-1 |
+| Static IR drop | 3% | 3.15% VDD, 3.53% VSS | final-1, sign-off ir |
+| Power at the workload | for information | 192.9 mW, 174.2 mW of it in the macros | final-1, sign-off power |
+| Scan shift through every chain of the final netlist | pass | 10 chains pass | final-1 own scan shift |
+| Spread records per core cycle | at least 2.0 | 2.000 | final-1, sign-off bench |
+| Single-connection records per core cycle | at least 1.0 | 1.998 | final-1, sign-off bench |
+| Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-1, sign-off bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | final-1, sign-off mutants |
+| RTL coverage over all bench runs | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | final-1, sign-off coverage |
+| Instances | about 50,000 planned | 56,560 placed with 5,763 taps, 67,932 final | place-5, final-1 |
+| Utilization | 52% at RTL freeze | 51.4% at the floorplan, 55.1% final | final-1 own area report |
+| Outline | 1.3 to 1, long side east-west | core 212.706 x 163.620 um (1.300), die 217.026 x 167.940 um | final-1 own area report |
+| SLVT share of cells | at most 25% | 8.0% | final-1 own area report |
+| M7 tracks reserved | a third | 33.1% of the core's tracks, 32.4% of the die's | final-1 own area report |
 
-Open, in order of the work ahead:
+## RTL freeze
 
-- Detailed routing: 46 SRAM pin nets could not be reached (DRT-0255). Two causes were found by experiment: a strap
-  pair of the core grid with its rail via stacks at the edge of the pin halo, and macro pins off the M4 track grid
-  (runs/002-clock-trees-and-first-route.rst, runs/004-routing-experiments.rst). The floorplan and grid scripts do not
-  yet carry either fix.
-- The tree and its repair added 14,522 instances, 6,849 of them hold buffers (SRAM write data and mask pins, desc_data
-  inputs, shift paths).
-- Clock trees (own clock report, cts-1, estimated wires): core_clk skew 135.6 ps and insertion 392.3 ps at SS against
-  80 and 350 ps; rx lane insertion 178.8 and 174.4 ps against 150 ps; cfg_clk insertion 418.2 ps and rx spread 1.7 ps
-  meet their targets.
-- The outbound lane window (30 ps between each tx data pin and its forwarded clock) misses hold by 34 and 38 ps at SS
-  and 10 and 12 ps at FF after the tree (estimated wires); the per-lane table from a routed database does not exist yet.
-- GDS, the whole sign-off run, IR drop, DRC and LVS, gate-level simulation, equivalence, coverage at the bar and RTL
-  freeze.
+The RTL was frozen at commit 6149bb4. Synthesis gives 56,902 cells with the macros. At the floorplan the standard
+cells take 7,977.5 um2 after scan insertion, the 5,763 taps 168.0 um2 and the 18 macros 9,738.8 um2. At 52% and
+1.3 to 1 this gives a core of 212.706 x 163.620 um and a die of 217.026 x 167.940 um, where the placed design starts
+at 51.9%. After freeze one RTL change was made, for a failing test: the AXI slave masks bvalid and rvalid until its
+reset has ended (runs/008-axi-valid-at-power-up.rst, commit fb1e1b6). The layout above is from the RTL before it.
+
+## Open
+
+- Timing after routing: setup at SS misses by 120.6 ps and hold at FF by 40.9 ps. The worst setup path sees 94 ps of
+  clock skew between branches and 375 ps of slew on a routed net (runs/007-routing-and-eco.rst). The ECO stage's
+  repair met both before legalisation, but its rerouting failed twice, so it passes the routed design through for now.
+- Clock trees after routing: core_clk skew 154.3 ps and insertion 409.3 ps at SS against 80 and 350 ps. The balance
+  that met both with estimated wires (runs/006-clock-balance.rst) does not hold on routed clock nets. Sign-off also
+  finds the rx capture flops 62 and 56 ps from their port registers' mean, and 80 clock pins over 60 ps of slew at TT.
+- Sign-off DRC and routing markers: corner spacing on M2 to M7, V1 enclosure by M2, M6 width at the strap via stacks,
+  and minimum area from the lost patches. 19 M2 shapes of the database are missing from the GDS (lvs and drc).
+- rtl: the proof finds 3,285 of 10,437 registers differing from the RTL, while equiv (final against synthesis) passes
+  and the gate-level bench agrees up to the power-up issue above. Not yet analysed.
+- gatesim: every run fails from random and all-ones starts (AXI valid outputs at power-up), fixed in the RTL and not
+  yet in a layout.
+- IR drop 3.15% and 3.53% against 3%, at the bitmap banks of the second column.
+- Slew at SS on 80 SRAM write data pins (up to 412 ps against 320 ps).
+- The ECO stage's repair path, and the record of sign-off figures, which a run with `SIGNOFF_FLAGS=--record` writes.
 - The locked limits give tx_fclk0/1 8 ps of setup uncertainty where the specification asks 3% for every clock
   (signoff/pending).
-- Five mutants survive; each changes no port behaviour or needs 2^17 events (runs/003-bench-and-mutants.rst).
+- Mutants 9, 23, 94, 98, 99 and 101 survive (runs/003-bench-and-mutants.rst covers all but 101, which is new).
 
 ## Tools
 
