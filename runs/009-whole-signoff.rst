@@ -1,0 +1,53 @@
+Whole sign-off runs on the routed design
+========================================
+
+``make signoff`` ran the whole sign-off and the own checks twice on the routed database of route-3. Both runs took
+the ECO stage as a pass-through (runs/007). The first (final-1, commit 52dba9d) found four faults in our final views
+and configuration, which the second (final-2, commit 82138f0) no longer has:
+
+- A delay buffer of the outbound lanes and its net shared a name, so Yosys stopped reading the final netlist. The
+  final stage renames such nets.
+- 147 outbound lane scan buffers had their supply pins on no net, because global_connect skips cells held
+  don't-touch. The final stage ties them.
+- The ECO stage's extraction dropped the router's patches from the database it passed on. The sign-off routing check
+  then found 26,000 minimum-area markers, and drc and lvs missed 19 M2 shapes in the GDS. The ECO stage now extracts
+  in a session of its own on a copy.
+- The crossings and the AXI outputs that carry no information were not listed. They are now, with their reasons.
+
+Results
+-------
+
+RESULTS_TABLE
+
+Both runs also found the AXI valid outputs at power-up (runs/008), which is fixed in the RTL after these runs. All
+timing, power and IR figures rest on the typical-only SRAM views and are estimates.
+
+Own checks on the final layout of final-1, with extracted parasitics:
+
+::
+
+    SS  core_clk_skew          154.3 ps  target   80 ps  miss
+    SS  core_clk_insertion     409.3 ps  target  350 ps  miss
+    SS  cfg_clk_insertion      363.2 ps  target  420 ps  pass
+    SS  rx_fclk0_insertion     150.0 ps  target  150 ps  pass
+    SS  rx_fclk1_insertion     146.8 ps  target  150 ps  pass
+    FF  core_clk_skew          111.5 ps  target   80 ps  miss
+
+    lane  cor  skew min  skew max  late slk  early slk
+    tx0   SS      -28.4       3.7       2.1       2.5  pass
+    tx1   SS      -27.4       4.7      -0.6       2.1  miss
+    tx0   FF      -16.5      -1.7      15.3       9.0  pass
+    tx1   FF      -12.6       2.6      10.3      12.0  pass
+
+    utilization            51.4% at the floorplan, target 52% within 1 point: pass
+    outline                die 217.03 x 167.94 um, 1.292 to 1 (core 1.300 to 1), target 1.3 within 0.03: pass
+    slvt_share             5454 of 67932 cells, 8.0%, limit 25%: pass
+    m7_reservation         1100 of the die's 3391 tracks in 20 bands, 32.4% (33.1% of the core's): miss
+
+    SCAN SHIFT PASS (10 chains, 96 random bits each, on the final netlist)
+    XPROP PASS
+
+The core_clk balance of runs/006 held 67.9 ps of skew with estimated wires. On the routed clock nets it is 154.3 ps,
+so the balance must be made on extracted or global-route parasitics, or with a margin that covers the difference.
+For the M7 reservation the floorplan check counts 1,110 of the core's 3,324 tracks (33.4%) and the area report 1,100
+of the die's 3,391 (32.4%, or 33.1% of the core's). The two counts were not reconciled, so the target stays open.
