@@ -17,7 +17,69 @@ and configuration, which the second (final-2, commit 82138f0) no longer has:
 Results
 -------
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Check
+     - final-1
+     - final-2
+     - final-2 in short
+   * - lock, size, design, bench, coverage, mutants, equiv, placement, macros, grid, parasitics, corners, power,
+       constrained, exceptions, sdc, goals
+     - pass (grid failed, structure failed on unlisted ports)
+     - pass
+     - bench figures 2.000, 1.998 and 10; coverage 99.1% and 97.5%; mutants 28 of 30 and 16 of 20; power 192.9 mW
+   * - structure
+     - fail
+     - pass
+     - four constant and four unread AXI bits listed with the register map's reasons
+   * - crossings
+     - fail (none listed)
+     - pass
+     - 11 of 11
+   * - routing
+     - fail (33,727 markers)
+     - pass
+     - the patches are kept
+   * - lvs
+     - fail (19 M2 shapes)
+     - pass
+     - metal traced to every pin; no device extraction for ASAP7
+   * - drc
+     - fail (six rules)
+     - fail
+     - 147 M6.W.2 markers at the strap via stacks, in 75 of 374 windows
+   * - slack
+     - fail
+     - fail
+     - setup -120.6 ps at SS, hold -40.9 ps at FF
+   * - clocks
+     - fail
+     - fail
+     - port skew on core_clk, rx_fclk0 and rx_fclk1; clock pin slew at TT
+   * - electrical
+     - fail
+     - fail
+     - 80 pins over 320 ps of slew at SS
+   * - ir
+     - fail
+     - fail
+     - 3.15% and 3.53% against 3%
+   * - gatesim
+     - fail
+     - fail
+     - AXI valid outputs at power-up (runs/008)
+   * - rtl
+     - fail
+     - fail
+     - 3,285 of 10,437 registers not proved equal; not yet analysed
+   * - record
+     - fail (no runs/signoff.csv)
+     - written
+     - run with --record
+
+The whole sign-off took about 25 minutes; the own checks add about 10.
 
 Both runs also found the AXI valid outputs at power-up (runs/008), which is fixed in the RTL after these runs. All
 timing, power and IR figures rest on the typical-only SRAM views and are estimates.

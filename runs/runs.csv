@@ -21,3 +21,5 @@ cts-3,6149bb4,23f762d,clock trees with own balance; hold repair at FF and setup 
 route-3,6149bb4,f0ef9d6,detailed routing to no markers on 14 threads (7209 s); timed routed with extracted parasitics,-120.6,-6299,-40.9,0,0,67932,9282,55.1,007-routing-and-eco.rst
 eco-1,6149bb4,56e301e,ECO stopped in repair_timing (RSZ-0074),,,,,,,,,007-routing-and-eco.rst
 eco-2,6149bb4,ec0f186,ECO stopped by hand in detailed routing (856634 markers at 30% of the first iteration),1.0,,5.0,,856634,,,,007-routing-and-eco.rst
+final-1,6149bb4,52dba9d,final views and the whole sign-off (ECO passed through),-120.6,-6299,-40.9,0,33727,67932,9281,55.1,009-whole-signoff.rst
+final-2,6149bb4,82138f0,final views and the whole sign-off (ECO passed through with patches kept),-120.6,-6299,-40.9,0,0,67932,9281,55.1,009-whole-signoff.rst
