@@ -113,3 +113,59 @@ The core_clk balance of runs/006 held 67.9 ps of skew with estimated wires. On t
 so the balance must be made on extracted or global-route parasitics, or with a margin that covers the difference.
 For the M7 reservation the floorplan check counts 1,110 of the core's 3,324 tracks (33.4%) and the area report 1,100
 of the die's 3,391 (32.4%, or 33.1% of the core's). The two counts were not reconciled, so the target stays open.
+
+Report excerpts
+---------------
+
+Worst slack by mode and corner in final-2 (sign-off timing, extracted parasitics, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - -120.6
+     - -2.5
+   * - func
+     - TT
+     - +6.5
+     - -22.7
+   * - func
+     - FF
+     - +10.3
+     - -40.9
+   * - shift
+     - SS
+     - +251.0
+     - -8.1
+   * - shift
+     - TT
+     - +440.8
+     - -22.7
+   * - shift
+     - FF
+     - +545.3
+     - -40.9
+
+Worst paths as sign-off printed them::
+
+    setup/func/SS: -0.12055 ns, u_replay_ring.st5_hit[1]$_DFF_P_/QN to resend_desc[83]$_DFF_P_/D;
+        305 of 23027 endpoints miss, by 6.299 ns in all
+    hold/func/FF: -0.040915 ns, u_replay_ring.entry_data[112]$_DFF_P_/QN to
+        u_replay_ring.g_bank[0].u_ram.wd_in[94]$_DFF_P_/SI; 383 of 23027 endpoints miss, by 5.999 ns in all
+    hold/shift/SS: -0.008142 ns, core_ready$_DFF_P_/QN to u_axi_slave.arready_q$_DFF_P_/D
+
+Global routing of route-3::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              690051        204998           29.71%             0 /  0 /  0
+    M3              919929        310903           33.80%             0 /  0 /  0
+    M4              710042        120990           17.04%             0 /  0 /  0
+    M5              783423        120645           15.40%             0 /  0 /  0
+    M6              580067         72911           12.57%             0 /  0 /  0
+    M7              448430         16273            3.63%             0 /  0 /  0
