@@ -84,7 +84,7 @@ The whole sign-off took about 25 minutes; the own checks add about 10.
 Both runs also found the AXI valid outputs at power-up (runs/008), which is fixed in the RTL after these runs. All
 timing, power and IR figures rest on the typical-only SRAM views and are estimates.
 
-Own checks on the final layout of final-1, with extracted parasitics:
+Own checks on the final layout, with extracted parasitics (final-1 and final-2 gave the same figures):
 
 ::
 

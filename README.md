@@ -33,30 +33,30 @@ involves the SRAMs rests on their typical-only views, so timing, power and IR dr
 | Hold slack at FF, routed | 0 | -40.9 ps, 383 endpoints | final-2, sign-off slack |
 | Setup slack at TT and FF, routed | 0 | +6.5 ps, +10.3 ps | final-2, sign-off slack |
 | Setup and hold after the tree (estimated wires) | 0 | -0.1 ps at SS, +9.8 ps at FF | cts-3 |
-| core_clk skew and insertion at SS | 80 ps, 350 ps | 154.3 ps, 409.3 ps routed; 67.9 and 333.4 ps with estimated wires | final-1 own clock report; cts-x4 |
-| cfg_clk insertion at SS | 420 ps | 363.2 ps | final-1 own clock report |
-| rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 150.0 and 146.8 ps, 4.0 and 3.5 ps | final-1 own clock report |
-| Outbound window at the pins, SS and FF | within 30 ps of tx_fclkN | both lanes pass at FF and lane 0 at SS; lane 1 misses by 0.6 ps at SS | final-1 own lane table |
-| Inbound capture, SS and FF | data valid 320 ps either side | at least 237.5 ps of slack | final-1 own lane table |
+| core_clk skew and insertion at SS | 80 ps, 350 ps | 154.3 ps, 409.3 ps routed; 67.9 and 333.4 ps with estimated wires | final-2 own clock report; cts-x4 |
+| cfg_clk insertion at SS | 420 ps | 363.2 ps | final-2 own clock report |
+| rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 150.0 and 146.8 ps, 4.0 and 3.5 ps | final-2 own clock report |
+| Outbound window at the pins, SS and FF | within 30 ps of tx_fclkN | both lanes pass at FF and lane 0 at SS; lane 1 misses by 0.6 ps at SS | final-2 own lane table |
+| Inbound capture, SS and FF | data valid 320 ps either side | at least 237.5 ps of slack | final-2 own lane table |
 | Routing | no marker | none (router and sign-off) | route-3, final-2 |
 | DRC | no marker | 147 M6 width markers at the strap via stacks (75 of 374 windows) | final-2, sign-off drc |
 | LVS (metal traced to the cells' pins) | clean | clean | final-2, sign-off lvs |
 | Static IR drop | 3% | 3.15% VDD, 3.53% VSS | final-2, sign-off ir |
 | Power at the workload | for information | 192.9 mW, 174.2 mW of it in the macros | final-2, sign-off power |
-| Scan shift through every chain of the final netlist | pass | 10 chains pass | final-1 own scan shift |
+| Scan shift through every chain of the final netlist | pass | 10 chains pass | final-2 own scan shift |
 | Spread records per core cycle | at least 2.0 | 2.000 | final-2, sign-off bench |
 | Single-connection records per core cycle | at least 1.0 | 1.998 | final-2, sign-off bench |
 | Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-2, sign-off bench |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | final-2, sign-off mutants |
 | RTL coverage over all bench runs | 90% of lines and of branches | 99.1% of lines, 97.5% of branches | final-2, sign-off coverage |
 | Instances | about 50,000 planned | 56,560 placed with 5,763 taps, 67,932 final | place-5, final-2 |
-| Utilization | 52% at RTL freeze | 51.4% at the floorplan, 55.1% final | final-1 own area report |
-| Outline | 1.3 to 1, long side east-west | core 212.706 x 163.620 um (1.300), die 217.026 x 167.940 um | final-1 own area report |
-| SLVT share of cells | at most 25% | 8.0% | final-1 own area report |
-| M7 tracks reserved | a third | 33.4% by the floorplan check, 33.1% of the core's and 32.4% of the die's by the area report | place-5, final-1 |
+| Utilization | 52% at RTL freeze | 51.4% at the floorplan, 55.1% final | final-2 own area report |
+| Outline | 1.3 to 1, long side east-west | core 212.706 x 163.620 um (1.300), die 217.026 x 167.940 um | final-2 own area report |
+| SLVT share of cells | at most 25% | 8.0% | final-2 own area report |
+| M7 tracks reserved | a third | 33.4% by the floorplan check, 33.1% of the core's and 32.4% of the die's by the area report | place-5, final-2 |
 
-The own checks of final-1 and final-2 read the same routed design; final-2 differs only in the router's patches,
-which extraction had dropped from final-1's database.
+The own checks gave the same figures in final-1 and final-2, which read the same routed design; final-2 differs only
+in the router's patches, which extraction had dropped from final-1's database. The routed picture is from final-1.
 
 ## RTL freeze
 
