@@ -5,9 +5,18 @@ set_thread_count 14
 set stage_dir $::env(STAGE_DIR)
 
 # TIMING ECO ON THE ROUTED DATABASE
-# The routed design is extracted, each corner reads the same parasitics, and the remaining setup misses at SS and
-# hold misses at FF are repaired. Only new, resized and moved cells are placed again, and only the nets whose pins
-# changed lose their wires; the router then routes those nets in the existing layout.
+# The routed design is extracted, and the remaining misses are repaired on its parasitics in three sessions, each
+# with the corners and mode that judge its checks rightly:
+#   setup       SS and FF, func (this session): slew and capacitance, the core_clk balance on routed wires, setup at
+#               SS, and hold with setup at SS guarded. With both corners loaded OpenSTA gives cfg_clk the slow
+#               latency up to the divider at FF too, so cfg_clk paths are left out of this session's hold repair.
+#   hold_func   FF alone, func (eco_hold.tcl): hold at the scan inputs, cfg_clk's included.
+#   hold_shift  FF alone, shift (eco_hold.tcl): hold at the scan inputs, where shift clocks cfg_clk flops from
+#               core_clk through the divider's test multiplexer, and at the rx capture flops, whose data ports have
+#               no minimum delay in shift.
+# Only new, resized and moved cells are placed again, and only the nets whose pins changed or whose cells moved lose
+# their wires; eco_finish.tcl then routes those nets in the existing layout and reports the slack after the ECO.
+source [file dirname [info script]]/eco_common.tcl
 
 # PARASITICS
 # Extraction drops the router's patches from the database, so it runs in a session of its own on a copy (without
@@ -26,18 +35,10 @@ foreach corner $corners {
 
 # The outbound lane window is balanced by hand after the tree, so repair leaves those pins alone as before.
 set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
-
-# Setup is worst at SS and hold at FF, so the worst of the two corners is each check's figure.
-proc report_slack {label} {
-  puts "eco: $label: worst setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
-    worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
-    setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
-}
 report_slack "routed"
 
-# A routed design that meets setup and hold needs no ECO, and is passed on as it is. ECO_REPAIR=0 passes it on
-# in any case, with its slack reported.
-if {$::env(ECO_REPAIR) == 0 || ([sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0)} {
+# ECO_REPAIR=0 passes the routed design on as it is, with its slack reported.
+if {$::env(ECO_REPAIR) == 0} {
   puts "eco: no changes (ECO_REPAIR $::env(ECO_REPAIR))"
   file copy -force $stage_dir/routed.odb $::env(STAGE_OUTPUT)
   source [file dirname [info script]]/report.tcl
@@ -45,29 +46,14 @@ if {$::env(ECO_REPAIR) == 0 || ([sta::worst_slack_cmd max] >= 0.0 && [sta::worst
 }
 
 # STATE BEFORE THE ECO
-# Each instance's master and place, and each net's pins, so that changed nets can be found afterwards.
-set before_insts {}
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set before_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set before_nets [$net getName] [net_pins $net]
-  }
-}
+# Each instance's master and place, and each net's pins, for eco_finish.tcl to find the nets that the ECO changed.
+set before_insts [eco_instances]
+set handle [open $stage_dir/before.tcl w]
+puts $handle [list set ::eco_before_insts $before_insts]
+puts $handle [list set ::eco_before_nets [eco_nets]]
+close $handle
 
-# REPAIR
+# SETUP SESSION
 # The incremental global routing session starts from the route stage's guides, which the database keeps, so only the
 # nets that the repair changes get new guides. A full global route here gave every net new guides, and the detailed
 # router then took every net as new (run eco-2).
@@ -80,160 +66,80 @@ repair_design
 # CLOCK TREES ON ROUTED WIRES
 # The resizer's first command in the session sets up its parasitics from the extracted ones; insert_buffer ahead of
 # it stopped with EST-0104, so the clock work follows repair_design.
-# The tree was balanced on estimated wires, and routing spread the core_clk sinks again (154.3 ps of skew at SS in
-# run final-2, against 67.9 ps on estimates). balance_routed.tcl splits slow clock nets, balances core_clk once more
-# on the extracted arrivals (it only delays early subtrees, so the latest arrival stays), gives the divider flop a
-# buffer of its own and brings the rx capture flops nearer their domain's mean arrival. It needs the divider flop.
+# The global routing stage balanced core_clk on global routes, and routing spreads the sinks again (core_clk skew
+# 110.5 ps at SS in the own clock report of run final-4). balance_routed.tcl splits slow clock nets, balances
+# core_clk once more on the extracted arrivals (it only delays early subtrees, so the latest arrival stays), gives the
+# divider flop a buffer of its own and brings the rx capture flops nearer their domain's mean arrival. It needs the
+# divider flop.
 source [file dirname [info script]]/divider_flop.tcl
 source [file dirname [info script]]/balance_routed.tcl
 report_slack "clock balanced on routed wires"
 
+# RX PORT REGISTERS OFF THEIR DOMAIN'S MEAN
+# balance_routed.tcl brings the capture flops near their lane's mean; sign-off holds every register on a port path
+# there, and in run final-4 u_rx_lane1.enable_rx was 61.1 ps before rx_fclk1's mean (50 ps allowed). Every other
+# register of a lane clock that arrives more than 35 ps before the mean gets buffers ahead of it, at its own place.
+foreach lane {0 1} {
+  set clock rx_fclk$lane
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [tree_pin $iterm]
+    if {[lmap c [get_property $pin clocks] {get_name $c}] ne [list $clock]} {
+      continue
+    }
+    dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+  }
+  if {[dict size $arrivals] == 0} {
+    error "eco: no registers found for $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+  set early_count 0
+  dict for {name arrival} $arrivals {
+    set need [expr {$mean - 35.0 - $arrival}]
+    if {$need <= 0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set pin [tree_pin [$inst findITerm CLK]]
+    for {set step 0} {$step < int(ceil($need / $buffer_delay))} {incr step} {
+      set buffer eco_rx${lane}_register_delay_${inserted}
+      insert_buffer -load_pins $pin -buffer_cell $balance_buffer -location $location -buffer_name $buffer \
+        -net_name ${buffer}_net
+      incr inserted
+    }
+    incr early_count
+    puts [format "eco: %s register %s %.1f ps before the mean, then %.1f ps" $clock $name [expr {$mean - $arrival}] \
+      [expr {$mean - [get_property $pin arrival_max_rise]}]]
+  }
+  puts "eco: $clock: $early_count registers more than 35 ps before the mean of [dict size $arrivals]"
+}
+
 # Nets that the repair changes are timed on global routes until they are routed; 10 ps of setup margin covers the
 # difference.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+report_slack "setup repaired"
+# cfg_clk paths are left to the FF session (the header above); the exception is this repair's only.
+set_false_path -hold -from [get_clocks cfg_clk]
+set_false_path -hold -to [get_clocks cfg_clk]
 repair_timing -hold -hold_margin 5 -verbose
-report_slack "repaired, before legalisation"
+report_slack "hold repaired, cfg_clk paths aside"
+eco_legalise $before_insts
+write_db $stage_dir/setup.odb
 
-# LEGALISATION
-# Cells that the repair did not touch are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_insts $name]} {
-    continue
-  }
-  if {[lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# CHANGED NETS
-# A net is rerouted when its pins changed or a cell on it moved.
-set moved {}
-set new_cells 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name]} {
-    incr new_cells
-    dict set moved $name 1
-    continue
-  }
-  lassign [dict get $before_insts $name] master location orient
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    dict set moved $name 1
-  } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set changed 0
-  if {![dict exists $before_nets [$net getName]] || [dict get $before_nets [$net getName]] ne [net_pins $net]} {
-    set changed 1
-  } else {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: $new_cells new cells, $resized resized, [dict size $moved] moved or changed, $rerouted nets to route again"
-global_route -end_incremental
-
-# FILL
-# Fill goes back before detailed routing, as in the route stage, so that the router sees the same rails.
-set fill_cells {}
-foreach flavor {L R SL} {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
-}
-filler_placement $fill_cells
-check_placement
-global_connect
-write_db $stage_dir/placed.odb
-
-# DETAILED ROUTING, AGAIN FOR PINS WITHOUT ACCESS
-# eco_route.tcl routes the changed nets in a session of its own, from placed.odb. The router can stop on a pin that it
-# finds without an access point beside the kept wires (DRT-1231 on a scan enable pin in run eco-5, 20 minutes in).
-# That pin's net and the nets of the cells within 1 um of it then lose their wires too and keep their guides, and
-# routing starts again, up to four times.
-set ::env(ECO_PLACED) $stage_dir/placed.odb
-set ::env(ECO_EXTRA_NETS) $stage_dir/extra_nets.txt
-set ::env(ECO_DRC) $stage_dir/drc.rpt
-set extra_nets {}
-for {set attempt 1} {1} {incr attempt} {
-  set handle [open $::env(ECO_EXTRA_NETS) w]
-  puts -nonewline $handle [join $extra_nets \n]
-  close $handle
-  set log $stage_dir/route_$attempt.log
-  if {![catch {exec openroad -no_init -exit -threads 14 [file dirname [info script]]/eco_route.tcl > $log 2>@1}]} {
-    puts "eco: detailed routing attempt $attempt passed, [llength $extra_nets] nets routed again for pin access"
-    break
-  }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  set found 0
-  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin, which the design does not have"
-    }
-    # The pin's own net, and the wired nets of every cell within 1 um of it, whose wires may hide its access
-    set box [$inst getBBox]
-    set reach [expr {round(1.0 * $dbu)}]
-    set cells [list $inst]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
-          && [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach
-          && ![string match FILLER* [[$other getMaster] getName]]} {
-        lappend cells $other
-      }
-    }
-    foreach cell $cells {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getName] ni $extra_nets} {
-          lappend extra_nets [$net getName]
-          incr found
-        }
-      }
-    }
-  }
-  if {$found == 0 || $attempt >= 4} {
-    error "eco: detailed routing attempt $attempt failed, see $log"
-  }
-  puts "eco: detailed routing attempt $attempt stopped on pins without access; $found nets at them are routed again"
-}
-
-# SLACK AFTER THE ECO
-set ::env(EXTRACT_DB) $::env(STAGE_OUTPUT)
-set ::env(EXTRACT_SPEF) $stage_dir/eco.spef
-exec openroad -no_init -exit -threads 14 [file dirname [info script]]/extract.tcl > $stage_dir/extract_eco.log 2>@1
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/eco.spef
-}
-report_slack "after the ECO"
-source [file dirname [info script]]/report.tcl
+# HOLD SESSIONS AND ROUTING
+set env_base [list STAGE_DIR=$stage_dir ECO_SPEF=$stage_dir/routed.spef CLOCK_TREE_BUILT=1]
+exec env {*}$env_base FLOW_CORNERS=fast ECO_PASS=func STAGE_INPUT=$stage_dir/setup.odb \
+  STAGE_OUTPUT=$stage_dir/hold_func.odb openroad -no_init -exit [file dirname [info script]]/eco_hold.tcl \
+  > $stage_dir/hold_func.log 2>@1
+exec env {*}$env_base FLOW_CORNERS=fast ECO_PASS=shift FUNC_SDC=$::env(SHIFT_SDC) \
+  STAGE_INPUT=$stage_dir/hold_func.odb STAGE_OUTPUT=$stage_dir/hold_shift.odb \
+  openroad -no_init -exit [file dirname [info script]]/eco_hold.tcl > $stage_dir/hold_shift.log 2>@1
+exec env {*}$env_base "FLOW_CORNERS=slow fast" STAGE_INPUT=$stage_dir/hold_shift.odb \
+  openroad -no_init -exit [file dirname [info script]]/eco_finish.tcl > $stage_dir/finish.log 2>@1
+puts "eco: hold sessions and routing done, see hold_func.log, hold_shift.log and finish.log"

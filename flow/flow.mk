@@ -17,10 +17,9 @@ BITMAP_BANK_PATTERN := *u_bitmap_engine*
 PACER_BANK_PATTERN := *u_pacer*
 OFF_CHAIN_PATTERNS := *meta_q*
 PLACE_DENSITY := 0.65
-# The ECO's repair path (clock trees on routed wires, slew, setup and hold) has run up to detailed routing on the
-# route-3 database (runs/010); until its routing has run too, the routed design passes through the ECO stage with its
-# slack reported, and ECO_REPAIR=1 turns the repair on.
-ECO_REPAIR := 0
+# The ECO stage repairs the routed design on its extracted parasitics (clock balance, slew, setup at SS, hold at FF in
+# both modes) and routes the changes; ECO_REPAIR=0 passes the routed design through with its slack reported.
+ECO_REPAIR := 1
 
 FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS=slow
 OPENROAD := openroad -no_init -exit
@@ -41,7 +40,8 @@ CTS_INPUTS = $(FLOW_BUILD)/place/$(DESIGN_TOP).odb $(FLOW_BUILD)/place/scan_chai
 GRT_INPUTS = $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/route_global.tcl \
   $(FLOW_DIR)/divider_flop.tcl $(FLOW_DIR)/balance_routed.tcl $(FLOW_DIR)/report.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/grt/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/eco.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/routing.tcl \
+  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_finish.tcl \
   $(FLOW_DIR)/divider_flop.tcl $(FLOW_DIR)/balance_routed.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/report.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
