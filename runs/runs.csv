@@ -44,3 +44,4 @@ cts-5,5b5464a,ff03eb1,clock trees and repair (estimated wires),0.1,0,9.7,,,67461
 grt-1,5b5464a,3650ea5,global routing stage: core_clk balance and setup and hold repair on global-route parasitics (4358 s); slack at SS after its last session,10.2,0,12.8,0,,74638,9715.9,56.4,017-fourth-full-pass.rst
 route-5,5b5464a,3650ea5,detailed routing from the global routing stage's guides to no markers on 14 threads (8223 s); slack by sign-off,-1.0,-1.5,-11.2,0,0,74638,9715.9,56.4,017-fourth-full-pass.rst
 final-4,5b5464a,3650ea5,one make signoff from a clean clone (restarted at the global routing stage; ECO passed through),-1.0,-1.5,-11.2,0,0,74638,9715.9,56.4,017-fourth-full-pass.rst
+eco-t1,5b5464a,b23f466,ECO stage on the routed database of final-4 through its repair sessions and into the first detailed routing iteration (stopped at 30% for memory); setup at SS after the setup session before routing,12.6,0,,,,,,,019-eco-on-routed-parasitics.rst
