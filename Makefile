@@ -30,22 +30,31 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place/lre.odb --out build/signoff-early
 
 # The whole sign-off run, every own check and the hand-off views, each to the end whatever the one before gave. The
-# make exits with a failure if any of them failed; each check's log is in build/checks.
+# sign-off run goes beside the own checks and the hand-off views, which follow one another, since neither side reads
+# what the other writes. The make exits with a failure if any of them failed; each log is in build/checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the record check holds later runs to.
 OWN_CHECKS := xcheck scan-check clock-report area-report lane-table lane-trace
 SIGNOFF_FLAGS ?=
 signoff: final
 	@mkdir -p build/checks
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/lre || status=1; \
+	@rm -f build/checks/*.rc; \
+	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/lre > build/checks/signoff.log 2>&1; \
+	  echo $$? > build/checks/signoff.rc; } & \
+	for check in $(OWN_CHECKS) handoff; do \
+	  $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; echo $$? > build/checks/$$check.rc; \
+	done; \
+	wait; \
+	status=0; \
+	cat build/checks/signoff.log; \
+	test "$$(cat build/checks/signoff.rc 2>/dev/null)" = 0 || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
+	  if test "$$(cat build/checks/$$check.rc 2>/dev/null)" = 0; then \
 	    echo "own check $$check: PASS"; \
 	  else \
 	    echo "own check $$check: FAIL, see build/checks/$$check.log"; status=1; \
 	  fi; \
 	done; \
-	if $(MAKE) --no-print-directory handoff > build/checks/handoff.log 2>&1; then \
+	if test "$$(cat build/checks/handoff.rc 2>/dev/null)" = 0; then \
 	  echo "hand-off views: PASS"; \
 	else \
 	  echo "hand-off views: $$(grep -o 'HANDOFF FAIL.*' build/checks/handoff.log || echo FAIL), see build/checks/handoff.log"; \
