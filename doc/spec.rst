@@ -950,8 +950,14 @@ Routed clock nets do not keep that balance: the tree stage balanced the sinks to
 routed design read 150.0 ps of skew (run final-3). The ECO stage therefore works on the extracted arrivals: it splits
 every tree net whose slowest register clock pin passes 60 ps of slew at SS with a BUFx12f at its sinks, runs the same
 balance again, puts the divider flop behind a buffer of its own, and delays the rx capture branches until the capture
-flops lie within 35 ps of their domain's mean arrival, against sign-off's 50 ps. This has met setup and hold before
-legalisation on two routed designs and has not yet reached a routed result.
+flops lie within 35 ps of their domain's mean arrival, against sign-off's 50 ps; any other register of a lane clock
+more than 35 ps before that mean gets buffers of its own. The stage then repairs setup at SS, hold with setup at SS
+guarded (cfg_clk paths aside, since with two corners loaded cfg_clk takes the slow latency up to the divider), and in
+two sessions with FF alone the hold of the scan inputs and the rx capture inputs, once with the functional constraints
+and once with the shift constraints, where cfg_clk flops are clocked from core_clk through the test multiplexer and the
+rx data ports have no minimum delay. Only new and resized cells move, and only the nets that changed are routed again
+in the kept layout. On two routed designs the repair sessions met setup and hold before the changes were routed
+(runs/019, 020); no ECO routing has yet reached its end on this design.
 
 The divider is clocked from a tap near the root of the core_clk tree and kept out of leaf balancing. cfg_clk gets its own
 tree from u_cfg_clk_buf, so that its leaves arrive about 70 ps after the core_clk leaves and within 420 ps of the

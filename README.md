@@ -19,7 +19,7 @@ outbound lanes in the band above them. `doc/images/routed.png` shows the routing
 
 The design is **not signed off**. `make signoff` builds the block through synthesis, floorplan, placement, clock
 trees, global routing with timing repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole
-sign-off, our own checks and the hand-off views. Run final-4 was one `make signoff SIGNOFF_FLAGS=--record` from a clean
+sign-off beside the own checks and the hand-off views. Run final-4 was one `make signoff SIGNOFF_FLAGS=--record` from a clean
 clone of commit ff03eb1 with an empty build folder, restarted from the global routing stage at commit 3650ea5 after a
 fix to that stage; its clone later moved to cfa43f9 for bench and check changes that no stage reads (runs/017). Sign-off
 passed 23 checks. slack failed, since the pending list of that commit had no row for the outbound hold and the other
@@ -38,11 +38,15 @@ The figures below come from final-4 (RTL 5b5464a, flow 3650ea5) unless a row nam
 the routed design through (ECO_REPAIR=0). Every figure that involves the SRAMs rests on their typical-only views, so
 timing, power and IR drop are estimates.
 
-Since final-4 the flow has three changes that no full layout has run yet, each measured up to the global routing stage:
-the scan enable tree and the scan chains ordered by clock leaf (runs/015), the outbound launch in SLVT with two bits a
-row (runs/016), and the clock gates placed at their registers (runs/018). Together they cut the latest core_clk sink
-at global route from 493.8 to 434.1 ps and the global routing stage from 4,358 s to 1,942 s (run int-1). A rebuild from
-the present commit therefore starts a new layout.
+Run final-5 (runs/020) is the first full layout of the flow of commit 00b1ce4: the scan enable tree and the chains
+ordered by clock leaf (runs/015), the outbound launch in SLVT with two bits a row (runs/016) and the clock gates at
+their registers (runs/018). It reached the ECO stage, was moved there to commit da4efc2, whose ECO stage repairs on the
+routed parasitics (setup at SS, hold at FF in both modes, the core_clk balance and the rx port registers; runs/019),
+and at the time of this commit was routing the ECO's 661 new cells. It has no sign-off result yet. So far it shows the
+latest routed core_clk sink at SS down from 481.2 to 405.8 ps and the spread at 72.9 ps after the ECO's balance, the
+global routing stage down from 4,358 to 1,833 s, and detailed routing up from 8,223 to 12,677 s. Its routed setup before
+the ECO was -27.2 ps (TNS -168.3 ps), +9.9 ps after the ECO's setup session on extracted wires, ahead of the ECO's
+routing; routed hold in shift at FF was -14.7 ps at the scan inputs before the ECO's shift session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,6 +54,7 @@ the present commit therefore starts a new layout.
 | Hold slack, routed | 0 | func -8.0 ps at FF (13 endpoints); shift -3.8, -7.0 and -11.2 ps at SS, TT and FF | final-4, sign-off slack |
 | Setup and hold after global routing (global-route parasitics) | 0 | setup +10.2 ps at SS, hold +12.8 ps at SS | final-4, grt stage |
 | core_clk skew and insertion at SS | 80 ps, 350 ps | 110.5 ps, 442.3 ps routed (88.6 ps skew at FF) | final-4 own clock report |
+| core_clk sinks at SS by the flow's timing, routed | (the two rows above) | 318.8 to 405.8 ps before the ECO's balance, 332.9 to 405.8 ps after it, not yet routed | final-5 (00b1ce4, ECO da4efc2), ECO stage log |
 | core_clk port registers from their mean | 44.4 ps | 53.5 ps at SS | final-4, sign-off clocks |
 | cfg_clk insertion at SS | 420 ps | 362.9 ps | final-4 own clock report |
 | rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 149.2 and 147.4 ps, 4.8 and 5.6 ps | final-4 own clock report |
@@ -79,7 +84,8 @@ the present commit therefore starts a new layout.
 | SLVT share of cells | at most 25% | 8.4% | final-4 own area report |
 | M7 tracks reserved | at least a third of the die's | 1,140 of 3,391 (33.6%), none used by the block | final-4 own area report |
 | Hand-off views | built and read back | every view passes | final-4 database, `make handoff` of the present commit |
-| Detailed routing time | (run time) | 8,223 s on 14 threads | final-4 |
+| Detailed routing time | (run time) | 8,223 s on 14 threads (final-4); 12,677 s on 14 threads (final-5) | final-4, final-5 |
+| Global routing stage time | (run time) | 4,358 s (final-4); 1,833 s (final-5), both on 8 threads | final-4, final-5 |
 
 ## RTL freeze
 
@@ -97,15 +103,19 @@ worst setup path of final-3 (5b5464a). The floorplan keeps the frozen outline, s
 ## Open
 
 - Setup at SS misses by 1.0 ps on 2 endpoints and hold by up to 11.2 ps (shift at FF), after routing with the ECO
-  stage passing the design through (final-4). The ECO stage's repair has not yet completed its routing (runs/010, 011).
+  stage passing the design through (final-4). The ECO stage's repair is on from b23f466 (runs/019); on final-5 it
+  took setup from -27.2 to +9.9 ps before its own routing, which had not ended at this commit (runs/020). No ECO
+  routing has yet reached its end on this design, and no sign-off has judged an ECO result.
 - Outbound lanes: with 26.7 ps of setup uncertainty, lane 0 misses setup by 10.4 ps and lane 1 hold by 7.5 ps at SS
   (final-4). Three launch layouts were tried at the tree stage (runs/016); the best leaves lane 1 0.1 ps short of hold at
   SS, and the derivation there shows the derates taking most of the window. It stays pending.
 - Clock trees: core_clk skew 110.5 ps and insertion 442.3 ps at SS against 80 and 350 ps, 23 port registers up to
   53.5 ps from their mean, 12 clock pins over 60 ps of slew at TT, and one rx_fclk1 register 61.1 ps from its mean
-  (final-4). The gates at their registers cut the latest sink at global route by 60 ps (int-1), not yet routed. A
-  split of long trunk nets cut it by a further 27 ps on global routes but cost 33 ps of setup there, so it was not
-  taken (runs/018).
+  (final-4). The gates at their registers cut the latest sink at global route by 60 ps (int-1), and on routed wires
+  from 481.2 to 405.8 ps (final-5, the flow's timing). A split of long trunk nets cut it by a further 27 ps on global
+  routes but cost 33 ps of setup there, so it was not taken (runs/018). After these three attempts the insertion stays
+  pending at its best figure, 405.8 ps at SS by the flow's timing on final-5, limited by the gated tree below the
+  clock gates (81 ps under one gate in runs/018).
 - Slew at the scan enable pins of pacer bank 0, up to 420 ps (final-4); the scan enable tree of the next flow removes
   it on global routes (runs/015).
 - Mutants 9, 23, 98, 99 and 101 survive; runs/014 gives the argument and the port-trace probe for each.
