@@ -71,13 +71,25 @@ ECO stage
    * - Changes to route
      - 661 new cells, 27 resized
 
-Where the run stood when this record was written
--------------------------------------------------
+The ECO's routing, stopped
+--------------------------
 
-The ECO stage's detailed routing of the changes had started (1,295 nets without wires, guides cleared on the 66,135
-nets that keep theirs); its first iteration reached 10% in 6.6 minutes on 14 threads, no faster for the whole die than
-the route stage's first iteration, so the stage, the final views and the sign-off run were still to come. No sign-off
-figure of final-5 exists yet: the sign-off figures in the README and in signoff/pending are still final-4's.
+The ECO stage's detailed routing of the changes started with 1,295 nets without wires and guides cleared on the 66,135
+nets that keep theirs. Its first iteration reached 30% in 17.2 minutes on 14 threads with 1,023 markers, the pace of the
+route stage's first iteration over the whole die: the router visits every worker whatever it has to route, so the
+first iteration alone would have taken about an hour, and the route stage's later iterations took as long again. The
+stage was stopped in that iteration, so that the routed design could be signed off in this session, and
+``make signoff ECO_REPAIR=0`` was run in the same clone at da4efc2: the ECO stage passed the routed design through and
+the final stage, the sign-off, the own checks and the hand-off views followed. The ECO's repair sessions above are
+therefore measured, and their result is not routed.
+
+What follows from it: an ECO that adds cells costs this design about a full detailed routing, so the repair has to come
+before detailed routing, with the ECO left for what swaps cells without new wires. The global routing stage ended at
++5.2 ps of setup and the routed design read -27.2 ps, a gap of 32 ps against the stage's 15 ps margin, and the routed
+design's shift hold misses at the scan inputs are seen by no session before routing. Both belong in the global routing
+stage: a setup margin that covers the measured gap, and a session with FF alone and the shift constraints, as the
+ECO's. A Vt swap keeps a cell's footprint and pins, so an ECO of swaps alone (the ECO's setup session made 25 of its 27
+changes that way) needs no detailed routing, only new views.
 
 What the pass has shown so far
 ------------------------------
@@ -94,5 +106,61 @@ What the pass has shown so far
 - The routed design breaks hold at FF in shift by up to 14.7 ps at the scan inputs (99 endpoints), which no func
   session of the flow sees; the ECO's shift session is the only place that repairs them.
 
-Not run: the ECO's routing to its end, the final stage, the sign-off run, the own checks and the hand-off views on
-this pass.
+
+Sign-off of the routed design, ECO passing it through
+-----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record ECO_REPAIR=0`` at da4efc2 in the same clone: SIGNOFF FAIL, 25 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - final-4
+     - final-5
+   * - Setup at SS (sign-off)
+     - -1.0 ps, 2 endpoints
+     - -27.2 ps, 9 endpoints, TNS -168.3 ps
+   * - Hold, func at FF
+     - -8.0 ps, 13 endpoints (scan inputs)
+     - -6.4 ps, 10 endpoints (pacer bank 0 read address)
+   * - Hold, shift at SS, TT, FF
+     - -3.8, -7.0, -11.2 ps
+     - -15.6, -16.7, -15.4 ps (rx capture flops and scan inputs)
+   * - Slew at SS
+     - 405 pins, up to 400.4 ps (scan enable, pacer bank 0)
+     - 107 pins, up to 400.4 ps (replay bank 0 write data)
+   * - core_clk port registers from their mean
+     - 53.5 ps (23 of 429)
+     - within 44.4 ps
+   * - rx port registers from their mean
+     - rx_fclk1 61.1 ps (enable_rx)
+     - rx_fclk0 55.2 ps (read_gray_rx[2])
+   * - Clock pin slew at TT
+     - 12 pins, up to 69.2 ps
+     - within 60 ps
+   * - Own clock report, core_clk at SS: skew, insertion
+     - 110.5, 442.3 ps
+     - 82.9, 367.5 ps
+   * - Own clock report, core_clk at FF: skew
+     - 88.6 ps
+     - 60.9 ps
+   * - Lane table, late and early slack at SS
+     - tx0 -10.4/-5.9, tx1 -8.7/-7.5 ps
+     - tx0 -5.5/+1.8, tx1 +0.1/-1.3 ps
+   * - IR drop, VDD and VSS
+     - 1.95%, 2.79%
+     - 1.95%, 1.91%
+   * - Power at TT
+     - 193.8 mW
+     - 195.1 mW
+   * - Routing, DRC, LVS, equivalence, gate-level bench
+     - pass
+     - pass
+
+The scan enable tree, the leaf-ordered chains and the clock gates at their registers did on routed wires what they did
+at global route: the scan enable pins, the clock slew at TT and the core_clk port registers are no longer among the
+misses, and the insertion fell by 74.8 ps. The outbound launch of tx-2 halves the lane misses, as the tree stage showed,
+but does not close them. What remains is the timing that the ECO was to repair on routed wires, and the slew at replay
+bank 0. The hand-off views of this database were still being built when this record was written.

@@ -47,4 +47,5 @@ final-4,5b5464a,3650ea5,one make signoff from a clean clone (restarted at the gl
 eco-t1,5b5464a,b23f466,ECO stage on the routed database of final-4 through its repair sessions and into the first detailed routing iteration (stopped at 30% for memory); setup at SS after the setup session before routing,12.6,0,,,,,,,019-eco-on-routed-parasitics.rst
 grt-2,5b5464a,00b1ce4,global routing stage of the fifth full pass (8 threads; 1833 s); slack at SS after its last session,5.2,0,16.7,0,,65870,9224.3,55.0,020-fifth-full-pass.rst
 route-6,5b5464a,00b1ce4,detailed routing from the global routing stage's guides to no markers on 14 threads (12677 s); setup by the ECO stage's first timing of the routed design (SS and FF loaded),-27.2,-168.3,,0,0,65870,9224.3,55.0,020-fifth-full-pass.rst
-eco-1,5b5464a,da4efc2,ECO stage of the fifth full pass through its repair sessions (setup 9.9 ps at SS and hold at least 5.0 ps with cfg_clk aside before its routing; 661 new cells); its routing had not ended when recorded,9.9,0,,,,,,,020-fifth-full-pass.rst
+eco-1,5b5464a,da4efc2,ECO stage of the fifth full pass through its repair sessions (setup 9.9 ps at SS and hold at least 5.0 ps with cfg_clk aside before its routing; 661 new cells); its routing stopped at 30% of the first iteration (17.2 min on 14 threads),9.9,0,,,,,,,020-fifth-full-pass.rst
+final-5,5b5464a,00b1ce4 (ECO and sign-off at da4efc2),one make signoff from a clean clone moved at the ECO stage; ECO repair sessions run and their routing stopped; then make signoff with ECO_REPAIR=0,-27.2,-168.3,-16.7,0,0,65870,9224.3,55.0,020-fifth-full-pass.rst

@@ -2,17 +2,17 @@ name,figure,value
 lre,bench_single_connection_records_per_cycle,1.998
 lre,bench_spread_records_per_cycle,2
 lre,bench_trim_to_pull_cycles,10
-lre,cell_area_um2,9715.94
+lre,cell_area_um2,9224.28
 lre,core_area_um2,34803
 lre,die_area_um2,36447.3
 lre,excepted_endpoints,1104
 lre,exceptions,26
-lre,hold_slack_ns,-0.011153
+lre,hold_slack_ns,-0.016695
 lre,max_delays_ns,0.888
 lre,multicycles,-1
 lre,period_ns,0.8889
-lre,power_mw,193.76
-lre,setup_slack_ns,-0.010414
+lre,power_mw,195.119
+lre,setup_slack_ns,-0.027231
 lre,synth_cells,57539
-lre,timed_endpoints,46532
-lre,wire_length_um,507713
+lre,timed_endpoints,46978
+lre,wire_length_um,500724

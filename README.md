@@ -8,7 +8,7 @@ it. Pulls and resends leave on two outbound lanes with forwarded clocks. It is o
 
 ![Layout: cells by unit, SRAM macros, pins by edge and the reserved M7 bands](doc/images/final.png)
 
-The picture is the final database of run final-4, drawn by `make picture-final` (`flow/picture_dump.tcl`,
+The picture is the final database of run final-5, drawn by `make picture-final` (`flow/picture_dump.tcl`,
 `flow/picture_final.py`). The standard cells are coloured by unit, clock tree cells are black, the 18 SRAM macros dark
 grey, the pins of each edge are marked with their layer, and the grey marks above the north edge are the 20 bands of
 M7 tracks left to the top level. Two columns of bitmap banks stand on the west, the pacer banks back to back with the
@@ -19,73 +19,67 @@ outbound lanes in the band above them. `doc/images/routed.png` shows the routing
 
 The design is **not signed off**. `make signoff` builds the block through synthesis, floorplan, placement, clock
 trees, global routing with timing repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole
-sign-off beside the own checks and the hand-off views. Run final-4 was one `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit ff03eb1 with an empty build folder, restarted from the global routing stage at commit 3650ea5 after a
-fix to that stage; its clone later moved to cfa43f9 for bench and check changes that no stage reads (runs/017). Sign-off
-passed 23 checks. slack failed, since the pending list of that commit had no row for the outbound hold and the other
-corners' outbound setup; clocks and electrical stayed open on their pending rows; ir and drc failed only because their
-pending rows had nothing left under them. The verdict was SIGNOFF FAIL; `signoff/pending` now holds a row for every
-miss and none for the closed ones. Of the own checks, the four-state check, the scan shift and the area report pass,
-and the clock report and the lane table fail on the rows in `signoff/pending`.
+sign-off beside the own checks and the hand-off views.
 
-Closed since final-3: the IR drop (2.79% against 3.53%), the M6 width markers
-(none against 143), the M7 reservation (33.6% of the die's tracks), the rx capture flops' offset from their domain's mean, and the
-outline, which now stays at the frozen 36,447 um2. Open: setup at SS by 1.0 ps on 2 endpoints, hold by up to 11.2 ps,
-the outbound lane window, slew at the scan enable pins of pacer bank 0, the core_clk port registers' skew, 12 clock
-pins over 60 ps of slew at TT, and the core_clk skew and insertion of the own clock report.
+Run final-5 (runs/020) is the latest sign-off: one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+00b1ce4 with an empty build folder, moved at the ECO stage to commit da4efc2, whose stages before the ECO have the same
+inputs. The ECO stage's repair (runs/019) ran its repair sessions, but its routing of the changes visits the whole die
+like a full detailed routing and was stopped for time; `make signoff SIGNOFF_FLAGS=--record ECO_REPAIR=0` then ran in
+the same clone, so the ECO stage passed the routed design through. Sign-off passed 25 checks; slack and electrical
+are open on rows of `signoff/pending`; clocks failed on one rx_fclk0 register 55.2 ps from its domain's mean, which
+no row covered, and on the pending row for clock slew at TT, which nothing fails under any more. The verdict was
+SIGNOFF FAIL. `signoff/pending` now holds final-5's misses. Of the own checks, the four-state check, the scan shift,
+the area report and the lane trace pass; the clock report and the lane table fail on rows in `signoff/pending`.
 
-The figures below come from final-4 (RTL 5b5464a, flow 3650ea5) unless a row names another run. The ECO stage passed
-the routed design through (ECO_REPAIR=0). Every figure that involves the SRAMs rests on their typical-only views, so
-timing, power and IR drop are estimates.
+Closed since final-4: the core_clk port registers' skew, the clock pin slew at TT, the scan enable slew at pacer bank 0,
+and the core_clk skew at FF; the IR drop on VSS fell from 2.79% to 1.91%. Open: setup at SS (-27.2 ps, 9 endpoints),
+hold (func -6.4 ps at FF, shift -16.7 ps at TT), slew at 107 pins at SS, one rx_fclk0 register's offset, the core_clk
+skew and insertion at SS (82.9 and 367.5 ps against 80 and 350 ps), and the outbound lane window (-5.5 and -1.3 ps).
+The ECO's repair sessions mend the setup, the hold, the skew and the rx offset on the routed design's extracted
+parasitics (runs/020), but their changes are not routed.
 
-Run final-5 (runs/020) is the first full layout of the flow of commit 00b1ce4: the scan enable tree and the chains
-ordered by clock leaf (runs/015), the outbound launch in SLVT with two bits a row (runs/016) and the clock gates at
-their registers (runs/018). It reached the ECO stage, was moved there to commit da4efc2, whose ECO stage repairs on the
-routed parasitics (setup at SS, hold at FF in both modes, the core_clk balance and the rx port registers; runs/019),
-and at the time of this commit was routing the ECO's 661 new cells. It has no sign-off result yet. So far it shows the
-latest routed core_clk sink at SS down from 481.2 to 405.8 ps and the spread at 72.9 ps after the ECO's balance, the
-global routing stage down from 4,358 to 1,833 s, and detailed routing up from 8,223 to 12,677 s. Its routed setup before
-the ECO was -27.2 ps (TNS -168.3 ps), +9.9 ps after the ECO's setup session on extracted wires, ahead of the ECO's
-routing; routed hold in shift at FF was -14.7 ps at the scan inputs before the ECO's shift session.
+The figures below come from final-5 (RTL 5b5464a, flow 00b1ce4, ECO stage and sign-off at da4efc2, ECO_REPAIR=0)
+unless a row names another run. Every figure that involves the SRAMs rests on their typical-only views, so timing,
+power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS, routed | 0 | -1.0 ps, 2 endpoints, TNS -1.5 ps | final-4, sign-off slack |
-| Hold slack, routed | 0 | func -8.0 ps at FF (13 endpoints); shift -3.8, -7.0 and -11.2 ps at SS, TT and FF | final-4, sign-off slack |
-| Setup and hold after global routing (global-route parasitics) | 0 | setup +10.2 ps at SS, hold +12.8 ps at SS | final-4, grt stage |
-| core_clk skew and insertion at SS | 80 ps, 350 ps | 110.5 ps, 442.3 ps routed (88.6 ps skew at FF) | final-4 own clock report |
-| core_clk sinks at SS by the flow's timing, routed | (the two rows above) | 318.8 to 405.8 ps before the ECO's balance, 332.9 to 405.8 ps after it, not yet routed | final-5 (00b1ce4, ECO da4efc2), ECO stage log |
-| core_clk port registers from their mean | 44.4 ps | 53.5 ps at SS | final-4, sign-off clocks |
-| cfg_clk insertion at SS | 420 ps | 362.9 ps | final-4 own clock report |
-| rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 149.2 and 147.4 ps, 4.8 and 5.6 ps | final-4 own clock report |
-| rx port registers from their mean | 50 ps | rx_fclk0 within; rx_fclk1 61.1 ps at one register (enable_rx) | final-4, sign-off clocks |
-| Clock pin slew at TT | 60 ps | 12 pins over, up to 69.2 ps | final-4, sign-off clocks |
-| Slew at SS | 320 ps | 405 pins over, up to 400.4 ps (scan enable, pacer bank 0) | final-4, sign-off electrical |
-| Outbound window at the pins, SS and FF | data within -22 to +3.3 ps of tx_fclkN | SS: late -10.4 and -8.7 ps, early -5.9 and -7.5 ps (lanes 0 and 1); FF: late -1.6 and -1.5 ps | final-4 own lane table, sign-off slack |
-| Lane clocks and launch flops traced to core_clk | buffers only, rising-edge flops | pass, synthesis and final netlists | final-4, own lane trace |
-| Inbound capture, SS and FF | data valid 320 ps either side | at least 182.2 ps of slack | final-4 own lane table |
-| Routing | no marker | none (router and sign-off) | final-4 |
-| DRC | no marker | none | final-4, sign-off drc |
-| LVS (metal traced to the cells' pins) | clean | clean | final-4, sign-off lvs |
-| Static IR drop | 3% | 1.95% on VDD, 2.79% on VSS | final-4, sign-off ir |
-| Power at the workload | for information | 193.8 mW at TT | final-4, sign-off power |
-| RTL against the final netlist, equivalence | proved | pass | final-4, sign-off rtl and equiv |
-| Gate-level bench from random and all-ones starts | pass | every run passes, synthesis and final netlists | final-4, sign-off gatesim |
-| Scan shift through every chain of the final netlist | pass | 10 chains pass | final-4 own scan shift |
-| Four-state check after reset | no unknown control output | pass | final-4 own xcheck |
-| Spread records per core cycle | at least 2.0 | 2.000 | final-4, sign-off bench |
-| Single-connection records per core cycle | at least 1.0 | 1.998 | final-4, sign-off bench |
-| Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-4, sign-off bench |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | runs/014 on 8eb004d; final-4 sign-off mutants pass |
-| RTL coverage over all bench runs | 90% of lines and of branches | 99.5% of lines, 98.1% of branches | runs/014 on 8eb004d; final-4 sign-off coverage pass |
-| Instances | about 50,000 planned | 56,743 placed with 5,763 taps, 74,638 final | final-4 |
-| Utilization | 52% at RTL freeze | 51.6% at the floorplan, 56.4% final | final-4 own area report |
-| Outline | 1.3 to 1, die at most 36,448 um2 | core 212.706 x 163.620 um, die 217.026 x 167.940 um (36,447 um2) | final-4 own area report, sign-off goals |
-| SLVT share of cells | at most 25% | 8.4% | final-4 own area report |
-| M7 tracks reserved | at least a third of the die's | 1,140 of 3,391 (33.6%), none used by the block | final-4 own area report |
-| Hand-off views | built and read back | every view passes | final-4 database, `make handoff` of the present commit |
-| Detailed routing time | (run time) | 8,223 s on 14 threads (final-4); 12,677 s on 14 threads (final-5) | final-4, final-5 |
-| Global routing stage time | (run time) | 4,358 s (final-4); 1,833 s (final-5), both on 8 threads | final-4, final-5 |
+| Setup slack at SS, routed | 0 | -27.2 ps, 9 endpoints, TNS -168.3 ps | final-5, sign-off slack |
+| Hold slack, routed | 0 | func -6.4 ps at FF (10 endpoints); shift -15.6, -16.7 and -15.4 ps at SS, TT and FF | final-5, sign-off slack |
+| Setup after the ECO's setup session, extracted wires, before its routing | 0 | +9.9 ps at SS | final-5, ECO stage log (not routed) |
+| Setup and hold after global routing (global-route parasitics) | 0 | setup +5.2 ps at SS, hold +16.7 ps at SS | final-5, grt stage |
+| core_clk skew and insertion at SS | 80 ps, 350 ps | 82.9 ps, 367.5 ps routed (60.9 ps skew and 231.1 ps insertion at FF) | final-5 own clock report |
+| core_clk port registers from their mean | 44.4 ps | within | final-5, sign-off clocks |
+| cfg_clk insertion at SS | 420 ps | 363.0 ps | final-5 own clock report |
+| rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 143.4 and 137.0 ps, 6.5 and 8.3 ps | final-5 own clock report |
+| rx port registers from their mean | 50 ps | rx_fclk1 within; rx_fclk0 55.2 ps at one register (read_gray_rx[2]) | final-5, sign-off clocks |
+| Clock pin slew at TT | 60 ps | within | final-5, sign-off clocks |
+| Slew at SS | 320 ps | 107 pins over, up to 400.4 ps (replay bank 0 write data) | final-5, sign-off electrical |
+| Outbound window at the pins, SS and FF | data within -22 to +3.3 ps of tx_fclkN | SS: tx0 late -5.5 ps, tx1 early -1.3 ps; FF: tx0 late -5.5 ps | final-5 own lane table, sign-off slack |
+| Lane clocks and launch flops traced to core_clk | buffers only, rising-edge flops | pass, synthesis and final netlists | final-5, own lane trace |
+| Inbound capture, SS and FF | data valid 320 ps either side | at least 179.4 ps of slack | final-5 own lane table |
+| Routing | no marker | none (router and sign-off) | final-5 |
+| DRC | no marker | none | final-5, sign-off drc |
+| LVS (metal traced to the cells' pins) | clean | clean | final-5, sign-off lvs |
+| Static IR drop | 3% | 1.95% on VDD, 1.91% on VSS | final-5, sign-off ir |
+| Power at the workload | for information | 195.1 mW at TT | final-5, sign-off power |
+| RTL against the final netlist, equivalence | proved | pass | final-5, sign-off rtl and equiv |
+| Gate-level bench from random and all-ones starts | pass | every run passes, synthesis and final netlists | final-5, sign-off gatesim |
+| Scan shift through every chain of the final netlist | pass | 10 chains pass | final-5 own scan shift |
+| Four-state check after reset | no unknown control output | pass | final-5 own xcheck |
+| Spread records per core cycle | at least 2.0 | 2.000 | final-5, sign-off bench |
+| Single-connection records per core cycle | at least 1.0 | 1.998 | final-5, sign-off bench |
+| Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-5, sign-off bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | runs/014 on 8eb004d; final-5 sign-off mutants pass |
+| RTL coverage over all bench runs | 90% of lines and of branches | 99.5% of lines, 98.1% of branches | runs/014 on 8eb004d; final-5 sign-off coverage pass |
+| Instances | about 50,000 planned | 56,799 placed with 5,763 taps, 65,870 final | final-5 |
+| Utilization | 52% at RTL freeze | 51.7% at the floorplan, 55.0% final | final-5 own area report |
+| Outline | 1.3 to 1, die at most 36,448 um2 | core 212.706 x 163.620 um, die 217.026 x 167.940 um (36,447 um2) | final-5 own area report, sign-off goals |
+| SLVT share of cells | at most 25% | 10.2% | final-5 own area report |
+| M7 tracks reserved | at least a third of the die's | 1,140 of 3,391 (33.6%), none used by the block | final-5 own area report |
+| Hand-off views | built and read back | every view passes | final-4 database, `make handoff` of 00b1ce4 |
+| Global routing stage time | (run time) | 1,833 s on 8 threads (4,358 s in final-4) | final-5 |
+| Detailed routing time | (run time) | 12,677 s on 14 threads (8,223 s in final-4) | final-5 |
 
 ## RTL freeze
 
@@ -102,26 +96,29 @@ worst setup path of final-3 (5b5464a). The floorplan keeps the frozen outline, s
 
 ## Open
 
-- Setup at SS misses by 1.0 ps on 2 endpoints and hold by up to 11.2 ps (shift at FF), after routing with the ECO
-  stage passing the design through (final-4). The ECO stage's repair is on from b23f466 (runs/019); on final-5 it
-  took setup from -27.2 to +9.9 ps before its own routing, which had not ended at this commit (runs/020). No ECO
-  routing has yet reached its end on this design, and no sign-off has judged an ECO result.
-- Outbound lanes: with 26.7 ps of setup uncertainty, lane 0 misses setup by 10.4 ps and lane 1 hold by 7.5 ps at SS
-  (final-4). Three launch layouts were tried at the tree stage (runs/016); the best leaves lane 1 0.1 ps short of hold at
-  SS, and the derivation there shows the derates taking most of the window. It stays pending.
-- Clock trees: core_clk skew 110.5 ps and insertion 442.3 ps at SS against 80 and 350 ps, 23 port registers up to
-  53.5 ps from their mean, 12 clock pins over 60 ps of slew at TT, and one rx_fclk1 register 61.1 ps from its mean
-  (final-4). The gates at their registers cut the latest sink at global route by 60 ps (int-1), and on routed wires
-  from 481.2 to 405.8 ps (final-5, the flow's timing). A split of long trunk nets cut it by a further 27 ps on global
-  routes but cost 33 ps of setup there, so it was not taken (runs/018). After these three attempts the insertion stays
-  pending at its best figure, 405.8 ps at SS by the flow's timing on final-5, limited by the gated tree below the
-  clock gates (81 ps under one gate in runs/018).
-- Slew at the scan enable pins of pacer bank 0, up to 420 ps (final-4); the scan enable tree of the next flow removes
-  it on global routes (runs/015).
+- Setup at SS misses by 27.2 ps on 9 endpoints and hold by up to 16.7 ps (shift at TT, rx capture flops and scan
+  inputs), routed with the ECO stage passing the design through (final-5). The global routing stage ended at +5.2 ps:
+  its estimate was 32 ps from the routed wires, against its 15 ps margin, and no session before routing sees the shift
+  hold misses. The ECO's repair sessions took setup to +9.9 ps and mended the shift hold at FF on extracted wires, but
+  the ECO's routing of 661 new cells visits the whole die like a full detailed routing (its first iteration ran at the
+  pace of an hour on 14 threads) and was stopped, so no ECO result has been routed or signed off (runs/019, 020). The
+  next step is to move that repair before detailed routing (a margin that covers the measured gap, and a shift hold
+  session in the global routing stage) and to keep the ECO for Vt swaps, which need no new wires.
+- Slew: 107 pins over 320 ps at SS, up to 400.4 ps at replay bank 0's write data register (final-5).
+- Outbound lanes: with 26.7 ps of setup uncertainty, lane 0 misses setup by 5.5 ps at SS and FF and lane 1 hold by
+  1.3 ps at SS with the tx-2 launch routed (final-5). Three launch layouts were tried (runs/016), and the derivation
+  there shows the derates taking most of the window. It stays pending.
+- Clock trees: core_clk skew 82.9 ps and insertion 367.5 ps at SS against 80 and 350 ps (final-5 own clock report),
+  and one rx_fclk0 register 55.2 ps from its domain's mean. The flow of final-5, whose clock gates stand at their registers, took the
+  routed insertion from 442.3 to 367.5 ps; a split of long trunk nets cut the latest sink at global route by a further 27 ps but cost
+  33 ps of setup there, so it was not taken (runs/018). After these three attempts the insertion stays pending at
+  367.5 ps, limited by the gated tree below the clock gates (81 ps under one gate in runs/018). The ECO's balance leaves
+  72.9 ps of spread by the flow's timing, and its rx register step brings that rx_fclk0 leaf to 14 ps of the mean, both
+  not yet routed.
 - Mutants 9, 23, 98, 99 and 101 survive; runs/014 gives the argument and the port-trace probe for each.
 - CI takes 24 to 26 minutes against the 20 minute aim, most of it placement (runs/014).
-- The lane trace that stands behind the outbound multicycle settings passed on final-4's synthesis and final netlists,
-  run by hand after the pass; make signoff runs it from this commit on.
+- Detailed routing took 12,677 s in final-5 against 8,223 s in final-4 for the same marker counts; the cause was not
+  found.
 
 ## Tools
 
