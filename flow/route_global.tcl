@@ -109,9 +109,14 @@ switch $grt_pass {
     legalise hold_shift
   }
   final {
-    # The routed slews ran up to 400 ps at SS on nets that passed 320 ps here (run final-5), so the slew and
-    # capacitance limits are taken with a fifth to spare.
-    repair_design -slew_margin 20 -cap_margin 20
+    # The routed slews ran up to 400 ps at SS on nets that passed 320 ps here (run final-5), and with a fifth to
+    # spare still up to 342.8 ps at SS and 363.3 ps at FF (run final-6). Those nets have many loads in a small box,
+    # routed on M1 to M3: their far pins read 252 ps here at SS and 259 ps at FF, so routing added up to 40%. The slew
+    # limit is therefore taken with 35% to spare (208 ps here) and the capacitance limit with a fifth. On final-7's
+    # database the worst slew here fell from 255.5 to 213.3 ps at SS and from 259.0 to 203.5 ps at FF, for 369
+    # buffers, with setup after this session unchanged (run grt-slew-1). A fanout bound of 24 instead buffered 827 nets
+    # without regard to timing and took setup to -211.5 ps, and was dropped.
+    repair_design -slew_margin 35 -cap_margin 20
     legalise repair_design_final
     report_slack "slew and capacitance repaired with margin"
     repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -verbose
