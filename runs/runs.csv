@@ -55,3 +55,6 @@ route-7,5b5464a,99f10f4,detailed routing from the global routing stage's guides 
 eco-2,5b5464a,3246354,ECO stage of the sixth pass in swap mode (300 tree cells, 2 setup and 3 hold leaf threshold-voltage swaps; no new cell or wire); setup at SS and func hold by the flow's timing,12.8,0,-1.9,,,68679,,,021-swap-eco-and-sixth-pass.rst
 final-6,5b5464a,99f10f4 (ECO and sign-off at 3246354),make signoff in a clone holding final-5's stages up to the clock trees; restarted at the ECO stage; sign-off setup and hold pass in every mode and corner,12.8,0,0.9,0,0,68679,9445.0,55.6,021-swap-eco-and-sixth-pass.rst
 eco-swap-6,5b5464a,a4eb789,ECO stage in swap mode with the slew driver step on final-6's routed database by hand (320 swaps); sign-off electrical: 68 pins over at SS (76 before) and 86 at FF,12.8,0,-1.9,,,68679,,,021-swap-eco-and-sixth-pass.rst
+final-7,5b5464a,85eca48,one make signoff from a clean clone and an empty build folder (route 11207 s on 14 threads); SIGNOFF OPEN on the outbound window and the slew,12.8,0,0.9,0,0,68679,9445.0,55.6,022-clean-seventh-pass.rst
+grt-slew-1,5b5464a,3270abf,last global routing session alone on final-7's hold_shift database with slew repair at 35% to spare (2 threads); worst global-route slew 213.3 ps at SS and 203.5 ps at FF,-16.1,-75.3,14.2,,,68874,9471.1,55.7,022-clean-seventh-pass.rst
+grt-slew-2,5b5464a,3270abf (margin 40 by hand),the same with 40% to spare; 556 buffers in 282 nets and hold -0.8 ps at SS after the session,7.1,0,-0.8,,,,,,022-clean-seventh-pass.rst

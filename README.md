@@ -21,21 +21,17 @@ The design is **not signed off**. `make signoff` builds the block through synthe
 trees, global routing with timing repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole
 sign-off beside the own checks and the hand-off views.
 
-Run final-6 (runs/021) is the latest sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clone of commit 99f10f4
-whose build folder held final-5's synthesis, floorplan, placement and clock tree results (their inputs are the same by
-content, so make took them as built), moved at the ECO stage to commit 3246354, whose earlier stages have the same
-inputs. It is not a clean run from an empty build folder. Sign-off passed 25 checks. Setup and hold pass in both modes
-at every corner, the clocks pass, and what fails is the outbound lane window (-2.5 and -1.3 ps, pending after three
-attempts) and the slew at 76 pins (up to 342.8 ps against 320 ps). The verdict was SIGNOFF FAIL, because the pending
-list still held final-5's rows for hold and for the rx port registers, under which nothing failed; `signoff/pending`
-now holds final-6's misses. Of the own checks, the clock report, the four-state check, the scan shift, the area report
-and the lane trace pass, and the lane table fails on its pending rows.
+Run final-7 (runs/022) is the latest sign-off: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 85eca48
+with an empty build folder. Its every stage and figure repeated final-6 (runs/021), whose figures the table keeps. The
+verdict was SIGNOFF OPEN, 26 checks passed, open only on two pending items: the outbound lane window (-2.5 and
+-1.3 ps, pending after three attempts) and the slew at 68 pins at SS (up to 336.2 ps), 69 at TT and 86 at FF (up to
+361.3 ps) against 320 ps. The own checks pass except the lane table, on its pending rows, and the hand-off views were
+built and read back. `.ci/run` passed at 3270abf with an empty HOME, 8 of 8 steps, in 1,408 s beside other runs.
 
 Closed since final-5: setup at SS (-27.2 ps to +12.8 ps), hold in func and shift (-16.7 ps to +0.9 ps at the worst),
 the rx port registers (rx_fclk0 55.2 ps to 8.4 ps from its mean), and the core_clk skew and insertion at SS (82.9 and
-367.5 ps to 51.6 and 340.8 ps). The global routing stage now takes the hold, shift hold and rx register repair before
-detailed routing, and the ECO stage mends the routed design by threshold-voltage swaps alone, which need no routing
-(runs/021). Open: the slew at 76 pins and the outbound lane window.
+367.5 ps to 51.6 and 340.8 ps). Open: the slew, for which the global routing stage now repairs with 35% to spare
+(commit 3270abf, judged at global route only, runs/022), and the outbound lane window.
 
 The figures below come from final-6 (RTL 5b5464a, flow 99f10f4, ECO stage and sign-off at 3246354) unless a row names
 another run. Every figure that involves the SRAMs rests on their typical-only views, so timing, power and IR drop are
@@ -95,7 +91,10 @@ worst setup path of final-3 (5b5464a). The floorplan keeps the frozen outline, s
 
 ## Open
 
-- Slew: 76 pins over 320 ps at SS, 71 at TT and 86 at FF, up to 342.8 ps at SS (final-6). The global routing stage's
+- Slew: 68 pins over 320 ps at SS, 69 at TT and 86 at FF, up to 361.3 ps at FF (final-7; 76, 71 and 86 in final-6).
+  Routing added up to 46% at SS and 56% at FF to these nets' global-route slew; the global routing stage now repairs
+  with 35% to spare (3270abf, run grt-slew-1: worst 213.3 ps at SS and 203.5 ps at FF at global route), which no
+  detailed routing has yet tested (runs/022). The global routing stage's
   slew repair with a fifth to spare took the worst from 400.4 ps. A driver swap step added to the ECO afterwards took
   final-6's routed design to 68 pins and 336.2 ps at SS and left FF at 86 pins (run eco-swap-6, runs/021): the slew
   comes from the wires of 15 nets, which need buffers before detailed routing.
@@ -105,8 +104,6 @@ worst setup path of final-3 (5b5464a). The floorplan keeps the frozen outline, s
 - Setup at global route: the global routing stage ends at -16.1 ps on the AXI read data paths from one address
   register (u_axi_slave.ar_addr_q[1]), and the routed design reads -38.5 ps before the ECO's swaps take it to +12.8 ps.
   The fanout of that register is the cause to remove.
-- The sign-off of final-6 reused final-5's stages up to the clock trees and was restarted four times at the ECO
-  stage (runs/021); a clean `make signoff` from an empty build folder is still to be run with this flow.
 - Mutants 9, 23, 98, 99 and 101 survive; runs/014 gives the argument and the port-trace probe for each.
 - Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 for nearly the same layout and
   marker counts; the cause of the spread was not found.
