@@ -44,7 +44,8 @@ report_slack "routed"
 #                    clock leaves). The L, R and SL variants of a cell have the same outline and pins
 #                    (the kit's cell abstracts differ only in their implant layers), so a swap leaves every wire as
 #                    routed and needs no routing; the stage fails if any cell was added or moved. Hold is mended
-#                    only by the clock leaf swaps of skew_swap.tcl, since a data path swap only makes a cell faster;
+#                    by the clock leaf swaps of skew_swap.tcl and then by data path cells one step slower
+#                    (hold_swap.tcl), each with setup guarded;
 #   ECO_REPAIR=full  the repair sessions below with new cells, and the routing of the changes, which visits the whole
 #                    die like a full detailed routing (runs/020).
 set eco_mode $::env(ECO_REPAIR)
@@ -88,6 +89,9 @@ if {$eco_mode eq "swap"} {
   set skew_swap_check hold
   source [file dirname [info script]]/skew_swap.tcl
   report_slack "clock leaves swapped for hold"
+  # What the leaves cannot mend is taken from the data paths, one Vt step slower, with setup guarded (hold_swap.tcl).
+  source [file dirname [info script]]/hold_swap.tcl
+  report_slack "data paths swapped for hold"
   source [file dirname [info script]]/slew_swap.tcl
   report_slack "slew drivers swapped"
   puts "eco: worst hold at SS and FF with cfg_clk aside $hold_before ps before the swaps, [hold_worst] ps after"
