@@ -38,13 +38,13 @@ for {set round 0} {$round < 2} {incr round} {
       if {$end_cell ne "" && $name eq [get_full_name $end_cell]} {
         continue
       }
-      dict set hold_cells $name 1
+      # By the database object: a name as OpenSTA prints it escapes the brackets of a flat register's name.
+      dict set hold_cells [sta::sta_to_db_inst $cell] 1
     }
   }
   set kept_before $hold_swap_kept
-  foreach name [dict keys $hold_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+  foreach inst [dict keys $hold_cells] {
+    if {[$inst isDoNotTouch]} {
       continue
     }
     set target [vt_step $inst 1]
