@@ -58,3 +58,7 @@ eco-swap-6,5b5464a,a4eb789,ECO stage in swap mode with the slew driver step on f
 final-7,5b5464a,85eca48,one make signoff from a clean clone and an empty build folder (route 11207 s on 14 threads); SIGNOFF OPEN on the outbound window and the slew,12.8,0,0.9,0,0,68679,9445.0,55.6,022-clean-seventh-pass.rst
 grt-slew-1,5b5464a,3270abf,last global routing session alone on final-7's hold_shift database with slew repair at 35% to spare (2 threads); worst global-route slew 213.3 ps at SS and 203.5 ps at FF,-16.1,-75.3,14.2,,,68874,9471.1,55.7,022-clean-seventh-pass.rst
 grt-slew-2,5b5464a,3270abf (margin 40 by hand),the same with 40% to spare; 556 buffers in 282 nets and hold -0.8 ps at SS after the session,7.1,0,-0.8,,,,,,022-clean-seventh-pass.rst
+final-8,5b5464a,1ef6403 (sign-off at aa56a68),one make signoff from a clean clone and an empty build folder (route 4000 s on 14 threads); no slew over the limit; SIGNOFF FAIL on one hold endpoint at FF (-5.1 ps) beside the pending outbound window,18.2,0,-5.1,0,0,68874,9471.1,55.7,023-eighth-pass-slew-and-hold-swap.rst
+eco-hold-1,5b5464a,f0056e7,ECO stage alone on final-8's routed database with the data path hold swaps; names escaped and the register not found; hold -5.1 ps,18.1,0,-5.1,,,68874,,,023-eighth-pass-slew-and-hold-swap.rst
+eco-hold-2,5b5464a,014e775,the hold swap step by hand on eco-hold-1's database with the cells by database object; register L to R; hold +0.2 ps with SS and FF loaded,18.1,0,0.2,,,68874,,,023-eighth-pass-slew-and-hold-swap.rst
+eco-hold-3,5b5464a,014e775,ECO stage and everything after it at 014e775 on copies of final-8's stages up to routing; SIGNOFF OPEN on the pending outbound window only; hold +0.2 ps at FF,18.2,0,0.2,0,0,68874,,,023-eighth-pass-slew-and-hold-swap.rst
