@@ -960,7 +960,9 @@ What routing still moves is taken back in the ECO stage by threshold-voltage swa
 because the L, R and SL variants of a cell share outline and pins. The deepest LVT cell above the latest core_clk sink
 goes to SLVT, one at a time, until the latest sink is 340 ps after the clock pin, and a swap that adds negative hold
 slack is undone. Setup at SS is then mended by swaps on the data paths, and what remains by swapping the clock leaf
-drivers of the failing registers one step, as hold is too. Last, the drivers of pins near the slew limit go to SLVT. On final-5's routed database this took the core_clk skew and
+drivers of the failing registers one step, as hold is too. Hold that the leaves cannot mend is taken from the data
+path: the launch register and each cell of a failing path go one step slower (SLVT to LVT, LVT to RVT), each kept only
+if hold improves and setup loses nothing (runs/023). Last, the drivers of pins near the slew limit go to SLVT. On final-5's routed database this took the core_clk skew and
 insertion at SS from 82.9 and 367.5 ps to 64.9 and 349.5 ps and setup from -27.2 ps to no miss (runs/021).
 
 The divider is clocked from a tap near the root of the core_clk tree and kept out of leaf balancing. cfg_clk gets its own

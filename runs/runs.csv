@@ -62,3 +62,4 @@ final-8,5b5464a,1ef6403 (sign-off at aa56a68),one make signoff from a clean clon
 eco-hold-1,5b5464a,f0056e7,ECO stage alone on final-8's routed database with the data path hold swaps; names escaped and the register not found; hold -5.1 ps,18.1,0,-5.1,,,68874,,,023-eighth-pass-slew-and-hold-swap.rst
 eco-hold-2,5b5464a,014e775,the hold swap step by hand on eco-hold-1's database with the cells by database object; register L to R; hold +0.2 ps with SS and FF loaded,18.1,0,0.2,,,68874,,,023-eighth-pass-slew-and-hold-swap.rst
 eco-hold-3,5b5464a,014e775,ECO stage and everything after it at 014e775 on copies of final-8's stages up to routing; SIGNOFF OPEN on the pending outbound window only; hold +0.2 ps at FF,18.2,0,0.2,0,0,68874,,,023-eighth-pass-slew-and-hold-swap.rst
+final-9,5b5464a,014e775,one make signoff from a clean clone and an empty build folder (route 4223 s on 14 threads); SIGNOFF OPEN on the pending outbound window only; the release run of version 1.0,18.2,0,0.2,0,0,68874,9471.1,55.7,024-release-pass.rst

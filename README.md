@@ -8,7 +8,7 @@ it. Pulls and resends leave on two outbound lanes with forwarded clocks. It is o
 
 ![Layout: cells by unit, SRAM macros, pins by edge and the reserved M7 bands](doc/images/final.png)
 
-The picture is the final database of run final-6, drawn by `make picture-final` (`flow/picture_dump.tcl`,
+The picture is the final database of run final-9, drawn by `make picture-final` (`flow/picture_dump.tcl`,
 `flow/picture_final.py`). The standard cells are coloured by unit, clock tree cells are black, the 18 SRAM macros dark
 grey, the pins of each edge are marked with their layer, and the grey marks above the north edge are the 20 bands of
 M7 tracks left to the top level. Two columns of bitmap banks stand on the west, the pacer banks back to back with the
@@ -17,64 +17,84 @@ outbound lanes in the band above them. `doc/images/routed.png` shows the routing
 
 ## Status
 
-The design is **not signed off**. `make signoff` builds the block through synthesis, floorplan, placement, clock
-trees, global routing with timing repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole
-sign-off beside the own checks and the hand-off views.
+The design is **not signed off**: one item stays open, the outbound lane window, pending after three attempts.
+`make signoff` builds the block through synthesis, floorplan, placement, clock trees, global routing with timing
+repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole sign-off beside the own checks
+and the hand-off views.
 
-Run final-7 (runs/022) is the latest sign-off: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 85eca48
-with an empty build folder. Its every stage and figure repeated final-6 (runs/021), whose figures the table keeps. The
-verdict was SIGNOFF OPEN, 26 checks passed, open only on two pending items: the outbound lane window (-2.5 and
--1.3 ps, pending after three attempts) and the slew at 68 pins at SS (up to 336.2 ps), 69 at TT and 86 at FF (up to
-361.3 ps) against 320 ps. The own checks pass except the lane table, on its pending rows, and the hand-off views were
-built and read back. `.ci/run` passed at 3270abf with an empty HOME, 8 of 8 steps, in 1,408 s beside other runs.
+Run final-9 (runs/024) is the latest sign-off and the release run of version 1.0: `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of 014e775 with an empty build folder. The verdict was SIGNOFF OPEN,
+27 checks passed, open only on slack, where the outbound lane window misses by -2.5 ps (tx0 setup at SS) and -1.3 ps
+(tx1 hold at SS) under its pending rows. The own checks pass except the lane table, on the same pending rows, and the
+hand-off views were built and read back. `.ci/run` passed at 53d44c1 from a fresh clone with an empty HOME, 8 of 8
+steps, in 653 s beside the layout run.
 
-Closed since final-5: setup at SS (-27.2 ps to +12.8 ps), hold in func and shift (-16.7 ps to +0.9 ps at the worst),
-the rx port registers (rx_fclk0 55.2 ps to 8.4 ps from its mean), and the core_clk skew and insertion at SS (82.9 and
-367.5 ps to 51.6 and 340.8 ps). Open: the slew, for which the global routing stage now repairs with 35% to spare
-(commit 3270abf, judged at global route only, runs/022), and the outbound lane window.
+Closed since final-7: the slew, at every corner (worst 277.7 ps at SS against 320 ps, from 336.2 ps), by slew repair
+with 35% to spare at global route (runs/022, 023); and a hold miss at FF that final-8 showed (-5.1 ps at one SRAM
+write data pin), by data path Vt swaps in the ECO stage (runs/023).
 
-The figures below come from final-6 (RTL 5b5464a, flow 99f10f4, ECO stage and sign-off at 3246354) unless a row names
-another run. Every figure that involves the SRAMs rests on their typical-only views, so timing, power and IR drop are
-estimates.
+The figures below come from final-9 (RTL 5b5464a, flow and sign-off at 014e775) unless a row names another run. Every
+figure that involves the SRAMs rests on their typical-only views, so timing, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS, routed | 0 | +12.8 ps (func); every mode and corner passes | final-6, sign-off slack |
-| Hold slack, routed | 0 | at least +0.9 ps in func and shift at SS, TT and FF | final-6, sign-off slack |
-| Setup before the ECO, routed (flow's timing) | 0 | -38.5 ps at SS, TNS -202.3 ps | final-6, ECO stage log |
-| Setup and hold after global routing (global-route parasitics) | 0 | setup -16.1 ps at SS, hold +14.8 ps at SS | final-6, grt stage |
-| core_clk skew and insertion at SS | 80 ps, 350 ps | 51.6 ps, 340.8 ps routed (61.2 ps skew and 236.2 ps insertion at FF) | final-6 own clock report |
-| core_clk port registers from their mean | 44.4 ps | at most 32.6 ps | final-6, sign-off clocks |
-| cfg_clk insertion at SS | 420 ps | 374.0 ps | final-6 own clock report |
-| rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 148.0 and 137.6 ps, 5.8 and 7.7 ps | final-6 own clock report |
-| rx port registers from their mean | 50 ps | at most 22.5 ps | final-6, sign-off clocks |
-| Clock pin slew at TT | 60 ps | 37.9 ps at the worst | final-6, sign-off clocks |
-| Slew at SS | 320 ps | 76 pins over, up to 342.8 ps (363.3 ps at FF) | final-6, sign-off electrical |
-| Outbound window at the pins, SS and FF | data within -22 to +3.3 ps of tx_fclkN | SS: tx0 late -2.5 ps, tx1 early -1.3 ps; FF: tx0 late -2.4 ps | final-6 own lane table, sign-off slack |
-| Lane clocks and launch flops traced to core_clk | buffers only, rising-edge flops | pass, synthesis and final netlists | final-6, own lane trace |
-| Inbound capture, SS and FF | data valid 320 ps either side | at least 239.5 ps of slack | final-6 own lane table |
-| Routing | no marker | none (router and sign-off) | final-6 |
-| DRC | no marker | none | final-6, sign-off drc |
-| LVS (metal traced to the cells' pins) | clean | clean | final-6, sign-off lvs |
-| Static IR drop | 3% | 1.95% on VDD, 1.92% on VSS | final-6, sign-off ir |
-| Power at the workload | for information | 195.7 mW at TT | final-6, sign-off power |
-| RTL against the final netlist, equivalence | proved | pass | final-6, sign-off rtl and equiv |
-| Gate-level bench from random and all-ones starts | pass | every run passes, synthesis and final netlists | final-6, sign-off gatesim |
-| Scan shift through every chain of the final netlist | pass | 10 chains pass | final-6 own scan shift |
-| Four-state check after reset | no unknown control output | pass | final-6 own xcheck |
-| Spread records per core cycle | at least 2.0 | 2.000 | final-6, sign-off bench |
-| Single-connection records per core cycle | at least 1.0 | 1.998 | final-6, sign-off bench |
-| Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-6, sign-off bench |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | runs/014 on 8eb004d; final-6 sign-off mutants pass |
-| RTL coverage over all bench runs | 90% of lines and of branches | 99.5% of lines, 98.1% of branches | runs/014 on 8eb004d; final-6 sign-off coverage pass |
-| Instances | about 50,000 planned | 56,799 placed with 5,763 taps, 68,679 final | final-5 placement, final-6 |
-| Utilization | 52% at RTL freeze | 51.7% at the floorplan, 55.6% final | final-6 own area report |
-| Outline | 1.3 to 1, die at most 36,448 um2 | core 212.706 x 163.620 um, die 217.026 x 167.940 um (36,447 um2) | final-6 own area report, sign-off goals |
-| SLVT share of cells | at most 25% | 10.7% | final-6 own area report |
-| M7 tracks reserved | at least a third of the die's | 1,140 of 3,391 (33.6%), none used by the block | final-6 own area report |
-| Hand-off views | built and read back | every view passes | final-6, the hand-off step of `make signoff` |
-| Global routing stage time | (run time) | 2,645 s on 8 threads (1,833 s in final-5) | final-6 |
-| Detailed routing time | (run time) | 9,857 s on 14 threads (12,677 s in final-5, 8,223 s in final-4) | final-6 |
+| Setup slack at SS, routed | 0 | +18.2 ps (func); every mode and corner passes | final-9, sign-off slack |
+| Hold slack, routed | 0 | at least +0.2 ps at FF, +8.3 ps at SS and +10.0 ps at TT, func and shift | final-9, sign-off slack |
+| Setup before the ECO, routed (flow's timing) | 0 | +18.2 ps at SS, no miss | final-9, ECO stage log |
+| Hold before the ECO, routed (flow's timing, SS and FF, cfg_clk aside) | 0 | -7.9 ps; +0.2 ps after the ECO's swaps | final-9, ECO stage log |
+| Setup and hold after global routing (global-route parasitics) | 0 | setup -16.1 ps at SS, hold +14.2 ps at SS | final-9, grt stage |
+| core_clk skew and insertion at SS | 80 ps, 350 ps | 57.2 ps, 343.5 ps routed (47.0 ps skew and 221.2 ps insertion at FF) | final-9 own clock report |
+| core_clk port registers from their mean | 44.4 ps | at most 28.6 ps | final-9, sign-off clocks |
+| cfg_clk insertion at SS | 420 ps | 373.2 ps | final-9 own clock report |
+| rx lane insertion and spread at the capture flops, SS | 150 ps, 25 ps | 143.1 and 136.6 ps, 5.9 and 8.3 ps | final-9 own clock report |
+| rx port registers from their mean | 50 ps | at most 22.5 ps | final-9, sign-off clocks |
+| Clock pin slew at TT | 60 ps | 37.9 ps at the worst | final-9, sign-off clocks |
+| Slew, SS, TT and FF | 320 ps | no pin over; worst 277.7, 268.9 and 277.1 ps | final-9, sign-off electrical |
+| Outbound window at the pins, SS and FF | data within -22 to +3.3 ps of tx_fclkN | SS: tx0 late -2.5 ps, tx1 early -1.3 ps; FF: tx0 late -2.4 ps | final-9 own lane table, sign-off slack |
+| Lane clocks and launch flops traced to core_clk | buffers only, rising-edge flops | pass, synthesis and final netlists | final-9, own lane trace |
+| Inbound capture, SS and FF | data valid 320 ps either side | at least 240.0 ps of slack | final-9 own lane table |
+| Routing | no marker | none (router and sign-off) | final-9 |
+| DRC | no marker | none | final-9, sign-off drc |
+| LVS (metal traced to the cells' pins) | clean | clean | final-9, sign-off lvs |
+| Static IR drop | 3% | 1.95% on VDD, 1.92% on VSS | final-9, sign-off ir |
+| Power at the workload | for information | 195.7 mW at TT | final-9, sign-off power |
+| RTL against the final netlist, equivalence | proved | pass | final-9, sign-off rtl and equiv |
+| Gate-level bench from random and all-ones starts | pass | every run passes, synthesis and final netlists | final-9, sign-off gatesim |
+| Scan shift through every chain of the final netlist | pass | 10 chains pass | final-9 own scan shift |
+| Four-state check after reset | no unknown control output | pass | final-9 own xcheck |
+| Spread records per core cycle | at least 2.0 | 2.000 | final-9, sign-off bench |
+| Single-connection records per core cycle | at least 1.0 | 1.998 | final-9, sign-off bench |
+| Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-9, sign-off bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | runs/014 on 8eb004d; final-9 sign-off mutants pass |
+| RTL coverage over all bench runs | 90% of lines and of branches | 99.5% of lines, 98.1% of branches | runs/014 on 8eb004d; final-9 sign-off coverage pass |
+| Instances | about 50,000 planned | 56,799 placed with 5,763 taps, 68,874 final | final-5 placement, final-9 |
+| Utilization | 52% at RTL freeze | 51.7% at the floorplan, 55.7% final | final-9 own area report |
+| Outline | 1.3 to 1, die at most 36,448 um2 | core 212.706 x 163.620 um, die 217.026 x 167.940 um (36,447 um2) | final-9 own area report, sign-off goals |
+| SLVT share of cells | at most 25% | 10.7% (7,346 of 68,874) | final-9 own area report |
+| M7 tracks reserved | at least a third of the die's | 1,140 of 3,391 (33.6%), none used by the block | final-9 own area report |
+| Hand-off views | built and read back | every view passes | final-9, the hand-off step of `make signoff` |
+| Global routing stage time | (run time) | 1,972 s on 8 threads beside the CI run (1,447 s in final-8) | final-9 |
+| Detailed routing time | (run time) | 4,223 s on 14 threads (4,000 s in final-8; 9,857 s in final-6 on the earlier machine) | final-9 |
+
+## Release 1.0
+
+Version 1.0 is tagged `v1.0` at commit 014e775, the commit of run final-9 (runs/024), one `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder. **Version 1.0 is not signed off.** Its
+sign-off verdict is SIGNOFF OPEN, and `signoff run signoff/lre.toml --release` on that run's results gave
+SIGNOFF FAIL (27 checks passed; slack failed on the outbound window's four items), since the release bars allow no
+open item (its report in `build/signoff-release`).
+
+Open in version 1.0:
+
+- the outbound lane window: tx0_data[9] misses setup by 2.5 ps at SS, 1.9 ps at TT and 2.4 ps at FF (34 of 193
+  endpoints), and tx1_data[35] misses hold by 1.3 ps at SS (45 of 193 endpoints), pending after three launch layouts
+  (runs/016); the own lane table fails on the same rows.
+
+Hand-off views: `make handoff` (also the last step of `make signoff`) builds them from the final database into
+`build/handoff/` and reads each back: the GDS streamed with the platform's layer map, the LEF abstract with the M7 bands
+left free, Liberty timing models at SS, TT and FF (one corner a session), a netlist for simulation and equivalence and
+one with the physical cells for LVS, SPEF for each corner, and the SDC of each mode with the port budgets. None of them
+is committed. `doc/integration.rst` holds the integration notes and the per-lane table of run final-9.
 
 ## RTL freeze
 
@@ -91,22 +111,18 @@ worst setup path of final-3 (5b5464a). The floorplan keeps the frozen outline, s
 
 ## Open
 
-- Slew: 68 pins over 320 ps at SS, 69 at TT and 86 at FF, up to 361.3 ps at FF (final-7; 76, 71 and 86 in final-6).
-  Routing added up to 46% at SS and 56% at FF to these nets' global-route slew; the global routing stage now repairs
-  with 35% to spare (3270abf, run grt-slew-1: worst 213.3 ps at SS and 203.5 ps at FF at global route), which no
-  detailed routing has yet tested (runs/022). The global routing stage's
-  slew repair with a fifth to spare took the worst from 400.4 ps. A driver swap step added to the ECO afterwards took
-  final-6's routed design to 68 pins and 336.2 ps at SS and left FF at 86 pins (run eco-swap-6, runs/021): the slew
-  comes from the wires of 15 nets, which need buffers before detailed routing.
 - Outbound lanes: with 26.7 ps of setup uncertainty, lane 0 misses setup by 2.5 ps at SS and 2.4 ps at FF and lane 1
-  hold by 1.3 ps at SS with the tx-2 launch routed (final-6). Three launch layouts were tried (runs/016), and the
-  derivation there shows the derates taking most of the window. It stays pending.
+  hold by 1.3 ps at SS with the tx-2 launch routed (final-6 to final-9). Three launch layouts were tried (runs/016),
+  and the derivation there shows the derates taking most of the window. It stays pending, with its rows in
+  `signoff/pending`.
+- Hold at FF holds by +0.2 ps after the ECO's swaps (final-9); the global routing stage's hold margin did not carry
+  one SRAM write data path through routing (runs/023).
 - Setup at global route: the global routing stage ends at -16.1 ps on the AXI read data paths from one address
-  register (u_axi_slave.ar_addr_q[1]), and the routed design reads -38.5 ps before the ECO's swaps take it to +12.8 ps.
-  The fanout of that register is the cause to remove.
+  register (u_axi_slave.ar_addr_q[1]); the routed design reads +18.2 ps. The fanout of that register is the cause to
+  remove.
 - Mutants 9, 23, 98, 99 and 101 survive; runs/014 gives the argument and the port-trace probe for each.
-- Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 for nearly the same layout and
-  marker counts; the cause of the spread was not found.
+- Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 on the earlier machine for
+  nearly the same layout and marker counts; the cause of the spread was not found.
 
 ## Tools
 
@@ -132,8 +148,8 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
-`.ci/run` passed from a fresh clone of 79790e4 with an empty HOME and an empty build folder, 8 of 8 steps, in
-1,545 s beside a full layout (runs/014), and in 1,097 s on the CI machine for commit ef04d2e.
+`.ci/run` passed from a fresh clone of 53d44c1 with an empty HOME and an empty build folder, 8 of 8 steps, in 653 s
+beside a full layout (run final-9), and in 1,222 s on the CI machine for commit 1ef6403.
 
 ## Documents
 
