@@ -148,8 +148,8 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
-`.ci/run` passed from a fresh clone of 53d44c1 with an empty HOME and an empty build folder, 8 of 8 steps, in 653 s
-beside a full layout (run final-9), and in 1,222 s on the CI machine for commit 1ef6403.
+`.ci/run` passed from a fresh clone of db25f7f with an empty HOME and an empty build folder, 8 of 8 steps, in 702 s
+(and at 53d44c1 in 653 s beside run final-9), and in 1,222 s on the CI machine for commit 1ef6403.
 
 ## Documents
 
