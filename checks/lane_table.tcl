@@ -15,9 +15,13 @@ if {[info exists ::env(CHECK_OUT)]} {
 }
 
 # Budgets at the pins in ps: inbound data valid this long either side of the rx clock edge, outbound data
-# within this window of its forwarded clock
+# within this window of its forwarded clock, less the tx_fclk uncertainty of the functional constraints
 set inbound_window 320
 set outbound_window 30
+set setup_uncertainty 26.7
+set hold_uncertainty 8
+set late_bound [expr {$outbound_window - $setup_uncertainty}]
+set early_bound [expr {$hold_uncertainty - $outbound_window}]
 
 # BOTH CORNERS
 if {![info exists ::env(CHECK_CORNER)]} {
@@ -59,8 +63,8 @@ if {![info exists ::env(CHECK_CORNER)]} {
       if {[string match rx* $lane]} {
         lappend inbound [format "%-4s  %-3s  %8.1f  %8.1f  %s" $lane $corner $setup $hold $verdict]
       } else {
-        lappend outbound [format "%-4s  %-3s  %8.1f  %8.1f  %8.1f  %8.1f  %s" $lane $corner \
-          [dict get $values skew_min] [dict get $values skew_max] $setup $hold $verdict]
+        lappend outbound [format "%-4s  %-3s  %9.1f  %10.1f  %7.1f  %8.1f  %9.1f  %s" $lane $corner \
+          [dict get $values late_skew] [dict get $values early_skew] [dict get $values clock_ocv] $setup $hold $verdict]
       }
     }
   }
@@ -81,8 +85,9 @@ if {![info exists ::env(CHECK_CORNER)]} {
   lappend rows "lane  cor     setup      hold"
   lappend rows {*}$inbound
   lappend rows ""
-  lappend rows "Outbound pin skew (ps), data minus tx_fclk at the pins without OCV, and slack of the $outbound_window ps window"
-  lappend rows "lane  cor  skew min  skew max  late slk  early slk"
+  lappend rows [format "Outbound pin skew (ps), data minus the rising edge of tx_fclk at the pins, late with late\
+    and early with early, against %.1f and %.1f" $late_bound $early_bound]
+  lappend rows "lane  cor  late skew  early skew  clk ocv  late slk  early slk"
   lappend rows {*}$outbound
   lappend rows {*}$notes
   lappend rows "LANE TABLE $verdict"
@@ -138,32 +143,76 @@ set status [catch {
   foreach lane {0 1} {
     set inputs [get_ports "rx${lane}_*"]
     lappend rows [list rx$lane setup [worst_slack max -from $inputs] hold [worst_slack min -from $inputs]]
-    set outputs [get_ports "tx${lane}_data*"]
-    lappend rows [list tx$lane setup [worst_slack max -to $outputs] hold [worst_slack min -to $outputs]]
   }
 
-  # Skew without OCV: every data edge against the rising edge of the forwarded clock
-  unset_timing_derate
+  # OUTBOUND SKEW
+  # The rx clocks are asynchronous to core_clk, and OpenSTA repeats that warning for every path search below
+  suppress_message STA 1010
+
+  # Skew takes data and the rising edge of tx_fclk at the pins late with late and early with early, so the derate
+  # of the shared clock tree cancels. The checks pair late with early and credit back the shared tree, which leaves
+  # the derate on the forwarded clock's own branch (clock OCV). The credit is measured by switching it off.
+  set bits {}
   foreach lane {0 1} {
-    set clock_pin [sta::get_port_pin [get_ports tx_fclk$lane]]
-    set clock_arrival [get_property $clock_pin arrival_max_rise]
-    set skews {}
     foreach port [get_ports "tx${lane}_data*"] {
-      set pin [sta::get_port_pin $port]
-      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-        set arrival [get_property $pin $property]
-        # A bit that never switches, a tie or an unused field, has no arrival
-        if {abs($arrival) < 1e20} {
-          lappend skews [expr {$arrival - $clock_arrival}]
+      set name [get_full_name $port]
+      foreach delay {max min} {
+        set ends [find_timing_paths -path_delay $delay -to $port]
+        if {[llength $ends] == 0} {
+          error "no $delay path to $name"
         }
+        set end [lindex $ends 0]
+        set edge [$end target_clk_edge]
+        if {[get_name [$edge clock]] ne "tx_fclk$lane" || [$edge transition] ne "^"} {
+          error "$name is checked against [get_name [$edge clock]] [$edge transition], not tx_fclk$lane ^"
+        }
+        dict set bits $name $delay [list [expr {[$end slack] * 1e12}] [expr {[$end data_arrival_time] * 1e12}] \
+          [expr {[$end target_clk_delay] * 1e12}]]
       }
     }
-    if {[llength $skews] == 0} {
-      error "no switching data pin on tx$lane"
+  }
+  sta::set_crpr_enabled 0
+  foreach port [get_ports {tx0_data* tx1_data*}] {
+    set name [get_full_name $port]
+    foreach delay {max min} {
+      set end [lindex [find_timing_paths -path_delay $delay -to $port] 0]
+      dict set bits $name $delay [concat [dict get $bits $name $delay] [expr {[$end slack] * 1e12}]]
     }
-    set skews [lsort -real $skews]
-    set index [lsearch -index 0 $rows tx$lane]
-    lset rows $index [concat [lindex $rows $index] [list skew_min [lindex $skews 0] skew_max [lindex $skews end]]]
+  }
+  sta::set_crpr_enabled 1
+  unsuppress_message STA 1010
+
+  foreach lane {0 1} {
+    set late_skews {}
+    set early_skews {}
+    set clock_ocvs {}
+    set setup_slacks {}
+    set hold_slacks {}
+    foreach name [dict keys $bits "tx${lane}_data*"] {
+      lassign [dict get $bits $name max] setup data_late clock_early setup_without_credit
+      lassign [dict get $bits $name min] hold data_early clock_late hold_without_credit
+      set late_skew [expr {$data_late - $clock_late}]
+      set early_skew [expr {$data_early - $clock_early}]
+      set setup_ocv [expr {$clock_late - $clock_early - ($setup - $setup_without_credit)}]
+      set hold_ocv [expr {$clock_late - $clock_early - ($hold - $hold_without_credit)}]
+
+      # A slack that the skew, the clock OCV and the bounds do not give back means the tool checked another edge
+      # or another budget than the table states
+      set setup_error [expr {$setup - ($late_bound - $late_skew - $setup_ocv)}]
+      set hold_error [expr {$hold - ($early_skew - $early_bound - $hold_ocv)}]
+      if {abs($setup_error) > 0.05 || abs($hold_error) > 0.05} {
+        error [format "skew and slack of %s disagree by %.2f ps (setup) and %.2f ps (hold)" $name \
+          $setup_error $hold_error]
+      }
+      lappend late_skews $late_skew
+      lappend early_skews $early_skew
+      lappend clock_ocvs $setup_ocv $hold_ocv
+      lappend setup_slacks $setup
+      lappend hold_slacks $hold
+    }
+    lappend rows [list tx$lane setup [tcl::mathfunc::min {*}$setup_slacks] hold [tcl::mathfunc::min {*}$hold_slacks] \
+      late_skew [tcl::mathfunc::max {*}$late_skews] early_skew [tcl::mathfunc::min {*}$early_skews] \
+      clock_ocv [tcl::mathfunc::max {*}$clock_ocvs]]
   }
 
   set channel [open $result_path w]

@@ -219,7 +219,23 @@ Lane table
 ----------
 
 The table holds inbound capture slack and outbound pin skew of each lane at SS and FF, measured by the project's lane
-script on the final database (``make lane-table``) and written here by ``make lane-doc``.
+script on the final database (``make lane-table``) and written here by ``make lane-doc``. Every figure includes the
+extracted parasitics and the 5% OCV derates of the functional constraints.
+
+We define outbound skew as the arrival of a data pin less the arrival of the rising edge of tx_fclkN at its pin, both
+taken in one analysis. The late skew pairs late data with the late clock, as the setup check sees the data, and is the
+largest over the 72 bits and both data transitions. The early skew pairs early data with the early clock, as the hold
+check sees it, and is the smallest. The two arrivals of a skew carry the same derate on the clock tree shared by the
+launch flops and the forwarded clock, so that part cancels and no reconvergence credit is taken. The checks themselves
+pair late data with the early clock and the reverse, then credit back the shared tree. What remains is the derate on
+the forwarded clock's own branch, listed as the clock OCV (late less early clock arrival, less the credit). For every
+bit the script confirms the following and fails otherwise.
+
+- Late slack is 3.3 ps less the late skew and the clock OCV.
+- Early slack is the early skew plus 22 ps, less the clock OCV.
+
+The 3.3 ps and 22 ps are the lag and lead allowed above. A row gives the worst bit of each column, so its own figures
+obey the same sums when every bit of the lane sees the same clock OCV.
 
 .. lane table begin
 
