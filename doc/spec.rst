@@ -416,25 +416,28 @@ left. Only one descriptor starts per cycle, so at most one lane is in a second b
 waits while a pull and the other lane's second beat take both lanes. Each lane numbers its valid beats modulo 16 from 0
 after a core reset, so the receiver can detect a lost beat.
 
-Each lane's 72 bits leave through identical cells at the east edge. A bit runs from its launch flop (SDFHx4) through an
-inverter (INVx3) and a port buffer (BUFx6f), all in SLVT, and the scan path and any other load of the flop hang behind
-a buffer of their own, so every flop drives the same load. A row holds at most two bits, in the row of their pins or
-the nearest row with room, with both inverters and port buffers at the edge and the two flops behind them, so that
-every bit has the same wires. The launch flops and the forwarded clock hang on one leaf buffer per lane (BUFx24),
-centred on the flops' clock pins. The forwarded clock tx_fclkN passes lre_clock_forward (two BUFx2 and u_fclk_buf)
-and a port buffer equal to the data's, alone in the row of its clock pin.
+Each lane's 72 bits leave through identical cells at the east edge. The kit's flops have only a QN output, so the
+launch register holds the complement of the beat (reset to all ones), and the QN pin of each launch flop (SDFHx4, SLVT)
+drives its data pin with no cell between them. The scan path hangs behind a buffer of its own, so every flop drives
+the same load. A row holds at most two bits, in the row of their pins or the nearest row with room. The two flops of a
+row meet at one junction 2.75 um from the east edge, common to every bit row, with the east flop mirrored, so that both
+QN pins stand at the junction and every bit has the same wire to its pin. The launch flops and the forwarded clock hang on one leaf buffer per
+lane (BUFx24), centred on the flops' clock pins. The forwarded clock tx_fclkN passes lre_clock_forward (one BUFx2 and
+u_fclk_buf) and a port buffer (BUFx6f), alone in the row of its clock pin.
 
 Both paths are derated from the leaf net on, so the unshared delay is kept as short as the cells allow and the lanes
-use SLVT, unlike the rest of the flops. The data path holds the flop's clock-to-output delay and the clock path the
-chain's delay, and the window is centred when the data leads the clock by 9.35 ps. After the tree is built the flow
-trims the threshold of each cell of the clock chain until the lane's setup and hold slack are even, and adds a delay
-buffer ahead of the chain only while hold slack still exceeds setup slack. The cells between the flops and the pins
-are then kept from later repair. The window leaves little to spare: run tx-2 centred both lanes within 0.6 ps at SS
-on the tree-stage database, with lane 1 0.1 ps short of hold (an estimate on placement wires).
+use SLVT, unlike the rest of the flops. The data path holds the flop's clock-to-output delay into the pin's load and
+the clock path the chain's delay, and the window is centred when the data leads the clock by 9.35 ps. After the tree
+is built the flow trims the threshold of each cell of the clock chain until the lane's setup and hold slack are even
+at SS, and adds a delay buffer ahead of the chain only while hold slack still exceeds setup slack. The nets from the
+flops to the pins and the clock chain are then kept from later repair. On the routed design the timing ECO times
+every threshold variant of each chain at SS and at FF, each corner in a session of its own, and keeps the variant
+whose worst slack over both corners is highest.
 
-Synthesis merges the flop of bit 65 (the beat type) with an equal register of the lane arbiter. For lane 0 the pin
-then hangs on a buffered chain that also feeds the arbiter, so the floorplan stage gives that pin an inverter of its
-own on the flop's output.
+The launch register carries the keep attribute, which synthesis moves onto its flops, so that no launch flop is merged
+with an equal register. The first RTL had neither the complement nor the attribute, and synthesis merged the flop of
+bit 65 (the beat type) of each lane with a register of the lane arbiter, which left the pin on a buffered chain that
+also fed the arbiter.
 
 The window at the pins is checked as a same-edge comparison of each data pin against tx_fclkN (multicycle 0 for setup,
 -1 for hold), at SS and FF. Its derivation is in *Sualocin-LRE interface*, section Port timing.

@@ -1,13 +1,12 @@
 # OUTBOUND LANE CLOCKS
 # Each lane's launch flops and its forwarded clock chain hang on one leaf of their own, centred on the flops' clock
-# pins. Every data bit then runs flop, inverter and port buffer, each of one size, beside its pin, so that the bits
-# reach their pins together. The clock chain is trimmed until the lane's setup and hold slack are even. The cells
-# between flops and pins are then held as they are, so that later repair keeps clock and data alike. The flops stay
-# free, because hold repair buffers their inputs.
+# pins. Every data bit then leaves one flop of one size beside its pin, so that the bits reach their pins together.
+# The clock chain is trimmed until the lane's setup and hold slack are even. The nets from flops to pins and the clock
+# chain are then held as they are, so that later repair keeps clock and data alike. The flops stay free, because
+# hold repair buffers their inputs.
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
 # Trim sizes for an added delay buffer
 set trim_masters {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set trim_width 0
@@ -46,7 +45,9 @@ proc sink_count {net} {
 proc sta_pin {iterm} {
   return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
+# The generated clock's source latency follows a swap on the forwarded clock path only after a full timing update.
 proc lane_slack {lane delay} {
+  sta::find_timing_cmd 1
   set paths [find_timing_paths -to [get_ports tx${lane}_data[*]] -path_delay $delay -group_path_count 1]
   return [get_property [lindex $paths 0] slack]
 }
@@ -142,8 +143,7 @@ foreach inst [$block getInsts] {
 }
 foreach lane {0 1} {
   # PORT PATHS
-  # Each data pin is driven through its port buffer and an inverter from one flop's QN. Buffers that repair
-  # added between inverter and port buffer go, and the port buffer takes the place beside its inverter.
+  # Each data pin is driven by one flop's QN. Buffers that repair added between them go.
   set flops {}
   set lane_cells {}
   set lane_nets {}
@@ -151,24 +151,20 @@ foreach lane {0 1} {
     if {![string match "tx${lane}_data*" [$bterm getName]]} {
       continue
     }
-    set port_buffer [driver_inst [$bterm getNet]]
-    set inst [driver_inst [input_net $port_buffer]]
+    set inst [driver_inst [$bterm getNet]]
     while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
       set inst [driver_inst [input_net $inst]]
     }
-    set inverter $inst
-    set flop [driver_inst [input_net $inverter]]
-    if {$flop eq "" || [$flop findITerm CLK] eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
-      error "balance_tx: no launch flop and inverter behind [$bterm getName]"
+    set flop $inst
+    if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} {
+      error "balance_tx: no launch flop behind [$bterm getName]"
     }
-    set inverter_net [output_net $inverter]
-    set old_net [input_net $port_buffer]
-    if {$old_net ne $inverter_net} {
-      set buffer_input [$port_buffer findITerm A]
-      $buffer_input disconnect
-      $buffer_input connect $inverter_net
-      # Repair buffers left without loads
-      while {$old_net ne $inverter_net && [sink_count $old_net] == 0} {
+    set flop_net [[$flop findITerm QN] getNet]
+    set old_net [$bterm getNet]
+    if {$old_net ne $flop_net} {
+      $bterm disconnect
+      $bterm connect $flop_net
+      while {$old_net ne $flop_net && [sink_count $old_net] == 0 && [llength [$old_net getBTerms]] == 0} {
         set unused [driver_inst $old_net]
         set next_net [input_net $unused]
         odb::dbInst_destroy $unused
@@ -176,18 +172,13 @@ foreach lane {0 1} {
         set old_net $next_net
       }
     }
-    $port_buffer swapMaster $port_buffer_master
-    lassign [$inverter getLocation] x y
-    fix_at $port_buffer [expr {$x + [[$inverter getMaster] getWidth]}] $y
 
     # Scan and any other loads of the flop output move behind a buffer beside the flop, so that every flop drives
-    # one inverter and one buffer, and hold repair on the scan path leaves the launch path alone. A load of the
-    # inverter other than the port buffer takes an inverter of its own behind that buffer.
-    set flop_net [input_net $inverter]
+    # its pin and one buffer, and hold repair on the scan path leaves the launch path alone.
     set scan_buffer [odb::dbInst_create $block $scan_buffer_master tx${lane}_scan_buf[llength $flops]]
     set scan_net [odb::dbNet_create $block tx${lane}_scan_[llength $flops]]
     foreach iterm [$flop_net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+      if {[$iterm isInputSignal]} {
         $iterm disconnect
         $iterm connect $scan_net
       }
@@ -196,29 +187,9 @@ foreach lane {0 1} {
     [$scan_buffer findITerm Y] connect $scan_net
     lassign [$flop getLocation] x y
     fix_at $scan_buffer [expr {$x - [$scan_buffer_master getWidth]}] $y
-    set side_loads {}
-    foreach iterm [$inverter_net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
-        lappend side_loads $iterm
-      }
-    }
-    if {[llength $side_loads]} {
-      set side_inverter [odb::dbInst_create $block $inverter_master tx${lane}_side_inv[llength $flops]]
-      set side_net [odb::dbNet_create $block tx${lane}_side_[llength $flops]]
-      [$side_inverter findITerm A] connect $scan_net
-      [$side_inverter findITerm Y] connect $side_net
-      foreach iterm $side_loads {
-        $iterm disconnect
-        $iterm connect $side_net
-      }
-      $side_inverter setLocation [expr {$x - [$scan_buffer_master getWidth]}] [expr {$y + round(0.27 * $dbu)}]
-      $side_inverter setPlacementStatus PLACED
-    }
     lappend lane_cells $scan_buffer
     lappend lane_nets $flop_net
     lappend flops $flop
-    lappend lane_cells $inverter $port_buffer
-    lappend lane_nets $inverter_net [$bterm getNet]
   }
 
   # FORWARDED CLOCK CHAIN

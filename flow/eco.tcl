@@ -45,7 +45,8 @@ report_slack "routed"
 #                    (the kit's cell abstracts differ only in their implant layers), so a swap leaves every wire as
 #                    routed and needs no routing; the stage fails if any cell was added or moved. Hold is mended
 #                    by the clock leaf swaps of skew_swap.tcl and then by data path cells one step slower
-#                    (hold_swap.tcl), each with setup guarded;
+#                    (hold_swap.tcl), each with setup guarded. Last, each outbound lane's clock chain takes the
+#                    thresholds that centre the lane at SS and FF on the routed parasitics (tx_centre.tcl);
 #   ECO_REPAIR=full  the repair sessions below with new cells, and the routing of the changes, which visits the whole
 #                    die like a full detailed routing (runs/020).
 set eco_mode $::env(ECO_REPAIR)
@@ -57,6 +58,13 @@ if {$eco_mode eq "0"} {
 }
 if {$eco_mode eq "swap"} {
   set before_insts [eco_instances]
+  # The outbound launch flops keep their threshold, which the lane window rests on. Hold swaps could otherwise take
+  # one as the launch register of its scan path.
+  foreach bterm [$block getBTerms] {
+    if {[string match {tx[01]_data*} [$bterm getName]]} {
+      [[[$bterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+    }
+  }
   proc hold_worst {} {
     return [sta::format_time [sta::worst_slack_cmd min] 1]
   }
@@ -94,6 +102,8 @@ if {$eco_mode eq "swap"} {
   report_slack "data paths swapped for hold"
   source [file dirname [info script]]/slew_swap.tcl
   report_slack "slew drivers swapped"
+  # The outbound lanes are centred last, on the arrivals that the swaps above leave (tx_centre.tcl).
+  source [file dirname [info script]]/tx_centre.tcl
   puts "eco: worst hold at SS and FF with cfg_clk aside $hold_before ps before the swaps, [hold_worst] ps after"
   source [file dirname [info script]]/report.tcl
 

@@ -20,10 +20,15 @@ foreach line $swaps {
   lappend pairs $inst $master
 }
 set nets [eco_net_wires [dict keys $pairs]]
+# The outbound lane clock chains are held against repair, and their centring swaps (tx_centre.tcl) come through this
+# list, so the hold is lifted for the swap alone.
 foreach {inst master} $pairs {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {![$inst swapMaster $master]} {
     error "eco_swap: [$inst getName] cannot take [$master getName]"
   }
+  $inst setDoNotTouch $held
 }
 
 # WIRES KEPT

@@ -38,6 +38,14 @@ read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(DESIGN_FILE
 setattr -unset init
 hierarchy -check -top $top
 
+# KEPT REGISTERS
+# opt_merge reads the keep attribute of cells only, and slang puts it on the register's wire, so it moves from the
+# wire to the flops that drive it. Left on the wire it would also keep the register's own polarity alive as an
+# inverter beside the pin. The outbound launch registers carry it, to keep each launch flop on its own pin.
+yosys proc
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} t:* %i
+setattr -unset keep w:* a:keep %i
+
 # ELABORATE AND MAP TO GENERIC GATES
 # -nofsm keeps every state register in the RTL's own encoding: the sign-off proof against the RTL found no partner for
 # the two indirect-access state registers that the FSM pass had re-encoded (run final-2).

@@ -1,15 +1,14 @@
 # OUTBOUND LAUNCH CELLS
-# Each data bit leaves through its launch flop, an inverter and a port buffer, all in the row of the bit's pin or
-# the nearest row with room, two bits a row, so that every bit drives the same cells over the same short wires. The
-# forwarded clock chain stands alone in the row of its clock pin. Flops, inverters and the clock chain are fixed
-# before global placement. The port buffers come with placement, and the buffer that keeps scan and other loads off
-# each flop's output comes with the clock tree, so their places are held by soft blockages, which placement
-# removes, and the clock tree stage sets the buffers into them.
-# The 5% derates act on data and clock alike from the lane's leaf net to the pins, so the launch cells and the clock
-# chain are SLVT and the flop is the fastest scan flop.
+# Each data bit leaves from its launch flop's QN, which the RTL gives the bit's own polarity, so that no cell stands
+# between flop and pin. The flops sit in the rows of their pins, two bits a row, so that every bit drives the same wire.
+# The forwarded clock chain stands alone in the row of its clock pin. Flops and the clock chain are fixed before
+# global placement. The clock pin's port buffer comes with placement, and the buffer that keeps scan loads off each
+# flop's output comes with the clock tree, so their places are held by soft blockages, which placement removes, and
+# the clock tree stage sets the buffers into them.
+# The 5% derates act on data and clock alike from the lane's leaf net to the pins, so the launch flop is the fastest
+# scan flop and the clock chain takes its threshold.
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set launch_flop_master [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
-set launch_inverter_master [[ord::get_db] findMaster INVx3_ASAP7_75t_SL]
 set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 proc driver_of {net} {
@@ -25,18 +24,14 @@ proc signal_input {inst} {
   return "NULL"
 }
 
-# Cells from a data pin back to its launch flop, flop first
-proc launch_path {port} {
-  set cells {}
-  set inst [driver_of [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {$inst ne "" && [$inst findITerm CLK] eq "NULL"} {
-    set cells [linsert $cells 0 $inst]
-    set inst [driver_of [signal_input $inst]]
+# The flop whose QN drives a data pin
+proc launch_flop {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set flop [driver_of $net]
+  if {$flop eq "" || [$flop findITerm CLK] eq "NULL" || [[$flop findITerm QN] getNet] ne $net} {
+    error "tx_launch: $port is not driven by a launch flop's QN"
   }
-  if {$inst eq "" || [llength $cells] == 0} {
-    error "tx_launch: no launch flop behind $port"
-  }
-  return [linsert $cells 0 $inst]
+  return $flop
 }
 
 # Cells of the forwarded clock wrapper behind a lane clock pin, in signal order
@@ -136,7 +131,7 @@ proc row_east {y} {
   return $east
 }
 
-# LAUNCH PATHS
+# LAUNCH FLOPS
 set clock_rows {}
 set bit_cells {}
 set lane_cells {}
@@ -148,59 +143,22 @@ foreach lane {0 1} {
   }
   dict set clock_rows [pin_row tx_fclk$lane] $forward
   set lane_cells [concat $lane_cells $forward]
-  set bits 0
+  set flops {}
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {![string match "tx${lane}_data*" $port]} {
       continue
     }
-    set path [launch_path $port]
-    set flop [lindex $path 0]
-    set inverter [lindex $path 1]
-    if {![string match INV* [[$inverter getMaster] getName]] || [[$inverter findITerm A] getNet] ne [[$flop findITerm QN] getNet]} {
-      # Synthesis merged this flop with an equal register of the lane arbiter, so the pin hangs on a buffered chain
-      # that also feeds the arbiter. The pin gets an inverter of its own on the flop's QN, and the chain keeps
-      # its other loads.
-      set inversions 0
-      foreach inst [lrange $path 1 end] {
-        set master [[$inst getMaster] getName]
-        if {[string match INV* $master]} {
-          incr inversions
-        } elseif {![string match BUF* $master]} {
-          error "tx_launch: $port is driven through $master, neither buffer nor inverter"
-        }
-      }
-      if {$inversions % 2 == 0} {
-        error "tx_launch: $port is not an inverted copy of its flop's QN"
-      }
-      set pin_net [$bterm getNet]
-      set driver [lindex $path end]
-      [$driver getFirstOutput] disconnect
-      set inverter [odb::dbInst_create $block $launch_inverter_master tx${lane}_launch_inverter_$bits]
-      [$inverter findITerm A] connect [[$flop findITerm QN] getNet]
-      [$inverter findITerm Y] connect $pin_net
-      # Chain cells left without loads are removed, from the pin side back.
-      foreach inst [lreverse [lrange $path 1 end]] {
-        set output [$inst getFirstOutput]
-        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-          break
-        }
-        set dead_net [$output getNet]
-        odb::dbInst_destroy $inst
-        if {$dead_net ne "NULL"} {
-          odb::dbNet_destroy $dead_net
-        }
-      }
-      puts "tx_launch: $port takes an inverter of its own on [$flop getName]"
+    set flop [launch_flop $port]
+    if {[dict exists $flops $flop]} {
+      error "tx_launch: $port shares its launch flop with [dict get $flops $flop]"
     }
-    # Launch cells of one drive and threshold for every bit
+    dict set flops $flop $port
     $flop swapMaster $launch_flop_master
-    $inverter swapMaster $launch_inverter_master
-    lappend bit_cells [list $port $flop $inverter]
-    lappend lane_cells $flop $inverter
-    incr bits
+    lappend bit_cells [list $port $flop]
+    lappend lane_cells $flop
   }
-  puts "tx_launch: lane $lane, $bits launch flops with their inverters and [[lindex $forward end] getName] beside their pins"
+  puts "tx_launch: lane $lane, [dict size $flops] launch flops and [[lindex $forward end] getName] beside their pins"
 }
 
 # PLACEMENT
@@ -241,24 +199,65 @@ foreach bit [lsort -command {apply {{a b} {expr {[pin_y [lindex $b 0]] - [pin_y 
   if {$chosen eq ""} {
     error "tx_launch: no row with room for $port"
   }
-  dict lappend row_bits $chosen [lrange $bit 1 2]
+  dict lappend row_bits $chosen [lindex $bit 1]
 }
 
-# From the east edge of a row: each bit's inverter with the place of its port buffer, then each bit's flop with
-# the place of its scan buffer. The clock chain and its port buffer stand alone in their row.
+# The clock chain and its port buffer stand alone in their row, from the east edge.
 set port_buffer_width [$port_buffer_master getWidth]
 set scan_buffer_width [$scan_buffer_master getWidth]
 dict for {row forward} $clock_rows {
   set y [expr {[$core yMin] + $row * $row_height}]
   place_unit $forward $y [row_east $y] 0 $port_buffer_width
 }
-dict for {row bits} $row_bits {
-  set y [expr {[$core yMin] + $row * $row_height}]
-  set x [row_east $y]
-  foreach bit $bits {
-    set x [place_unit [list [lindex $bit 1]] $y $x 0 $port_buffer_width]
+
+# The two flops of a row meet at one junction, common to every bit row: the west flop ends there with its QN, and
+# the east flop is mirrored so that its QN starts there. Every bit then has the same wire to its pin, where bits at
+# the edge and bits behind them differed by 1.9 um and about 2.3 ps at SS (tree stage of the first build with the
+# flops on the pins). Both scan buffers stand west of the pair.
+proc span_clear {x_min x_max y} {
+  global occupied
+  foreach box $occupied {
+    if {$x_min < [lindex $box 2] && [lindex $box 0] < $x_max && $y < [lindex $box 3] && [lindex $box 1] < $y + 1} {
+      return 0
+    }
   }
-  foreach bit $bits {
-    set x [place_unit [list [lindex $bit 0]] $y $x $scan_buffer_width 0]
+  return 1
+}
+set flop_width [$launch_flop_master getWidth]
+set pair_west [expr {$flop_width + 2 * $scan_buffer_width}]
+set junction [expr {[$core xMin] + (([$core xMax] - $flop_width - [$core xMin]) / $site) * $site}]
+set fits 0
+while {!$fits} {
+  set fits 1
+  dict for {row flops} $row_bits {
+    set y [expr {[$core yMin] + $row * $row_height}]
+    if {![span_clear [expr {$junction - $pair_west}] [expr {$junction + $flop_width}] $y]} {
+      set fits 0
+      set junction [expr {$junction - $site}]
+      break
+    }
   }
 }
+set mirrored {R0 MY MX R180}
+dict for {row flops} $row_bits {
+  set y [expr {[$core yMin] + $row * $row_height}]
+  set orient [row_orient [expr {$junction - $pair_west}] $y [expr {$pair_west + $flop_width}]]
+  [odb::dbBlockage_create $block [expr {$junction - $pair_west}] $y [expr {$junction - $flop_width}] \
+    [expr {$y + $row_height}]] setSoft
+  foreach flop $flops side {west east} {
+    if {$flop eq ""} {
+      continue
+    }
+    $flop setPlacementStatus PLACED
+    if {$side eq "west"} {
+      $flop setOrient $orient
+      $flop setLocation [expr {$junction - $flop_width}] $y
+    } else {
+      $flop setOrient [dict get $mirrored $orient]
+      $flop setLocation $junction $y
+    }
+    $flop setPlacementStatus FIRM
+  }
+  lappend occupied [list [expr {$junction - $pair_west}] $y [expr {$junction + $flop_width}] [expr {$y + $row_height}]]
+}
+puts "tx_launch: launch flop pairs meet [format %.3f [expr {double([$core xMax] - $junction) / $dbu}]] um from the east edge"

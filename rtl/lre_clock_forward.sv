@@ -5,24 +5,19 @@ module lre_clock_forward (
 );
 
   logic delay_first;
-  logic delay_second;
 
   // DELAY CHAIN
-  // The data bits leave a launch flop and an inverter that the clock path lacks. These two LVT buffers match that
-  // delay at SS and at FF, so the lane clock and its data reach the pins together.
+  // The data bits leave a launch flop that the clock path lacks. This buffer and the output buffer stand in for its
+  // clock-to-output delay, and the layout trims their thresholds so that the lane clock and its data reach the pins
+  // together.
   BUFx2_ASAP7_75t_L u_fclk_delay_first (
       .A(clk),
       .Y(delay_first)
   );
 
-  BUFx2_ASAP7_75t_L u_fclk_delay_second (
-      .A(delay_first),
-      .Y(delay_second)
-  );
-
   // OUTPUT BUFFER
   BUFx4_ASAP7_75t_R u_fclk_buf (
-      .A(delay_second),
+      .A(delay_first),
       .Y(fclk)
   );
 

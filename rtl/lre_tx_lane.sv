@@ -11,6 +11,7 @@ module lre_tx_lane (
 
   logic [3:0]  sequence_number;
   logic [70:0] beat;
+  (* keep *) logic [71:0] tx_data_n;
 
   // An idle beat is all zero, so the fields below are zero when nothing is sent.
   assign beat = {sequence_number & {4{beat_valid}}, beat_kind, beat_valid, beat_payload};
@@ -24,13 +25,16 @@ module lre_tx_lane (
   end
 
   // LAUNCH FLOPS
+  // The register holds the complement of each bit, so that the kit flop's QN output drives the pin directly.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_data <= 72'd0;
+      tx_data_n <= '1;
     end else begin
-      tx_data <= {^beat, beat};
+      tx_data_n <= ~{^beat, beat};
     end
   end
+
+  assign tx_data = ~tx_data_n;
 
   // FORWARDED CLOCK
   lre_clock_forward u_forward (
