@@ -1,8 +1,9 @@
 # OUTBOUND LANE CLOCKS
 # Each lane's launch flops and its forwarded clock chain hang on one leaf of their own, centred on the flops' clock
-# pins. Every data bit then leaves one flop of one size beside its pin, so that the bits reach their pins together.
-# The clock chain is trimmed until the lane's setup and hold slack are even. The nets from flops to pins and the clock
-# chain are then held as they are, so that later repair keeps clock and data alike. The flops stay free, because
+# pins. Every data bit then leaves one flop and one port buffer, each of one size, beside its pin, so that the bits
+# reach their pins together. The clock chain is trimmed until the lane's setup and hold slack are even. The cells and
+# nets between flops and pins and the clock chain are then held as they are, so that later repair keeps clock and
+# data alike. The flops stay free, because
 # hold repair buffers their inputs.
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
@@ -143,7 +144,8 @@ foreach inst [$block getInsts] {
 }
 foreach lane {0 1} {
   # PORT PATHS
-  # Each data pin is driven by one flop's QN. Buffers that repair added between them go.
+  # Each data pin is driven through its port buffer from one flop's QN. Buffers that repair added between them go.
+  # The port buffers take the places east of their row's flop pair, the west flop's buffer first.
   set flops {}
   set lane_cells {}
   set lane_nets {}
@@ -151,20 +153,22 @@ foreach lane {0 1} {
     if {![string match "tx${lane}_data*" [$bterm getName]]} {
       continue
     }
-    set inst [driver_inst [$bterm getNet]]
+    set port_buffer [driver_inst [$bterm getNet]]
+    set inst [driver_inst [input_net $port_buffer]]
     while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
       set inst [driver_inst [input_net $inst]]
     }
     set flop $inst
-    if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} {
-      error "balance_tx: no launch flop behind [$bterm getName]"
+    if {$flop eq "" || [$flop findITerm CLK] eq "NULL" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+      error "balance_tx: no launch flop and port buffer behind [$bterm getName]"
     }
     set flop_net [[$flop findITerm QN] getNet]
-    set old_net [$bterm getNet]
+    set old_net [input_net $port_buffer]
     if {$old_net ne $flop_net} {
-      $bterm disconnect
-      $bterm connect $flop_net
-      while {$old_net ne $flop_net && [sink_count $old_net] == 0 && [llength [$old_net getBTerms]] == 0} {
+      set buffer_input [$port_buffer findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $flop_net
+      while {$old_net ne $flop_net && [sink_count $old_net] == 0} {
         set unused [driver_inst $old_net]
         set next_net [input_net $unused]
         odb::dbInst_destroy $unused
@@ -172,23 +176,30 @@ foreach lane {0 1} {
         set old_net $next_net
       }
     }
+    $port_buffer swapMaster $port_buffer_master
+    lassign [$flop getLocation] x y
+    set flop_width [[$flop getMaster] getWidth]
+    if {[$flop getOrient] in {MY R180}} {
+      fix_at $port_buffer [expr {$x + $flop_width + [$port_buffer_master getWidth]}] $y
+    } else {
+      fix_at $port_buffer [expr {$x + 2 * $flop_width}] $y
+    }
 
     # Scan and any other loads of the flop output move behind a buffer beside the flop, so that every flop drives
-    # its pin and one buffer, and hold repair on the scan path leaves the launch path alone.
+    # its port buffer and one scan buffer, and hold repair on the scan path leaves the launch path alone.
     set scan_buffer [odb::dbInst_create $block $scan_buffer_master tx${lane}_scan_buf[llength $flops]]
     set scan_net [odb::dbNet_create $block tx${lane}_scan_[llength $flops]]
     foreach iterm [$flop_net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
         $iterm disconnect
         $iterm connect $scan_net
       }
     }
     [$scan_buffer findITerm A] connect $flop_net
     [$scan_buffer findITerm Y] connect $scan_net
-    lassign [$flop getLocation] x y
     fix_at $scan_buffer [expr {$x - [$scan_buffer_master getWidth]}] $y
-    lappend lane_cells $scan_buffer
-    lappend lane_nets $flop_net
+    lappend lane_cells $scan_buffer $port_buffer
+    lappend lane_nets $flop_net [$bterm getNet]
     lappend flops $flop
   }
 

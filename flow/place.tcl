@@ -24,26 +24,6 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_buffer
 }
 
-# The outbound data pins keep their launch flop's QN as driver, so their port buffers go again.
-set unbuffered 0
-foreach bterm [$block getBTerms] {
-  if {![string match {tx[01]_data*} [$bterm getName]]} {
-    continue
-  }
-  set port_net [$bterm getNet]
-  set buffer [[$port_net getFirstOutput] getInst]
-  set flop_net [[$buffer findITerm A] getNet]
-  if {![string match BUF* [[$buffer getMaster] getName]] || [llength [$port_net getITerms]] != 1} {
-    error "place: [$bterm getName] has no port buffer of its own"
-  }
-  $bterm disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $port_net
-  $bterm connect $flop_net
-  incr unbuffered
-}
-puts "place: $unbuffered outbound data pins driven by their launch flops"
-
 # SCAN ENABLE TREE
 # scan_en reaches about 10,000 pins. A tree planned on the placed loads takes it down to groups of 48 before
 # repair, which otherwise buffers the whole net at once and leaves long wires over its slew limit.

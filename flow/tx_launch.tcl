@@ -1,10 +1,10 @@
 # OUTBOUND LAUNCH CELLS
-# Each data bit leaves from its launch flop's QN, which the RTL gives the bit's own polarity, so that no cell stands
-# between flop and pin. The flops sit in the rows of their pins, two bits a row, so that every bit drives the same wire.
-# The forwarded clock chain stands alone in the row of its clock pin. Flops and the clock chain are fixed before
-# global placement. The clock pin's port buffer comes with placement, and the buffer that keeps scan loads off each
-# flop's output comes with the clock tree, so their places are held by soft blockages, which placement removes, and
-# the clock tree stage sets the buffers into them.
+# Each data bit leaves its launch flop's QN, which the RTL gives the bit's own polarity, through the port buffer that
+# sign-off asks of every port, with no inverter between them. The flops sit in the rows of their pins, two bits a row,
+# so that every bit drives the same wires. The forwarded clock chain stands alone in the row of its clock pin. Flops
+# and the clock chain are fixed before global placement. The port buffers come with placement, and the buffer that
+# keeps scan loads off each flop's output comes with the clock tree, so their places are held by soft blockages, which
+# placement removes, and the clock tree stage sets the buffers into them.
 # The 5% derates act on data and clock alike from the lane's leaf net to the pins, so the launch flop is the fastest
 # scan flop and the clock chain takes its threshold.
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
@@ -211,18 +211,9 @@ dict for {row forward} $clock_rows {
 }
 
 # The two flops of a row meet at one junction, common to every bit row: the west flop ends there with its QN, and
-# the east flop is mirrored so that its QN starts there. Every bit then has the same wire to its pin, where bits at
-# the edge and bits behind them differed by 1.9 um and about 2.3 ps at SS (tree stage of the first build with the
-# flops on the pins). Both scan buffers stand west of the pair.
-proc span_clear {x_min x_max y} {
-  global occupied
-  foreach box $occupied {
-    if {$x_min < [lindex $box 2] && [lindex $box 0] < $x_max && $y < [lindex $box 3] && [lindex $box 1] < $y + 1} {
-      return 0
-    }
-  }
-  return 1
-}
+# the east flop is mirrored so that its QN starts there. Both port buffers follow the east flop, and both scan buffers
+# stand west of the pair. Every bit then has the same wires, where bits at the edge and bits behind them differed by
+# 1.9 um and about 2.3 ps at SS (tree stage of the first build with the flops on the pins).
 set flop_width [$launch_flop_master getWidth]
 set pair_west [expr {$flop_width + 2 * $scan_buffer_width}]
 set junction [expr {[$core xMin] + (([$core xMax] - $flop_width - [$core xMin]) / $site) * $site}]
@@ -231,7 +222,7 @@ while {!$fits} {
   set fits 1
   dict for {row flops} $row_bits {
     set y [expr {[$core yMin] + $row * $row_height}]
-    if {![span_clear [expr {$junction - $pair_west}] [expr {$junction + $flop_width}] $y]} {
+    if {![span_clear [expr {$junction - $pair_west}] [expr {$junction + $flop_width + 2 * $port_buffer_width}] $y]} {
       set fits 0
       set junction [expr {$junction - $site}]
       break
@@ -243,6 +234,8 @@ dict for {row flops} $row_bits {
   set y [expr {[$core yMin] + $row * $row_height}]
   set orient [row_orient [expr {$junction - $pair_west}] $y [expr {$pair_west + $flop_width}]]
   [odb::dbBlockage_create $block [expr {$junction - $pair_west}] $y [expr {$junction - $flop_width}] \
+    [expr {$y + $row_height}]] setSoft
+  [odb::dbBlockage_create $block [expr {$junction + $flop_width}] $y [expr {$junction + $flop_width + 2 * $port_buffer_width}] \
     [expr {$y + $row_height}]] setSoft
   foreach flop $flops side {west east} {
     if {$flop eq ""} {
@@ -258,6 +251,7 @@ dict for {row flops} $row_bits {
     }
     $flop setPlacementStatus FIRM
   }
-  lappend occupied [list [expr {$junction - $pair_west}] $y [expr {$junction + $flop_width}] [expr {$y + $row_height}]]
+  lappend occupied [list [expr {$junction - $pair_west}] $y [expr {$junction + $flop_width + 2 * $port_buffer_width}] \
+    [expr {$y + $row_height}]]
 }
 puts "tx_launch: launch flop pairs meet [format %.3f [expr {double([$core xMax] - $junction) / $dbu}]] um from the east edge"
