@@ -214,6 +214,15 @@ dict for {row forward} $clock_rows {
 # the east flop is mirrored so that its QN starts there. Both port buffers follow the east flop, and both scan buffers
 # stand west of the pair. Every bit then has the same wires, where bits at the edge and bits behind them differed by
 # 1.9 um and about 2.3 ps at SS (tree stage of the first build with the flops on the pins).
+proc span_clear {x_min x_max y} {
+  global occupied
+  foreach box $occupied {
+    if {$x_min < [lindex $box 2] && [lindex $box 0] < $x_max && $y < [lindex $box 3] && [lindex $box 1] < $y + 1} {
+      return 0
+    }
+  }
+  return 1
+}
 set flop_width [$launch_flop_master getWidth]
 set pair_west [expr {$flop_width + 2 * $scan_buffer_width}]
 set junction [expr {[$core xMin] + (([$core xMax] - $flop_width - [$core xMin]) / $site) * $site}]
