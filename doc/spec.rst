@@ -418,18 +418,19 @@ after a core reset, so the receiver can detect a lost beat.
 
 Each lane's 72 bits leave through identical cells at the east edge. The kit's flops have only a QN output, so the
 launch register holds the complement of the beat (reset to all ones), and the QN pin of each launch flop (SDFHx4, SLVT)
-drives its data pin with no cell between them. The scan path hangs behind a buffer of its own, so every flop drives
-the same load. A row holds at most two bits, in the row of their pins or the nearest row with room. The two flops of a
-row meet at one junction 2.75 um from the east edge, common to every bit row, with the east flop mirrored, so that both
-QN pins stand at the junction and every bit has the same wire to its pin. The launch flops and the forwarded clock hang on one leaf buffer per
-lane (BUFx24), centred on the flops' clock pins. The forwarded clock tx_fclkN passes lre_clock_forward (one BUFx2 and
-u_fclk_buf) and a port buffer (BUFx6f), alone in the row of its clock pin.
+drives the bit's port buffer (BUFx6f, SLVT) with no inverter between them. The scan path hangs behind a buffer of its
+own, so every flop drives the same load. A row holds at most two bits, in the row of their pins or the nearest row with
+room. The two flops of a row meet at one junction common to every bit row, with the east flop mirrored so that both QN
+pins stand at the junction, and both port buffers follow the east flop, so that every bit has the same wires. The
+launch flops and the forwarded clock hang on one leaf buffer per lane (BUFx24), centred on the flops' clock pins. The
+forwarded clock tx_fclkN passes lre_clock_forward (one BUFx2 and u_fclk_buf) and a port buffer equal to the data's,
+alone in the row of its clock pin.
 
 Both paths are derated from the leaf net on, so the unshared delay is kept as short as the cells allow and the lanes
-use SLVT, unlike the rest of the flops. The data path holds the flop's clock-to-output delay into the pin's load and
-the clock path the chain's delay, and the window is centred when the data leads the clock by 9.35 ps. After the tree
+use SLVT, unlike the rest of the flops. The data path holds the flop's clock-to-output delay and the port buffer, and the
+clock path the chain's delay, and the window is centred when the data leads the clock by 9.35 ps. After the tree
 is built the flow trims the threshold of each cell of the clock chain until the lane's setup and hold slack are even
-at SS, and adds a delay buffer ahead of the chain only while hold slack still exceeds setup slack. The nets from the
+at SS, and adds a delay buffer ahead of the chain only while hold slack still exceeds setup slack. The cells from the
 flops to the pins and the clock chain are then kept from later repair. On the routed design the timing ECO times
 every threshold variant of each chain at SS and at FF, each corner in a session of its own, and keeps the variant
 whose worst slack over both corners is highest.

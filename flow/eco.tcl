@@ -45,7 +45,8 @@ report_slack "routed"
 #                    (the kit's cell abstracts differ only in their implant layers), so a swap leaves every wire as
 #                    routed and needs no routing; the stage fails if any cell was added or moved. Hold is mended
 #                    by the clock leaf swaps of skew_swap.tcl and then by data path cells one step slower
-#                    (hold_swap.tcl), each with setup guarded. Last, each outbound lane's clock chain takes the
+#                    (hold_swap.tcl), each with setup guarded, then in sessions of FF alone in each mode
+#                    (eco_hold_swap.tcl). Last, each outbound lane's clock chain takes the
 #                    thresholds that centre the lane at SS and FF on the routed parasitics (tx_centre.tcl);
 #   ECO_REPAIR=full  the repair sessions below with new cells, and the routing of the changes, which visits the whole
 #                    die like a full detailed routing (runs/020).
@@ -102,6 +103,39 @@ if {$eco_mode eq "swap"} {
   report_slack "data paths swapped for hold"
   source [file dirname [info script]]/slew_swap.tcl
   report_slack "slew drivers swapped"
+  # HOLD AT FF IN EACH MODE
+  # Sessions of FF alone, in func with cfg_clk included and in shift, choose hold swaps (eco_hold_swap.tcl), and this
+  # session keeps each only if its setup and hold TNS lose nothing.
+  write_db $stage_dir/hold_in.odb
+  foreach {pass sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
+    exec env STAGE_INPUT=$stage_dir/hold_in.odb FLOW_CORNERS=fast FUNC_SDC=$sdc ECO_PASS=$pass CLOCK_TREE_BUILT=1 \
+      ECO_SPEF=$stage_dir/routed.spef HOLD_SWAPS=$stage_dir/hold_swaps_$pass.txt \
+      openroad -no_init -exit -threads 8 [file dirname [info script]]/eco_hold_swap.tcl > $stage_dir/hold_$pass.log 2>@1
+    set handle [open $stage_dir/hold_swaps_$pass.txt]
+    set kept 0
+    set chosen 0
+    foreach line [lsearch -all -inline -not [split [read $handle] \n] {}] {
+      lassign $line name master
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
+        continue
+      }
+      incr chosen
+      set old [[$inst getMaster] getName]
+      set setup_before [check_total setup]
+      set hold_before_swap [check_total hold]
+      replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+      if {[check_total setup] >= $setup_before - 0.05 && [check_total hold] >= $hold_before_swap - 0.05} {
+        incr kept
+      } else {
+        replace_cell [get_cells $name] [lindex [get_lib_cells $old] 0]
+      }
+    }
+    close $handle
+    puts "eco: hold at FF in $pass: $chosen swaps chosen, $kept kept, see hold_$pass.log"
+  }
+  report_slack "hold swapped at FF in each mode"
+
   # The outbound lanes are centred last, on the arrivals that the swaps above leave (tx_centre.tcl).
   source [file dirname [info script]]/tx_centre.tcl
   puts "eco: worst hold at SS and FF with cfg_clk aside $hold_before ps before the swaps, [hold_worst] ps after"
