@@ -166,3 +166,25 @@ hold and setup repair did not run after the balance, and nothing was routed or j
 parasitics may move the lanes by more than the few tenths of a picosecond they have. The figures rest on estimated
 wires. A shorter column of flops or a leaf routed as a spine along it would cut the clock wire spread; neither has
 been tried.
+
+What limits the window after the fourth layout
+----------------------------------------------
+
+The fourth layout (runs/025) took the inverter out of the data path and one buffer out of the clock chain. With the
+flops on the pins, D + C fell from about 166 to 137 ps at SS, and the routed sums of late and early slack at SS rose
+from -1.6 and -1.1 ps (final-9) to +1.4 ps on both lanes (final-10). What now limits the window:
+
+* Sign-off asks a buffer at every digital port, so the data path keeps a port buffer. With it (final-11) the tree
+  stage leaves sums of 2.7 ps at SS, against 3.8 and 4.1 ps without it.
+* Routing took about 2.4 ps from the sum at SS between the tree stage and the routed design in final-10, as it took
+  1.5 to 2 ps before. The tree stage centres on estimated wires and cannot see that share.
+* The bits of a lane still spread by about 1.7 ps of late slack at SS, with the row: the lane leaf's wire along the
+  column of 36 rows.
+* At FF the sums are 9 to 10 ps, but the lanes sit off centre, since the chain's cells and the flop scale differently
+  between SS and FF. The ECO centres with threshold swaps only, which need no routing, and a step that moves FF late
+  slack by 0.3 ps moves SS late slack by about 1.75 ps. In final-10 that left tx0 0.07 ps short at FF with 1.2 ps of
+  early slack unused at SS.
+
+The remaining measures are the leaf as a spine along the column (about 1.7 ps of spread), finer steps on the routed
+design (size variants of the chain cells, which need their nets routed again), and margin at the tree stage for the
+share that routing takes.

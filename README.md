@@ -17,23 +17,30 @@ outbound lanes in the band above them. `doc/images/routed.png` shows the routing
 
 ## Status
 
-The design is **not signed off**: one item stays open, the outbound lane window, pending after three attempts.
-`make signoff` builds the block through synthesis, floorplan, placement, clock trees, global routing with timing
-repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole sign-off beside the own checks
-and the hand-off views.
+The design is **not signed off**. `make signoff` builds the block through synthesis, floorplan, placement, clock
+trees, global routing with timing repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole
+sign-off beside the own checks and the hand-off views.
 
-Run final-9 (runs/024) is the latest sign-off and the release run of version 1.0: `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of 014e775 with an empty build folder. The verdict was SIGNOFF OPEN,
-27 checks passed, open only on slack, where the outbound lane window misses by -2.5 ps (tx0 setup at SS) and -1.3 ps
-(tx1 hold at SS) under its pending rows. The own checks pass except the lane table, on the same pending rows, and the
-hand-off views were built and read back. `.ci/run` passed at 53d44c1 from a fresh clone with an empty HOME, 8 of 8
-steps, in 653 s beside the layout run.
+Version 1.0 (run final-9, runs/024) is open on one item, the outbound lane window: tx0 misses setup by 2.5 ps and tx1
+hold by 1.3 ps at SS. A fourth launch layout followed (runs/025). Each launch register holds the complement of its bit
+so that no inverter follows the flop, the forwarded clock chain is one buffer shorter, the flop pairs are mirrored
+about a common junction, and the ECO stage centres each lane at SS and FF on the routed parasitics. Run final-10
+(8cc98e5, one clean `make signoff SIGNOFF_FLAGS=--record`), with the flops driving their pins directly, gave late plus
+early slack of +1.4 ps on both lanes at SS where final-9 had -1.6 and -1.1 ps, and both lanes pass at SS and TT. Its
+verdict was SIGNOFF FAIL, 24 checks passed, on four items:
 
-Closed since final-7: the slew, at every corner (worst 277.7 ps at SS against 320 ps, from 336.2 ps), by slew repair
-with 35% to spare at global route (runs/022, 023); and a hold miss at FF that final-8 showed (-5.1 ps at one SRAM
-write data pin), by data path Vt swaps in the ECO stage (runs/023).
+- electrical: sign-off asks a buffer or pad at every digital port, and the 144 data pins met their flops directly;
+- slack: tx0_data[62] misses setup at FF by 0.07 ps, the best that the threshold variants of its clock chain allow;
+- slack: hold in shift at FF, -0.6 ps from core_ready to u_axi_slave.awready_q, which no ECO session judged;
+- clocks: one clock pin (u_pacer.ind_conn_q[0]) at 61.9 ps of slew at TT against 60 ps, on a gated leaf whose driver
+  stands 22 um away.
 
-The figures below come from final-9 (RTL 5b5464a, flow and sign-off at 014e775) unless a row names another run. Every
+The flow at HEAD puts a port buffer back on each data pin (without the inverter) and mends hold at FF in each mode in
+the ECO stage; the second closed the shift miss on a copy of final-10's routed database (eco10b). Run final-11
+(a197094) is the clean run of the port buffers; its state is given under Open.
+
+The figures below come from final-9 (RTL 5b5464a, flow and sign-off at 014e775), the release run of version 1.0,
+unless a row names another run; runs/025 gives final-10's. Every
 figure that involves the SRAMs rests on their typical-only views, so timing, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
@@ -50,7 +57,7 @@ figure that involves the SRAMs rests on their typical-only views, so timing, pow
 | rx port registers from their mean | 50 ps | at most 22.5 ps | final-9, sign-off clocks |
 | Clock pin slew at TT | 60 ps | 37.9 ps at the worst | final-9, sign-off clocks |
 | Slew, SS, TT and FF | 320 ps | no pin over; worst 277.7, 268.9 and 277.1 ps | final-9, sign-off electrical |
-| Outbound window at the pins, SS and FF | data within -22 to +3.3 ps of tx_fclkN | SS: tx0 late -2.5 ps, tx1 early -1.3 ps; FF: tx0 late -2.4 ps | final-9 own lane table, sign-off slack |
+| Outbound window at the pins, SS and FF | data within -22 to +3.3 ps of tx_fclkN | final-9: SS tx0 late -2.5 ps, tx1 early -1.3 ps; FF tx0 late -2.4 ps. final-10 (no port buffers): SS tx0 +0.2/+1.2 ps, tx1 +1.0/+0.5 ps; FF tx0 late -0.07 ps | final-9 and final-10 own lane table, sign-off slack |
 | Lane clocks and launch flops traced to core_clk | buffers only, rising-edge flops | pass, synthesis and final netlists | final-9, own lane trace |
 | Inbound capture, SS and FF | data valid 320 ps either side | at least 240.0 ps of slack | final-9 own lane table |
 | Routing | no marker | none (router and sign-off) | final-9 |
@@ -75,6 +82,12 @@ figure that involves the SRAMs rests on their typical-only views, so timing, pow
 | Hand-off views | built and read back | every view passes | final-9, the hand-off step of `make signoff` |
 | Global routing stage time | (run time) | 1,972 s on 8 threads beside the CI run (1,447 s in final-8) | final-9 |
 | Detailed routing time | (run time) | 4,223 s on 14 threads (4,000 s in final-8; 9,857 s in final-6 on the earlier machine) | final-9 |
+
+## Release 1.1
+
+Version 1.1 is to close the outbound lane window and sign off from one clean `make signoff`. It is **not released**:
+no clean run of the current flow has given SIGNOFF PASS, so `signoff run --release` was not run for it and no tag was
+made. The open items are listed under Open. Version 1.0 stays buildable from its tag.
 
 ## Release 1.0
 
@@ -108,18 +121,25 @@ the pacer's credit rule, the replay ring's write choice and indirect access, and
 in doc/design_review.rst, runs/013-review-of-departures.rst); synthesis gives 57,812 cells and 16,851.6 um2 with them,
 0.6% more area, inside the frozen outline. Each bank of the pull queue then takes its write data by the write slot's bank alone, for the
 worst setup path of final-3 (5b5464a). The floorplan keeps the frozen outline, so these cells raise the utilization.
+For the outbound lane window, the launch registers of both lanes then came to hold the complement of each bit, with the
+keep attribute, so that each flop's QN carries the bit (8cc98e5); the bench, mutants, coverage and both equivalence
+checks pass on it (final-10).
 
 ## Open
 
-- Outbound lanes: with 26.7 ps of setup uncertainty, lane 0 misses setup by 2.5 ps at SS and 2.4 ps at FF and lane 1
-  hold by 1.3 ps at SS with the tx-2 launch routed (final-6 to final-9). Three launch layouts were tried (runs/016),
-  and the derivation there shows the derates taking most of the window. It stays pending, with its rows in
-  `signoff/pending`.
-- Hold at FF holds by +0.2 ps after the ECO's swaps (final-9); the global routing stage's hold margin did not carry
-  one SRAM write data path through routing (runs/023).
-- Setup at global route: the global routing stage ends at -16.1 ps on the AXI read data paths from one address
-  register (u_axi_slave.ar_addr_q[1]); the routed design reads +18.2 ps. The fanout of that register is the cause to
-  remove.
+- Outbound lanes: four launch layouts tried (runs/016, runs/025). The fourth, with the flops on the pins (final-10),
+  passes at SS and TT and misses tx0 setup at FF by 0.07 ps, and sign-off does not allow a port without a buffer. With
+  the port buffer back (final-11), the tree stage leaves +1.4 / +1.3 ps of late / early slack at SS on each lane,
+  against +2.1 / +1.7 ps without it. The derivation in runs/016 states what now limits the window. The pending rows
+  in `signoff/pending` carry final-10's figures.
+- Clock pin slew at TT: one gated clock leaf in final-10 (u_pacer.ind_conn_q[0], 61.9 ps against 60 ps). The global
+  routing stage splits a clock net only when its slowest pin passes 60 ps at SS on global routes (this pin read
+  22.9 ps at placement and 64.6 ps at SS routed), and the split buffer goes to the centroid of all loads, not to the far
+  ones. Not mended; it stands pending.
+- Hold at FF in shift (final-10, -0.6 ps): mended by the ECO's FF sessions at 05522c0 on a copy of final-10's routed
+  database (eco10b, +0.08 ps); no clean run has included it yet.
+- Setup at global route: final-10 ended the global routing stage at -7.8 ps (final-9: -16.1 ps); the routed design
+  reads +30.1 ps.
 - Mutants 9, 23, 98, 99 and 101 survive; runs/014 gives the argument and the port-trace probe for each.
 - Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 on the earlier machine for
   nearly the same layout and marker counts; the cause of the spread was not found.
@@ -148,8 +168,8 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
-`.ci/run` passed from a fresh clone of db25f7f with an empty HOME and an empty build folder, 8 of 8 steps, in 702 s
-(and at 53d44c1 in 653 s beside run final-9), and in 1,222 s on the CI machine for commit 1ef6403.
+`.ci/run` passed from a fresh clone of 8cc98e5 with an empty HOME and an empty build folder, 8 of 8 steps, in 720 s
+beside run final-10 (and at db25f7f in 702 s), and in 1,222 s on the CI machine for commit 1ef6403.
 
 ## Documents
 
