@@ -107,7 +107,7 @@ Hand-off views: `make handoff` (also the last step of `make signoff`) builds the
 `build/handoff/` and reads each back: the GDS streamed with the platform's layer map, the LEF abstract with the M7 bands
 left free, Liberty timing models at SS, TT and FF (one corner a session), a netlist for simulation and equivalence and
 one with the physical cells for LVS, SPEF for each corner, and the SDC of each mode with the port budgets. None of them
-is committed. `doc/integration.rst` holds the integration notes and the per-lane table of run final-9.
+is committed. `doc/integration.rst` holds the integration notes and the per-lane table, now of run final-10.
 
 ## RTL freeze
 
