@@ -152,6 +152,19 @@ on a procedure lost in that change. At the tree stage the balance added one dela
 +1.4 / +1.3 ps of late / early slack at SS on both lanes (sum 2.7 ps, against 3.8 and 4.1 ps with the flops on the
 pins). From final-10, routing took about 2.4 ps from the sum at SS, so the routed sum is expected near zero.
 
+Lane table skew
+---------------
+
+The lane table's skew column compared both edges of every bit against the clock pin's latest rising arrival, so
+final-9 gave tx0 at SS a skew of -33.4 to -5.6 ps beside +0.9 ps of early slack. It now gives late skew (late data
+less late clock) and early skew (early data less early clock) of the same analysis as the checks, and the clock's own
+derate (late less early clock arrival at the pin, less the reconvergence credit). For every bit the script holds late
+slack to 3.3 ps less late skew and clock OCV, and early slack to early skew plus 22 ps less clock OCV, within 0.05 ps.
+On final-9, tx0 at SS reads -5.9 and -9.4 ps of skew and 11.7 ps of clock OCV: 3.3 + 5.9 - 11.7 = -2.5 ps and
+-9.4 + 22 - 11.7 = +0.9 ps, the slacks of sign-off. Seen to fail: an SDC without the tx_fclk1 clock (no max path to
+tx1_data[71]), an SDC with 20 ps of setup uncertainty (skew and slack disagree by 6.70 ps), and tables with an old
+row, a short row, a word for a number and a missing row (lane_table_rst.py: unparsed line, no row).
+
 What was not run
 ----------------
 
