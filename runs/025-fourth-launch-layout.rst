@@ -117,6 +117,17 @@ tx0_data[62], misses late by 0.07 ps. No threshold variant of the chain, with or
 step that moves FF late slack by +0.3 ps moves SS by +1.75 ps, more than SS early slack has. The scan buffers' threshold
 moves the data load by 0.02 fF and FF late slack by 0.015 ps.
 
+The worst path of each lane (sign-off's reports, from the lane leaf on):
+
+::
+
+    tx0, setup at FF, -0.07 ps
+    data, late:   leaf wire 4.8, SDFHx4 CLK to QN 35.8 (12.3 fF), pin wire 3.2 ps (43.8 ps)
+    clock, early: BUFx2 14.5, BUFx4 12.6, BUFx6f 12.5, pin wire 0.9 ps (40.5 ps); reconvergence credit 29.3 ps
+    tx1, hold at SS, +0.5 ps
+    data, early:  leaf wire 2.9, SDFHx4 CLK to QN 54.9 (11.3 fF), pin wire 1.9 ps (59.7 ps)
+    clock, late:  BUFx2 31.3, BUFx4 22.4, BUFx6f 26.2, pin wire 1.2 ps (81.1 ps); reconvergence credit 52.4 ps
+
 Verdict: SIGNOFF FAIL, 24 checks passed; failed:
 
 * electrical, port_buffers: sign-off asks a buffer or pad between every digital port and logic, and the 144 data pins
