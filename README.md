@@ -168,8 +168,8 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
-`.ci/run` passed from a fresh clone of 8cc98e5 with an empty HOME and an empty build folder, 8 of 8 steps, in 720 s
-beside run final-10 (and at db25f7f in 702 s), and in 1,222 s on the CI machine for commit 1ef6403.
+`.ci/run` passed from a fresh clone of dc19677 with an empty HOME and an empty build folder, 8 of 8 steps, in 622 s
+beside run final-11 (and at 8cc98e5 in 720 s beside final-10), and in 1,222 s on the CI machine for commit 1ef6403.
 
 ## Documents
 
