@@ -161,7 +161,21 @@ Each bit runs flop QN, BUFx6f (SLVT) and pin, without the inverter, with both po
 mirrored pair; the pairs meet 3.834 um from the east edge. The first start at ca39321 stopped in the floorplan stage
 on a procedure lost in that change. At the tree stage the balance added one delay buffer to each chain and left
 +1.4 / +1.3 ps of late / early slack at SS on both lanes (sum 2.7 ps, against 3.8 and 4.1 ps with the flops on the
-pins). From final-10, routing took about 2.4 ps from the sum at SS, so the routed sum is expected near zero.
+pins). Routing 3,681 s, 0 markers. The ECO's centring on the routed parasitics (its tx_centre.txt):
+
+::
+
+    lane  variant  SS late  SS early  FF late  FF early  chain
+    tx0   before      0.35      1.16     0.66      8.40  BUFx2_SL BUFx2_SL BUFx4_L BUFx6f_SL
+    tx0   after       0.87      0.67     1.13      7.91  BUFx2_SL BUFx2_SL BUFx4_SL BUFx6f_L
+    tx1   before     -1.06      1.23    -0.92      8.69  BUFx2_SL BUFx2_SL BUFx4_L BUFx6f_SL
+    tx1   after      -0.52      0.72    -0.44      8.20  BUFx2_SL BUFx2_SL BUFx4_SL BUFx6f_L
+
+With the port buffers tx0 passes at SS and FF (worst +0.67 ps), and tx1's sum at SS is 0.2 ps, so no centre passes
+it: it misses setup by 0.52 ps at SS and 0.44 ps at FF. The rest of the design came out worse than in final-10: the
+global routing stage ended at -34.6 ps of setup (final-10: -7.8 ps), and the ECO's swaps left setup at +16.8 ps but
+hold at -7.6 ps with SS and FF loaded (cfg_clk aside), which its swap mode could not mend. This commit does not have
+the ECO's FF hold sessions. The sign-off of final-11 had not finished when this record was written.
 
 Lane table skew
 ---------------

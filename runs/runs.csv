@@ -64,4 +64,4 @@ eco-hold-2,5b5464a,014e775,the hold swap step by hand on eco-hold-1's database w
 eco-hold-3,5b5464a,014e775,ECO stage and everything after it at 014e775 on copies of final-8's stages up to routing; SIGNOFF OPEN on the pending outbound window only; hold +0.2 ps at FF,18.2,0,0.2,0,0,68874,,,023-eighth-pass-slew-and-hold-swap.rst
 final-9,5b5464a,014e775,one make signoff from a clean clone and an empty build folder (route 4223 s on 14 threads); SIGNOFF OPEN on the pending outbound window only; the release run of version 1.0,18.2,0,0.2,0,0,68874,9471.1,55.7,024-release-pass.rst
 final-10,8cc98e5,8cc98e5,one make signoff from a clean clone and an empty build folder with the fourth launch layout (flops on the pins); SIGNOFF FAIL: port buffers missing on the 144 data pins; tx0 setup at FF -0.07 ps; hold in shift at FF -0.6 ps; clock pin slew at TT 61.9 ps,30.1,0,-0.6,0,0,68790,9463.5,55.7,025-fourth-launch-layout.rst
-final-11,a197094,a197094,clean clone with a port buffer on each data pin again (the first start at ca39321 stopped in the floorplan stage on a lost procedure),,,,,,,,,025-fourth-launch-layout.rst
+final-11,a197094,a197094,clean clone with a port buffer on each data pin again (the first start at ca39321 stopped in the floorplan stage on a lost procedure); through the ECO stage: tx0 passes at SS and FF; tx1 setup -0.52 ps at SS; hold -7.6 ps left by the swaps; sign-off not finished at the time of the record,16.8,0,-7.6,,0,,,,025-fourth-launch-layout.rst

@@ -37,7 +37,8 @@ verdict was SIGNOFF FAIL, 24 checks passed, on four items:
 
 The flow at HEAD puts a port buffer back on each data pin (without the inverter) and mends hold at FF in each mode in
 the ECO stage; the second closed the shift miss on a copy of final-10's routed database (eco10b). Run final-11
-(a197094) is the clean run of the port buffers; its state is given under Open.
+(a197094), the clean run with the port buffers, reached the ECO stage: tx0 passes at SS and FF, tx1 misses setup by
+0.52 ps at SS, and the swaps left a hold miss of -7.6 ps (runs/025); its sign-off had not finished at commit time.
 
 The figures below come from final-9 (RTL 5b5464a, flow and sign-off at 014e775), the release run of version 1.0,
 unless a row names another run; runs/025 gives final-10's. Every
@@ -130,7 +131,10 @@ checks pass on it (final-10).
 - Outbound lanes: four launch layouts tried (runs/016, runs/025). The fourth, with the flops on the pins (final-10),
   passes at SS and TT and misses tx0 setup at FF by 0.07 ps, and sign-off does not allow a port without a buffer. With
   the port buffer back (final-11), the tree stage leaves +1.4 / +1.3 ps of late / early slack at SS on each lane,
-  against +2.1 / +1.7 ps without it. The derivation in runs/016 states what now limits the window. The pending rows
+  against +2.1 / +1.7 ps without it, and on the routed design tx0 passes while tx1 misses setup by 0.52 ps at SS
+  (its sum of slacks is 0.2 ps).
+- Hold after the ECO in final-11: -7.6 ps with SS and FF loaded (cfg_clk aside), left by the swaps; the global routing
+  stage of that run ended at -34.6 ps of setup. The derivation in runs/016 states what now limits the window. The pending rows
   in `signoff/pending` carry final-10's figures.
 - Clock pin slew at TT: one gated clock leaf in final-10 (u_pacer.ind_conn_q[0], 61.9 ps against 60 ps). The global
   routing stage splits a clock net only when its slowest pin passes 60 ps at SS on global routes (this pin read
