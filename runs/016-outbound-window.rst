@@ -212,4 +212,6 @@ the sum of each bit:
 What would widen the window: a shorter column (the 72 bits of a lane in fewer rows, which moves the data pins closer
 together and so changes the pin plan), a leaf trunk on M5 or above (the global router keeps leaf nets on the signal
 layers, so it would have to be drawn by the flow), or per-bit size trims on the routed design with the changed nets
-routed again. None of these has been tried.
+routed again. The first two have not been tried. The size trims were timed on
+final-14's wires only (study sizes-1, runs/027): the one faster size than BUFx6f_SL gains 1.0 to 1.2 ps at SS, and the
+best choice raises the lanes' sums at SS by 0.4 ps (tx0) and 1.0 ps (tx1) before legalisation and rerouting.

@@ -174,4 +174,4 @@ SIGNOFF PASS on lre, 29 passed (lock and record included; not applicable: frozen
 with every own check and the hand-off views passing; its figures equal final-14's. ``signoff run signoff/lre.toml
 --release`` on the same results then gave SIGNOFF PASS in 577 s. The same two runs were repeated at the commit that
 carries this record, the README and the lane table, which is tagged v1.1. A rebuild from an empty build folder at
-the release commit was not run.
+the release commit was not run then; run final-15 (runs/027) did it later.

@@ -69,3 +69,5 @@ final-12,0aaafdd,0aaafdd,clean clone with the fanout bound of 100; tree stage +1
 final-13,2c7a7ec,2c7a7ec,one make signoff from a clean clone with the flop pairs meeting at their clock pins; SIGNOFF FAIL: tx1 hold -1.48 ps at SS and setup -3.95 ps at FF; hold at FF -2.5 ps (scan_in[4]); core_clk port register skew at FF 45.8 ps against 44.4; electrical passes,20.8,0,-2.5,0,0,68677,9470.9,55.7,026-fanout-bound-and-clock-pin-columns.rst
 eco13t,2c7a7ec,5c6212b,ECO stage with the bit trim on copies of final-13 stages up to routing; lanes worst slack over SS and FF -1.85 ps (tx0) and -2.90 ps (tx1) against -2.38 and -3.95 ps,,,,,,,,,026-fanout-bound-and-clock-pin-columns.rst
 final-14,5c6212b,5c6212b,one make signoff from a clean clone with the layout of final-11 the fanout bound and the bit trim; SIGNOFF FAIL on one item only: the pending outbound setup row had nothing under it; tx0 and tx1 pass at SS and FF (worst +0.2 ps hold tx1 at SS); every own check and the hand-off views pass,18.8,0,0.25,0,0,68738,9476.9,55.7,026-fanout-bound-and-clock-pin-columns.rst
+final-15,2183b6d,2183b6d,one make signoff from a clean clone of the release commit (tag v1.1) beside the locked limits; SIGNOFF PASS 28 passed with the lock; databases byte for byte those of final-14; every own check and the hand-off views pass,18.8,0,0.25,0,0,68738,9476.9,55.7,027-clean-release-run.rst
+sizes-1,2183b6d,2183b6d,study on final-14's final database: every port buffer size and threshold timed at SS and FF with wires as routed; best lane sums at SS 2.15 ps (tx0) and 1.63 to 2.05 ps (tx1) against 1.72 and 0.60; not taken,,,,,,,,,027-clean-release-run.rst

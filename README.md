@@ -17,9 +17,10 @@ outbound lanes in the band above them. `doc/images/routed.png` shows the routing
 
 ## Status
 
-The design is **signed off**: `make signoff` at the release commit of version 1.1 gave SIGNOFF PASS on lre (29
-checks passed, none open), every own check and the hand-off views passed, and `signoff run signoff/lre.toml --release`
-gave SIGNOFF PASS on the same results.
+The design is **signed off**: run final-15, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of the
+release commit of version 1.1 (2183b6d, tag `v1.1`) with an empty build folder, gave SIGNOFF PASS on lre (28 checks
+passed with the lock compared, none open), every own check and the hand-off views passed, and `signoff run
+signoff/lre.toml --release` gave SIGNOFF PASS on the same results (runs/027).
 
 `make signoff` builds the block through synthesis, floorplan, placement, clock trees, global routing with timing
 repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole sign-off beside the own checks and
@@ -41,7 +42,8 @@ are tenths of a picosecond: run final-11, with the same launch, missed tx1 by 0.
 flop pairs meeting at their clock pins, by 1.5 ps at SS and 4.0 ps at FF. What limits the window is the spread of a lane's bits on the routed
 design, 3.4 to 4.0 ps at SS, most of it the lane leaf's M3 trunk along 36 rows (runs/016, last section).
 
-The figures below come from final-14 (RTL, flow and sign-off at 5c6212b) unless a row names another run. Every
+The figures below come from final-14 (RTL, flow and sign-off at 5c6212b) unless a row names another run; run
+final-15 at the release commit (2183b6d) gave the same databases and the same figures. Every
 figure that involves the SRAMs rests on their typical-only views, so timing, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
@@ -93,9 +95,11 @@ SIGNOFF FAIL on one item: the pending row of the window with nothing left under 
 pending rows and updates runs/, the lane table in `doc/integration.rst`, this README and the picture; none of these is
 an input of a flow stage. On it, in a checkout whose build folder held final-14's stages, `make signoff` redid no stage
 and gave SIGNOFF PASS (29 passed) with every own check and the hand-off views passing, and `signoff run
-signoff/lre.toml --release` gave SIGNOFF PASS. A rebuild from an empty build folder at the release commit itself was
-not run; the flow's stages repeat at their pinned thread counts (final-12 and final-14 gave the same tree stage as
-final-11), and their inputs at the release commit are those of 5c6212b.
+signoff/lre.toml --release` gave SIGNOFF PASS. Run final-15 (runs/027) then rebuilt the release commit from a fresh
+clone with an empty build folder: its routed, ECO and final databases and its final netlist are byte for byte those
+of final-14, sign-off gave SIGNOFF PASS (28 passed, the lock compared; the record check writes rather than compares
+under `--record`), every own check and the hand-off views passed, and `signoff run --release` on its results gave
+SIGNOFF PASS (29 passed, the record compared).
 
 The window's margins are tenths of a picosecond and rest on the routing around the lanes: run final-11 with the same
 launch missed tx1 by 0.52 ps at SS. A change that moves the routing near the lanes should be judged by the lane table
@@ -143,8 +147,10 @@ Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that
 
 - The outbound window passes by 0.2 to 1.2 ps (final-14); final-11 and final-13 missed it with other routing around
   the lanes. The spread of a lane's bits on the routed design (3.4 to 4.0 ps at SS) is what limits it; a shorter
-  column of launch flops, a leaf trunk on an upper layer or per-bit size trims with their nets routed again have not
-  been tried (runs/016, last section).
+  column of launch flops and a leaf trunk on an upper layer have not been tried (runs/016, last section). Per-bit size
+  trims of the port buffers were timed on final-14's wires only (study sizes-1, runs/027): the one faster size gains
+  1.0 to 1.2 ps at SS, and the best choice raises the lanes' sums at SS by 0.4 ps (tx0) and 1.0 ps (tx1) before
+  legalisation and rerouting, which were not run.
 - Threshold steps of a port buffer (4.8 ps at SS) are too coarse to trim bits at SS; the ECO's bit trim narrows the
   spread at FF only, and left every buffer as it was in final-14.
 - Hold at FF passes by 0.7 ps, and the runs before final-14 each had a small miss somewhere else (final-11: hold at FF
