@@ -184,9 +184,9 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
-`.ci/run` passed from a fresh clone of 2183b6d (tagged v1.1) with an empty HOME and an empty build folder, 8 of 8
-steps, in 603 s (at 2c7a7ec in 603 s beside run final-13, at dc19677 in 622 s beside final-11, at 8cc98e5 in 720 s
-beside final-10), and in 1,222 s on the CI machine for commit 1ef6403.
+`.ci/run` passed from a fresh clone of bbc55c6 with an empty HOME and an empty build folder, 8 of 8 steps, in 737 s
+(at 2183b6d, tagged v1.1, in 603 s; at 2c7a7ec in 603 s beside run final-13, at dc19677 in 622 s beside final-11, at
+8cc98e5 in 720 s beside final-10), and in 1,222 s on the CI machine for commit 1ef6403.
 
 ## Documents
 
