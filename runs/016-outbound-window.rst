@@ -212,6 +212,9 @@ the sum of each bit:
 What would widen the window: a shorter column (the 72 bits of a lane in fewer rows, which moves the data pins closer
 together and so changes the pin plan), a leaf trunk on M5 or above (the global router keeps leaf nets on the signal
 layers, so it would have to be drawn by the flow), or per-bit size trims on the routed design with the changed nets
-routed again. The first two have not been tried. The size trims were timed on
-final-14's wires only (study sizes-1, runs/027): the one faster size than BUFx6f_SL gains 1.0 to 1.2 ps at SS, and the
-best choice raises the lanes' sums at SS by 0.4 ps (tx0) and 1.0 ps (tx1) before legalisation and rerouting.
+routed again. The shorter column has not been tried. For the upper-layer trunk, global routes of the leaf nets held
+to M4 to M7 on final-16's tree-stage database still gave M3 trunks after detailed routing and the same clock pin
+spread, 1.5 to 1.8 ps at SS (study leaf-1, runs/028), so such a trunk would have to be drawn, which has not been
+tried. The size trims were timed on final-14's wires only (study sizes-1, runs/027): the one faster size than
+BUFx6f_SL gains 1.0 to 1.2 ps at SS, and the best choice raises the lanes' sums at SS by 0.4 ps (tx0) and 1.0 ps
+(tx1) before legalisation and rerouting.

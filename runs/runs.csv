@@ -71,3 +71,5 @@ eco13t,2c7a7ec,5c6212b,ECO stage with the bit trim on copies of final-13 stages 
 final-14,5c6212b,5c6212b,one make signoff from a clean clone with the layout of final-11 the fanout bound and the bit trim; SIGNOFF FAIL on one item only: the pending outbound setup row had nothing under it; tx0 and tx1 pass at SS and FF (worst +0.2 ps hold tx1 at SS); every own check and the hand-off views pass,18.8,0,0.25,0,0,68738,9476.9,55.7,026-fanout-bound-and-clock-pin-columns.rst
 final-15,2183b6d,2183b6d,one make signoff from a clean clone of the release commit (tag v1.1) beside the locked limits; SIGNOFF PASS 28 passed with the lock; databases byte for byte those of final-14; every own check and the hand-off views pass,18.8,0,0.25,0,0,68738,9476.9,55.7,027-clean-release-run.rst
 sizes-1,2183b6d,2183b6d,study on final-14's final database: every port buffer size and threshold timed at SS and FF with wires as routed; best lane sums at SS 2.15 ps (tx0) and 1.63 to 2.05 ps (tx1) against 1.72 and 0.60; not taken,,,,,,,,,027-clean-release-run.rst
+final-16,69e8511,69e8511,one make signoff from a clean clone on a replaced machine beside the locked limits with the record compared; SIGNOFF PASS 29 passed; lane table and every recorded figure equal to final-14's; signoff run --release passes,18.8,0,0.25,0,0,68738,9476.9,55.7,028-rebuild-on-a-new-machine.rst
+leaf-1,69e8511,69e8511,study on final-16's tree-stage database: the two lane leaf nets routed alone with global routes on M2 to M7 and on M4 to M7; the detailed router kept the trunks on M3 and the clock pin spread at SS stayed 1.5 to 1.8 ps; not taken,,,,,,,,,028-rebuild-on-a-new-machine.rst

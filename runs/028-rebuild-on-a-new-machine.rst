@@ -1,0 +1,77 @@
+Release 1.1 rebuilt on a new machine (run final-16), and the lane leaf on upper layers (study)
+==============================================================================================
+
+Run final-16 (69e8511)
+----------------------
+
+The machine was replaced, so every build folder and cached result was gone. One ``make signoff`` (without
+``--record``, so that the record check compares against runs/signoff.csv) ran from a fresh clone of 69e8511 in a
+checkout beside the locked limits, with an empty build folder. The commit differs from the release commit (2183b6d,
+tag v1.1) only in runs/ and the README, which no flow stage reads. Synthesis 53 s, floorplan 14 s, placement 465 s,
+tree stage 746 s, global routing 1,966 s, detailed routing 3,939 s, ECO 580 s, final 68 s; 148 minutes in all with
+sign-off, the own checks and the hand-off views.
+
+* Sign-off: **SIGNOFF PASS** on lre, 29 passed (lock and record included); not applicable: frozen, antenna, rebuilt,
+  levels, faults. The record check holds the 19 recorded figures to runs/signoff.csv, and every one is equal.
+* Every own check passes (four-state check, scan shift, clock report, area report, lane table, lane trace), and so do
+  the hand-off views.
+* ``signoff run signoff/lre.toml --release`` on the same results: SIGNOFF PASS, 29 passed, in 12 minutes.
+* The ECO's centring (tx_centre.txt) left every chain cell and port buffer as it was, and the own lane table is
+  that of final-14 and final-15, figure for figure:
+
+::
+
+    lane  cor  late skew  early skew  clk ocv  late slk  early slk
+    tx0   SS        -9.3        -9.7     11.6       1.0        0.7  pass
+    tx1   SS        -8.4       -10.4     11.4       0.4        0.2  pass
+    tx0   FF        -4.8        -7.1      6.9       1.2        8.0  pass
+    tx1   FF        -3.8        -7.8      6.7       0.5        7.5  pass
+
+The earlier machine's databases were lost with it, so final-16's databases could not be compared with final-15's
+byte for byte. Their SHA-256 prefixes are kept here for the next rebuild: routing ``8386deaa941fddcc``, ECO
+``98f5f14bd94ec020``, final database ``dee5ecb76129c67b``, final GDS ``5883176581b77380``, final netlist
+``75b153dde858cdfa``.
+
+On the same machine ``.ci/run`` passed from a fresh clone of 69e8511 with an empty HOME, 8 of 8 steps, in 596 s, and
+``make model`` passed both Murphi models (messages 506,900 states in 11 s, pipeline 951,669 states in 79 s) with
+Debian's rumur 2025.02.02.
+
+What sign-off's notes say that the README did not
+-------------------------------------------------
+
+Reading final-16's report in full turned up three limits of the results that the README's targets table did not
+state. None of them fails a check.
+
+* The RTL check proves 189 of 189 outputs, every register's clock and reset and every macro input, and 10,510 of
+  10,514 registers' next states. The other four are bit 2 of the record type in stages 2 and 3 of the bitmap engine
+  (``s2_type0[2]``, ``s2_type1[2]``, ``s3_type0[2]`` and one more), which rest on 64 random runs of 20,000 cycles with
+  no difference. Only the three receive types reach the bitmap engine (PULL and ACK, with bit 2 set, go to the send
+  side), so those registers load only 0, and synthesis replaces them by a constant. The RTL's registers have no reset and can start at 1, which no stage reads, since the stage valid
+  bits are reset. The check of the final netlist against the synthesised one proves every point.
+* The DRC deck runs on 75 of the die's 374 windows, and 34,494 markers in 17 rules that stock blocks also break are
+  not judged. The requirement for ASAP7 is no class of error beyond a stock block's, which this meets.
+* The kit has one extraction rule set, so the fast corner is timed with the same wire RC as the slow one (85.53 pF
+  of wire capacitance at both). Hold at FF (+0.7 ps) has not been timed on minimum-RC wires.
+
+Lane leaf on upper layers (study leaf-1)
+----------------------------------------
+
+runs/016 names a leaf trunk on M5 or above as a way to narrow a lane's spread. A script outside the flow took
+final-16's tree-stage database, marked every net but the two lane leaf nets special so that the routers leave them
+alone, routed the leaf nets globally and in detail, extracted them with the platform's rules, and timed the clock at
+each leaf pin at SS in a session of the full design with the two nets' SPEF (other nets on placement estimates).
+
+::
+
+    global routing layers   detailed wire              spread at SS, tx0   tx1
+    M2 to M7 (the flow's)   M2 7 um, M3 40 um                 1.83 ps   1.45 ps
+    M4 to M7                M3 40 um, M4 5 um                 1.55 ps   1.62 ps
+
+With the global routes held to M4 to M7 the detailed router still laid the trunks on M3 beside the clock pins (with
+its bottom layer at M4 it found no path to the pins, so it ran with M2 to M7 on those guides), and the spread did
+not change beyond the routing's scatter. A trunk on M5 would have to be drawn by the flow as fixed wires, which stall
+the detailed router on this installation. The leaf alone spreads the lane's clock pins by 1.5 to 1.8 ps at SS in
+this layout, about half of the 3.4 to 4.0 ps spread of the bits' slack on the routed design. The rest is on the data
+side, the flop outputs and the port buffers' wires to the pins. The study changed nothing in the flow.
+
+Not run: a drawn upper-layer trunk, and any full run with a changed leaf.

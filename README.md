@@ -20,7 +20,10 @@ outbound lanes in the band above them. `doc/images/routed.png` shows the routing
 The design is **signed off**: run final-15, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of the
 release commit of version 1.1 (2183b6d, tag `v1.1`) with an empty build folder, gave SIGNOFF PASS on lre (28 checks
 passed with the lock compared, none open), every own check and the hand-off views passed, and `signoff run
-signoff/lre.toml --release` gave SIGNOFF PASS on the same results (runs/027).
+signoff/lre.toml --release` gave SIGNOFF PASS on the same results (runs/027). On a new machine, run final-16 rebuilt
+69e8511 (the release commit with runs/ and this README updated) the same way: SIGNOFF PASS with 29 passed, the lock
+and the record compared, every recorded figure and the lane table equal to final-14's, every own check and the
+hand-off views passing, and `signoff run --release` passing (runs/028).
 
 `make signoff` builds the block through synthesis, floorplan, placement, clock trees, global routing with timing
 repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole sign-off beside the own checks and
@@ -43,13 +46,14 @@ flop pairs meeting at their clock pins, by 1.5 ps at SS and 4.0 ps at FF. What l
 design, 3.4 to 4.0 ps at SS, most of it the lane leaf's M3 trunk along 36 rows (runs/016, last section).
 
 The figures below come from final-14 (RTL, flow and sign-off at 5c6212b) unless a row names another run; run
-final-15 at the release commit (2183b6d) gave the same databases and the same figures. Every
-figure that involves the SRAMs rests on their typical-only views, so timing, power and IR drop are estimates.
+final-15 at the release commit (2183b6d) gave the same databases and the same figures, and final-16 (69e8511, a
+new machine) the same figures. Every figure that involves the SRAMs rests on their typical-only views, so timing,
+power and IR drop are estimates. The kit has one extraction rule set, so FF is timed with the same wire RC as SS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup slack, routed, core paths | 0 | +18.8 ps at SS (func); shift +267.5 ps | final-14, sign-off slack |
-| Hold slack, routed | 0 | +0.7 ps at FF, +4.6 ps at SS, +4.5 ps at TT (func and shift) | final-14, sign-off slack |
+| Hold slack, routed | 0 | +0.7 ps at FF, +4.6 ps at SS, +4.5 ps at TT (func and shift), FF on the same wire RC as SS | final-14, sign-off slack |
 | Setup after the ECO (flow's timing) | 0 | +18.8 ps at SS, no miss | final-14, ECO stage log |
 | Hold after the ECO (flow's timing, SS and FF, cfg_clk aside) | 0 | -6.0 ps before the swaps, +0.7 ps after | final-14, ECO stage log |
 | Setup after global routing (global-route parasitics) | 0 | +14.7 ps at SS | final-14, grt stage |
@@ -65,11 +69,11 @@ figure that involves the SRAMs rests on their typical-only views, so timing, pow
 | Slew, SS, TT and FF | 320 ps | no pin over; worst 283.8, 274.0 and 286.5 ps | final-14, sign-off electrical |
 | A buffer at every digital port | every port | 0 ports without | final-14, sign-off electrical |
 | Routing | no marker | none (router and sign-off) | final-14 |
-| DRC | no marker | none | final-14, sign-off drc |
+| DRC | no class of error beyond a stock block's | none in the 75 of 374 windows that the deck samples; 34,494 markers in 17 rules that stock blocks also break, which are not judged | final-14 and final-16, sign-off drc |
 | LVS (metal traced to the cells' pins) | clean | clean | final-14, sign-off lvs |
 | Static IR drop | 3% | 1.95% on VDD, 1.92% on VSS | final-14, sign-off ir |
 | Power at the workload | for information | 195.3 mW at TT | final-14, sign-off power |
-| RTL against the final netlist, equivalence | proved | pass | final-14, sign-off rtl and equiv |
+| RTL against the final netlist, equivalence | proved | outputs, clocks, resets and macro inputs proved; 10,510 of 10,514 register next states proved, the other 4 equal in 64 random runs of 20,000 cycles; synthesised against final netlist proved in full | final-14 and final-16, sign-off rtl and equiv |
 | Gate-level bench from random and all-ones starts | pass | every run passes, synthesis and final netlists | final-14, sign-off gatesim |
 | Scan shift through every chain of the final netlist | pass | 10 chains pass | final-14 own scan shift |
 | Four-state check after reset | no unknown control output | pass | final-14 own xcheck |
@@ -147,9 +151,9 @@ Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that
 
 - The outbound window passes by 0.2 to 1.2 ps (final-14); final-11 and final-13 missed it with other routing around
   the lanes. The spread of a lane's bits on the routed design (3.4 to 4.0 ps at SS) is what limits it; a shorter
-  column of launch flops and a leaf trunk on an upper layer have not been tried (runs/016, last section). Per-bit size
-  trims of the port buffers were timed on final-14's wires only (study sizes-1, runs/027): the one faster size gains
-  1.0 to 1.2 ps at SS, and the best choice raises the lanes' sums at SS by 0.4 ps (tx0) and 1.0 ps (tx1) before
+  column of launch flops has not been tried, and a leaf trunk on an upper layer would have to be drawn, since global
+  routes held to M4 to M7 still gave M3 trunks (study leaf-1, runs/028). Per-bit size trims of the port buffers were
+  timed on final-14's wires only (study sizes-1, runs/027): the one faster size gains 1.0 to 1.2 ps at SS, and the best choice raises the lanes' sums at SS by 0.4 ps (tx0) and 1.0 ps (tx1) before
   legalisation and rerouting, which were not run.
 - Threshold steps of a port buffer (4.8 ps at SS) are too coarse to trim bits at SS; the ECO's bit trim narrows the
   spread at FF only, and left every buffer as it was in final-14.
@@ -157,8 +161,15 @@ Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that
   -0.44 ps and one net's slew; final-13: hold at FF -2.5 ps from scan_in[4] and core_clk port register skew at FF
   45.8 ps against 44.4 ps); the flow's result varies with small changes in the layout.
 - Mutants 9, 23, 98, 99 and 101 survive; runs/014 gives the argument and the port-trace probe for each.
+- The RTL check leaves 4 of 10,514 register next states to random simulation: bit 2 of the record type in stages 2
+  and 3 of the bitmap engine, registers without reset that load only 0 and that synthesis replaces by a constant
+  (runs/028).
+- The fast corner is timed with the slow corner's wire RC, since the kit has one extraction rule set. Hold at FF
+  (+0.7 ps) has not been timed on minimum-RC wires.
+- The DRC deck samples 75 of the die's 374 windows; the other windows have not been checked by it.
 - Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 on the earlier machine for
-  nearly the same layout and marker counts, and 3,080 to 3,479 s on this one; the cause of the spread was not found.
+  nearly the same layout and marker counts, and 3,080 to 3,939 s on the two machines since (final-16: 3,939 s); the
+  cause of the spread was not found.
 
 ## Tools
 
@@ -184,9 +195,10 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
-`.ci/run` passed from a fresh clone of bbc55c6 with an empty HOME and an empty build folder, 8 of 8 steps, in 737 s
-(at 2183b6d, tagged v1.1, in 603 s; at 2c7a7ec in 603 s beside run final-13, at dc19677 in 622 s beside final-11, at
-8cc98e5 in 720 s beside final-10), and in 1,222 s on the CI machine for commit 1ef6403.
+`.ci/run` passed from a fresh clone of 69e8511 with an empty HOME and an empty build folder on the new machine, 8 of 8
+steps, in 596 s (at bbc55c6 in 737 s; at 2183b6d, tagged v1.1, in 603 s; at 2c7a7ec in 603 s beside run final-13, at
+dc19677 in 622 s beside final-11, at 8cc98e5 in 720 s beside final-10), and in 1,222 s on the CI machine for commit
+1ef6403.
 
 ## Documents
 
