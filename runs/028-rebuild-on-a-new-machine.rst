@@ -46,12 +46,35 @@ state. None of them fails a check.
   10,514 registers' next states. The other four are bit 2 of the record type in stages 2 and 3 of the bitmap engine
   (``s2_type0[2]``, ``s2_type1[2]``, ``s3_type0[2]`` and one more), which rest on 64 random runs of 20,000 cycles with
   no difference. Only the three receive types reach the bitmap engine (PULL and ACK, with bit 2 set, go to the send
-  side), so those registers load only 0, and synthesis replaces them by a constant. The RTL's registers have no reset and can start at 1, which no stage reads, since the stage valid
-  bits are reset. The check of the final netlist against the synthesised one proves every point.
+  side), so those registers load only 0, and synthesis replaces them by a constant. The RTL's registers have no
+  reset and can start at 1, which no stage reads, since the stage valid bits are reset. The check of the final
+  netlist against the synthesised one proves every point.
 * The DRC deck runs on 75 of the die's 374 windows, and 34,494 markers in 17 rules that stock blocks also break are
   not judged. The requirement for ASAP7 is no class of error beyond a stock block's, which this meets.
 * The kit has one extraction rule set, so the fast corner is timed with the same wire RC as the slow one (85.53 pF
-  of wire capacitance at both). Hold at FF (+0.7 ps) has not been timed on minimum-RC wires.
+  of wire capacitance at both). There are no minimum-RC rules to time hold at FF on; the study below scales the
+  extracted RC instead.
+
+Hold at FF on smaller wire RC (study holdrc-1)
+----------------------------------------------
+
+Since FF is timed on the slow corner's wire RC, a script outside the flow scaled every resistance and capacitance of
+sign-off's FF SPEF of final-16 by 0.9 and by 0.8 and timed hold at FF in func on the final database, reading the SPEF
+before the constraints as sign-off does (their port budgets count from the mean clock arrival). The kit states no
+minimum-RC rules, so the factors are assumptions, and the paths to the SRAM inputs rest on the typical-only views.
+With the SPEF unscaled the session gives sign-off's figure, +0.70 ps.
+
+::
+
+    wire R and C   worst hold at FF (func)   hold TNS    worst endpoints
+    1.0            +0.70 ps                      0 ps    u_bitmap_engine.s3_type0[0]/SI
+    0.9            -1.14 ps                  -1.76 ps    st4_key[9]/SI, replay bank 0 wd_in[5], stage_entry[145]/SI
+    0.8            -5.76 ps                 -42.04 ps    replay bank 0 wd_in[5, 51, 8, 11], st4_key[9]/SI
+
+So hold at FF holds only on the wire RC that the kit gives: 10% less R and C would leave three endpoints short by up
+to 1.1 ps. A hold margin at FF in the ECO's swaps would cover this; it was not tried, since it changes the released
+layout and needs its own full run. The shift mode was not calibrated against sign-off in this session and is left
+out.
 
 Lane leaf on upper layers (study leaf-1)
 ----------------------------------------

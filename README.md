@@ -164,8 +164,9 @@ Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that
 - The RTL check leaves 4 of 10,514 register next states to random simulation: bit 2 of the record type in stages 2
   and 3 of the bitmap engine, registers without reset that load only 0 and that synthesis replaces by a constant
   (runs/028).
-- The fast corner is timed with the slow corner's wire RC, since the kit has one extraction rule set. Hold at FF
-  (+0.7 ps) has not been timed on minimum-RC wires.
+- The fast corner is timed with the slow corner's wire RC, since the kit has one extraction rule set. With every
+  wire R and C scaled by 0.9, hold at FF in func falls to -1.14 ps at three endpoints, and by 0.8 to -5.76 ps (study
+  holdrc-1, runs/028; the factors are assumptions). A hold margin at FF in the ECO was not tried.
 - The DRC deck samples 75 of the die's 374 windows; the other windows have not been checked by it.
 - Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 on the earlier machine for
   nearly the same layout and marker counts, and 3,080 to 3,939 s on the two machines since (final-16: 3,939 s); the
