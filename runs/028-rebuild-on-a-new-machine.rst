@@ -72,9 +72,37 @@ With the SPEF unscaled the session gives sign-off's figure, +0.70 ps.
     0.8            -5.76 ps                 -42.04 ps    replay bank 0 wd_in[5, 51, 8, 11], st4_key[9]/SI
 
 So hold at FF holds only on the wire RC that the kit gives: 10% less R and C would leave three endpoints short by up
-to 1.1 ps. A hold margin at FF in the ECO's swaps would cover this; it was not tried, since it changes the released
-layout and needs its own full run. The shift mode was not calibrated against sign-off in this session and is left
-out.
+to 1.1 ps. The shift mode was not calibrated against sign-off in this session and is left out.
+
+Hold margin in the ECO's FF sessions (run final-17, not taken)
+--------------------------------------------------------------
+
+Run final-17 gave the ECO's FF sessions (eco_hold_swap.tcl, one per mode) 2 ps more hold uncertainty than the
+constraints, so that they choose swaps for a margin, while the main session still keeps a swap only if its setup and
+hold totals lose nothing. It ran as ``make signoff SIGNOFF_FLAGS=--record`` in a clone of 6c58afd with that change,
+on a copy of final-16's build folder, so that only the ECO and the later stages ran again (ECO 650 s, 30 minutes in
+all).
+
+::
+
+    figure                                final-16      final-17
+    FF swaps chosen and kept (func/shift)  6 / 0         7 / 2
+    sign-off hold at FF (func and shift)   +0.70 ps      +1.51 ps
+    sign-off hold at SS (func and shift)   +4.62 ps      +7.64 ps
+    sign-off setup at SS (func)            +18.8 ps      +18.8 ps
+    lane table                             as final-14   as final-14
+    hold at FF, R and C scaled by 0.9      -1.14 ps      -1.14 ps
+
+Sign-off gave SIGNOFF PASS (28 passed, the record written), and every own check and the hand-off views passed. The
+margin raised the worst hold at FF but not the scaled figure. The three endpoints that miss with 10% less R and C sit
+at +1.6 ps (stage_entry[145]), +2.2 ps (st4_key[9]) and +5.2 ps (replay bank 0 wd_in[5]) on the kit's RC and lose
+1.7, 3.3 and 5.7 ps, so a margin of 2 ps reaches only the first, whose port path the FF sessions misjudge. The FF
+sessions also read the SPEF after the constraints, whose port budgets count from the mean clock arrival at the time
+they are read, so those sessions time the port paths against budgets taken without wire parasitics. There
+``u_pull_queue.stage_entry[145]/SI``, fed from ``scan_in[5]``, reads -7.4 ps where sign-off, which reads the SPEF
+first, gives +1.6 ps. The change was not taken into the flow. What it points to: the ECO's sessions should read the
+parasitics before the constraints, and a margin for 10% less R and C would have to be about 6 ps at these
+endpoints.
 
 Lane leaf on upper layers (study leaf-1)
 ----------------------------------------

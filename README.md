@@ -166,7 +166,11 @@ Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that
   (runs/028).
 - The fast corner is timed with the slow corner's wire RC, since the kit has one extraction rule set. With every
   wire R and C scaled by 0.9, hold at FF in func falls to -1.14 ps at three endpoints, and by 0.8 to -5.76 ps (study
-  holdrc-1, runs/028; the factors are assumptions). A hold margin at FF in the ECO was not tried.
+  holdrc-1, runs/028; the factors are assumptions). A 2 ps hold margin in the ECO's FF sessions (run final-17, not
+  taken) raised sign-off's hold at FF to +1.51 ps but left the scaled figure as it was.
+- The ECO's sessions read the constraints before the parasitics, so their port budgets count from clock arrivals
+  without wire parasitics, and they time some port paths differently from sign-off (scan_in[5] to
+  u_pull_queue.stage_entry[145] at FF: -7.4 ps in the ECO's FF session, +1.6 ps in sign-off; runs/028).
 - The DRC deck samples 75 of the die's 374 windows; the other windows have not been checked by it.
 - Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 on the earlier machine for
   nearly the same layout and marker counts, and 3,080 to 3,939 s on the two machines since (final-16: 3,939 s); the
