@@ -32,6 +32,7 @@ exec openroad -no_init -exit -threads 14 [file dirname [info script]]/extract.tc
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/routed.spef
 }
+read_constraints_again
 
 # The outbound lane window is balanced by hand after the tree, so repair leaves those pins alone as before.
 set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]

@@ -8,6 +8,15 @@ proc report_slack {label} {
     setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 }
 
+# The constraints take the port budgets from the mean clock arrival when they are read, so they are read again once
+# the parasitics are in. Read before them, the budgets counted from arrivals without wire parasitics, and the FF
+# session of run final-16 timed scan_in[5] to u_pull_queue.stage_entry[145] at -7.4 ps where sign-off gives +1.6 ps.
+# The flow leaves scan_en free, as setup.tcl does.
+proc read_constraints_again {} {
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Each instance's master, place and orientation.
 proc eco_instances {} {
   set state {}

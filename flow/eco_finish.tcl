@@ -130,6 +130,7 @@ exec openroad -no_init -exit -threads 14 [file dirname [info script]]/extract.tc
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/eco.spef
 }
+read_constraints_again
 set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
 report_slack "after the ECO (cfg_clk hold at FF reads wrongly with both corners loaded)"
 source [file dirname [info script]]/report.tcl

@@ -8,6 +8,14 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_common.tcl
 read_spef $::env(ECO_SPEF)
+read_constraints_again
+
+# HOLD MARGIN
+# The kit has one extraction rule set, so FF is timed on the slow corner's wire RC. With every wire R and C 10%
+# smaller, hold at FF fell by 1.7 to 5.7 ps at the endpoints that then missed (study holdrc-1 on run final-16), so
+# these sessions choose their swaps against 6 ps more hold uncertainty than the constraints give. The main session
+# keeps a swap only if its setup and hold totals, timed without the margin, lose nothing.
+set_clock_uncertainty -hold 14 [all_clocks]
 set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
 set before [eco_instances]
 report_slack "FF $::env(ECO_PASS) before"
