@@ -1,5 +1,5 @@
-Release 1.1 rebuilt on a new machine (run final-16), and the lane leaf on upper layers (study)
-==============================================================================================
+Release 1.1 rebuilt on a new machine (run final-16), hold at FF on smaller wire RC (final-17, final-18)
+=======================================================================================================
 
 Run final-16 (69e8511)
 ----------------------
@@ -103,6 +103,36 @@ they are read, so those sessions time the port paths against budgets taken witho
 first, gives +1.6 ps. The change was not taken into the flow. What it points to: the ECO's sessions should read the
 parasitics before the constraints, and a margin for 10% less R and C would have to be about 6 ps at these
 endpoints.
+
+Constraints read after the parasitics, and a 6 ps margin (run final-18, taken)
+------------------------------------------------------------------------------
+
+f5b6e92 makes the ECO's sessions (eco.tcl, eco_hold_swap.tcl and the report of eco_finish.tcl) read the constraints
+again once the SPEF is in, through ``read_constraints_again`` in eco_common.tcl, which leaves scan_en free as
+setup.tcl does. Timed so on final-16's final database, the FF session gives sign-off's figures exactly (worst hold
++0.70 ps, stage_entry[145] +1.59 ps, tx1 output hold +7.54 ps) where it gave -7.45 ps before. The FF sessions choose
+their swaps against a 6 ps margin, the largest loss of the endpoints that missed with 10% less R and C. Run final-18
+ran as final-17 did, at f5b6e92 on a copy of final-16's build folder (ECO 768 s, 33 minutes in all).
+
+::
+
+    figure                                   final-16      final-18
+    FF swaps chosen and kept (func/shift)     6 / 0        12 / 10
+    ECO main session, worst hold SS and FF    +0.7 ps       +2.6 ps
+    sign-off hold at FF (func and shift)      +0.70 ps      +2.00 ps
+    sign-off hold at TT / SS                  +4.47 / +4.62 ps  +5.88 / +10.33 ps
+    sign-off setup at SS (func)               +18.78 ps     +18.67 ps
+    SLVT cells                                6,524         6,534
+    lane table                                as final-14   as final-14
+    hold at FF, R and C scaled by 0.9         -1.14 ps      -0.11 ps (TNS -0.13 ps)
+    hold at FF, R and C scaled by 0.8         -5.76 ps      -5.45 ps
+
+Sign-off gave SIGNOFF PASS (28 passed, the record written to runs/signoff.csv, where only the power changes, 195.342
+to 195.344 mW), and every own check and the hand-off views passed. The worst hold is now the port path from
+scan_in[5] to u_pull_queue.stage_entry[145]/SI, whose input buffer is already of the slowest threshold, so swaps can
+give it no more. With 10% less R and C it and replay bank 0's wd_in[51] miss by 0.11 and 0.02 ps. The FF sessions
+ended 4.4 ps (func) and 7.2 ps (shift, with scan_en left free) short of their margin, since the swaps ran out of cells
+that could move. The change was taken into the flow.
 
 Lane leaf on upper layers (study leaf-1)
 ----------------------------------------

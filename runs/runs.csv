@@ -75,3 +75,4 @@ final-16,69e8511,69e8511,one make signoff from a clean clone on a replaced machi
 leaf-1,69e8511,69e8511,study on final-16's tree-stage database: the two lane leaf nets routed alone with global routes on M2 to M7 and on M4 to M7; the detailed router kept the trunks on M3 and the clock pin spread at SS stayed 1.5 to 1.8 ps; not taken,,,,,,,,,028-rebuild-on-a-new-machine.rst
 holdrc-1,69e8511,69e8511,study on final-16's final database: hold at FF in func with sign-off's FF SPEF scaled in R and C; +0.70 ps unscaled; -1.14 ps at 0.9; -5.76 ps at 0.8; not acted on,,,,,,,,,028-rebuild-on-a-new-machine.rst
 final-17,6c58afd,6c58afd with a 2 ps hold margin in eco_hold_swap.tcl,ECO and later stages on a copy of final-16's build folder; SIGNOFF PASS 28 passed (record written); hold at FF +1.51 ps against +0.70; scaled-RC hold unchanged at -1.14 ps; not taken,18.8,0,0.25,0,0,68738,9476.9,55.7,028-rebuild-on-a-new-machine.rst
+final-18,f5b6e92,f5b6e92,ECO and later stages on a copy of final-16's build folder with the constraints read again after the parasitics and a 6 ps hold margin in the FF sessions; SIGNOFF PASS 28 passed (record written); hold at FF +2.00 ps against +0.70; scaled-RC hold at 0.9 -0.11 ps against -1.14; taken,18.7,0,0.25,0,0,68738,9476.9,55.7,028-rebuild-on-a-new-machine.rst

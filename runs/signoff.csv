@@ -11,7 +11,7 @@ lre,hold_slack_ns,0.000245
 lre,max_delays_ns,0.888
 lre,multicycles,-1
 lre,period_ns,0.8889
-lre,power_mw,195.342
+lre,power_mw,195.344
 lre,setup_slack_ns,0.000352
 lre,synth_cells,57601
 lre,timed_endpoints,47010

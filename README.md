@@ -25,6 +25,13 @@ signoff/lre.toml --release` gave SIGNOFF PASS on the same results (runs/027). On
 and the record compared, every recorded figure and the lane table equal to final-14's, every own check and the
 hand-off views passing, and `signoff run --release` passing (runs/028).
 
+After the release the ECO stage reads the constraints again once the parasitics are in, so that its port budgets
+are those of sign-off, and its FF hold sessions choose swaps against a 6 ps margin (f5b6e92). Run final-18 took this
+through `make signoff SIGNOFF_FLAGS=--record` at f5b6e92 on a copy of final-16's build folder, where only the ECO and
+the later stages ran again: SIGNOFF PASS (28 passed, the lock compared), every own check and the hand-off views
+passing, hold at FF +2.0 ps against +0.7 ps, and the lane table unchanged (runs/028). The layout differs from
+version 1.1's only in threshold swaps.
+
 `make signoff` builds the block through synthesis, floorplan, placement, clock trees, global routing with timing
 repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole sign-off beside the own checks and
 the hand-off views.
@@ -45,17 +52,18 @@ are tenths of a picosecond: run final-11, with the same launch, missed tx1 by 0.
 flop pairs meeting at their clock pins, by 1.5 ps at SS and 4.0 ps at FF. What limits the window is the spread of a lane's bits on the routed
 design, 3.4 to 4.0 ps at SS, most of it the lane leaf's M3 trunk along 36 rows (runs/016, last section).
 
-The figures below come from final-14 (RTL, flow and sign-off at 5c6212b) unless a row names another run; run
+The figures below come from final-14 (RTL, flow and sign-off at 5c6212b) unless a row names another run (final-18,
+at f5b6e92, for the timing rows that the ECO change moved); run
 final-15 at the release commit (2183b6d) gave the same databases and the same figures, and final-16 (69e8511, a
 new machine) the same figures. Every figure that involves the SRAMs rests on their typical-only views, so timing,
 power and IR drop are estimates. The kit has one extraction rule set, so FF is timed with the same wire RC as SS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack, routed, core paths | 0 | +18.8 ps at SS (func); shift +267.5 ps | final-14, sign-off slack |
-| Hold slack, routed | 0 | +0.7 ps at FF, +4.6 ps at SS, +4.5 ps at TT (func and shift), FF on the same wire RC as SS | final-14, sign-off slack |
-| Setup after the ECO (flow's timing) | 0 | +18.8 ps at SS, no miss | final-14, ECO stage log |
-| Hold after the ECO (flow's timing, SS and FF, cfg_clk aside) | 0 | -6.0 ps before the swaps, +0.7 ps after | final-14, ECO stage log |
+| Setup slack, routed, core paths | 0 | +18.7 ps at SS (func); shift +267.5 ps | final-18, sign-off slack (final-14: +18.8 ps) |
+| Hold slack, routed | 0 | +2.0 ps at FF, +10.3 ps at SS, +5.9 ps at TT (func and shift), FF on the same wire RC as SS | final-18, sign-off slack (final-14: +0.7 ps at FF) |
+| Setup after the ECO (flow's timing) | 0 | +18.7 ps at SS, no miss | final-18, ECO stage log |
+| Hold after the ECO (flow's timing, SS and FF, cfg_clk aside) | 0 | -6.0 ps before the swaps, +2.6 ps after | final-18, ECO stage log |
 | Setup after global routing (global-route parasitics) | 0 | +14.7 ps at SS | final-14, grt stage |
 | Outbound window at the pins, SS, TT and FF | data within -22 to +3.3 ps of tx_fclkN | every bit passes; worst setup +0.4 ps (tx1, SS), worst hold +0.2 ps (tx1, SS); own lane table: SS tx0 +1.0/+0.7, tx1 +0.4/+0.2 ps, FF tx0 +1.2/+8.0, tx1 +0.5/+7.5 ps | final-14, sign-off slack and own lane table |
 | Lane clocks and launch flops traced to core_clk | buffers only, rising-edge flops | pass, synthesis and final netlists | final-14, own lane trace |
@@ -85,7 +93,7 @@ power and IR drop are estimates. The kit has one extraction rule set, so FF is t
 | Instances | about 50,000 planned | 56,799 placed with 5,763 taps (final-5), 68,738 final | final-5 placement, final-14 |
 | Utilization | 52% at RTL freeze | 51.7% at the floorplan, 55.7% final | final-14 own area report |
 | Outline | 1.3 to 1, die at most 36,448 um2 | core 212.706 x 163.620 um, die 217.026 x 167.940 um (36,447 um2) | final-14 own area report, sign-off goals |
-| SLVT share of cells | at most 25% | 9.5% (6,524 of 68,738) | final-14 own area report |
+| SLVT share of cells | at most 25% | 9.5% (6,534 of 68,738) | final-18 own area report |
 | M7 tracks reserved | at least a third of the die's | 1,140 of 3,391 (33.6%), none used by the block | final-14 own area report |
 | Hand-off views | built and read back | every view passes | final-14, the hand-off step of `make signoff` |
 | Global routing stage time | (run time) | 1,297 s on 8 threads | final-14 |
@@ -147,7 +155,7 @@ checks pass on it (final-10).
 
 ## Open
 
-Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that stand:
+Nothing is open in sign-off or in the own checks at version 1.1 or at f5b6e92 (final-18). Weaknesses that stand:
 
 - The outbound window passes by 0.2 to 1.2 ps (final-14); final-11 and final-13 missed it with other routing around
   the lanes. The spread of a lane's bits on the routed design (3.4 to 4.0 ps at SS) is what limits it; a shorter
@@ -157,7 +165,7 @@ Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that
   legalisation and rerouting, which were not run.
 - Threshold steps of a port buffer (4.8 ps at SS) are too coarse to trim bits at SS; the ECO's bit trim narrows the
   spread at FF only, and left every buffer as it was in final-14.
-- Hold at FF passes by 0.7 ps, and the runs before final-14 each had a small miss somewhere else (final-11: hold at FF
+- Hold at FF passes by 2.0 ps (final-18; 0.7 ps in version 1.1), and the runs before final-14 each had a small miss somewhere else (final-11: hold at FF
   -0.44 ps and one net's slew; final-13: hold at FF -2.5 ps from scan_in[4] and core_clk port register skew at FF
   45.8 ps against 44.4 ps); the flow's result varies with small changes in the layout.
 - Mutants 9, 23, 98, 99 and 101 survive; runs/014 gives the argument and the port-trace probe for each.
@@ -165,12 +173,10 @@ Nothing is open in sign-off or in the own checks at version 1.1. Weaknesses that
   and 3 of the bitmap engine, registers without reset that load only 0 and that synthesis replaces by a constant
   (runs/028).
 - The fast corner is timed with the slow corner's wire RC, since the kit has one extraction rule set. With every
-  wire R and C scaled by 0.9, hold at FF in func falls to -1.14 ps at three endpoints, and by 0.8 to -5.76 ps (study
-  holdrc-1, runs/028; the factors are assumptions). A 2 ps hold margin in the ECO's FF sessions (run final-17, not
-  taken) raised sign-off's hold at FF to +1.51 ps but left the scaled figure as it was.
-- The ECO's sessions read the constraints before the parasitics, so their port budgets count from clock arrivals
-  without wire parasitics, and they time some port paths differently from sign-off (scan_in[5] to
-  u_pull_queue.stage_entry[145] at FF: -7.4 ps in the ECO's FF session, +1.6 ps in sign-off; runs/028).
+  wire R and C scaled by 0.9, hold at FF in func falls to -0.11 ps at two endpoints in final-18 (-1.14 ps in version
+  1.1), and by 0.8 to -5.45 ps (study holdrc-1, runs/028; the factors are assumptions). The worst, scan_in[5] to
+  u_pull_queue.stage_entry[145], runs through an input buffer already of the slowest threshold, so the swap ECO
+  cannot give it more.
 - The DRC deck samples 75 of the die's 374 windows; the other windows have not been checked by it.
 - Detailed routing took 9,857 s in final-6, 12,677 s in final-5 and 8,223 s in final-4 on the earlier machine for
   nearly the same layout and marker counts, and 3,080 to 3,939 s on the two machines since (final-16: 3,939 s); the
