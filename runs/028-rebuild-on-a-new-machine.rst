@@ -134,6 +134,11 @@ give it no more. With 10% less R and C it and replay bank 0's wd_in[51] miss by 
 ended 4.4 ps (func) and 7.2 ps (shift, with scan_en left free) short of their margin, since the swaps ran out of cells
 that could move. The change was taken into the flow.
 
+At 5c50d9d (runs/ and the README after f5b6e92), ``make signoff`` in final-18's checkout redid no flow stage and gave
+SIGNOFF PASS, 29 passed with the lock and the record compared, every own check and the hand-off views passing, in
+20 minutes, and ``signoff run signoff/lre.toml --release`` on those results gave SIGNOFF PASS, 29 passed, in
+10 minutes. ``.ci/run`` passed from a fresh clone of 5c50d9d with an empty HOME, 8 of 8 steps, in 771 s.
+
 Lane leaf on upper layers (study leaf-1)
 ----------------------------------------
 

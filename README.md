@@ -30,7 +30,10 @@ are those of sign-off, and its FF hold sessions choose swaps against a 6 ps marg
 through `make signoff SIGNOFF_FLAGS=--record` at f5b6e92 on a copy of final-16's build folder, where only the ECO and
 the later stages ran again: SIGNOFF PASS (28 passed, the lock compared), every own check and the hand-off views
 passing, hold at FF +2.0 ps against +0.7 ps, and the lane table unchanged (runs/028). The layout differs from
-version 1.1's only in threshold swaps.
+version 1.1's only in threshold swaps. At 5c50d9d, which adds only runs/ and this README, `make signoff` in the same
+checkout redid no flow stage and gave SIGNOFF PASS (29 passed, the lock and the record compared), with every own
+check and the hand-off views passing, and `signoff run signoff/lre.toml --release` on those results gave SIGNOFF
+PASS (29 passed).
 
 `make signoff` builds the block through synthesis, floorplan, placement, clock trees, global routing with timing
 repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole sign-off beside the own checks and
@@ -206,8 +209,8 @@ model checks, and `signoff`, the sign-off command, which judges the design and i
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
-`.ci/run` passed from a fresh clone of 69e8511 with an empty HOME and an empty build folder on the new machine, 8 of 8
-steps, in 596 s (at bbc55c6 in 737 s; at 2183b6d, tagged v1.1, in 603 s; at 2c7a7ec in 603 s beside run final-13, at
+`.ci/run` passed from a fresh clone of 5c50d9d with an empty HOME and an empty build folder on the new machine, 8 of 8
+steps, in 771 s beside run final-18's sign-off (at 69e8511 in 596 s; at bbc55c6 in 737 s; at 2183b6d, tagged v1.1, in 603 s; at 2c7a7ec in 603 s beside run final-13, at
 dc19677 in 622 s beside final-11, at 8cc98e5 in 720 s beside final-10), and in 1,222 s on the CI machine for commit
 1ef6403.
 
