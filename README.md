@@ -33,7 +33,8 @@ passing, hold at FF +2.0 ps against +0.7 ps, and the lane table unchanged (runs/
 version 1.1's only in threshold swaps. At 5c50d9d, which adds only runs/ and this README, `make signoff` in the same
 checkout redid no flow stage and gave SIGNOFF PASS (29 passed, the lock and the record compared), with every own
 check and the hand-off views passing, and `signoff run signoff/lre.toml --release` on those results gave SIGNOFF
-PASS (29 passed).
+PASS (29 passed). The stages up to detailed routing came from final-16's build from an empty folder, whose inputs hash
+the same; no build from an empty folder has run at f5b6e92 or later, and no new version is tagged.
 
 `make signoff` builds the block through synthesis, floorplan, placement, clock trees, global routing with timing
 repair, detailed routing, the ECO stage, the final views and GDS, then runs the whole sign-off beside the own checks and
