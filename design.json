@@ -48,8 +48,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=capacity", "+test=latency", "+test=reset_core", "+test=reset_cfg",
-                 "+test=reset_rx", "+test=errors", "+test=registers", "+test=incast", "+test=replay", "+test=credit",
-                 "+test=pull_count"]
+                 "+test=reset_rx", "+test=errors", "+test=registers +read_clear", "+test=incast", "+test=replay",
+                 "+test=credit", "+test=pull_count"]
   },
   "spec": "doc/spec.rst",
   "model": "model/lre_model.py",

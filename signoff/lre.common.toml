@@ -99,13 +99,13 @@ reason = "the lane reset is released to the capture flops through a reset synchr
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_axi_slave.slave_up", "u_axi_slave.u_slave_reset_sync.meta_q"]
-reason = "the AXI reset is released through a reset synchronizer on cfg_clk"
+reason = "the AXI reset is released through a reset synchronizer on cfg_clk. Its assertion reaches the slave's flops only through slave_up_q, a cfg_clk flop behind slave_up, and masks the AXI outputs at once"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["core_rst_n", "u_axi_slave.core_up", "u_axi_slave.u_core_reset_sync.meta_q", "u_core_reset_sync.meta_q"]
-reason = "the core reset is released through reset synchronizers on core_clk and on cfg_clk"
+reason = "the core reset is released through reset synchronizers on core_clk and on cfg_clk. Its assertion, which comes at any instant, reaches the AXI slave's flops only through core_up_q, a cfg_clk flop behind core_up, and the divider and cfg_phase flops only through core_rst_q, a core_clk flop behind core_rst_n. Every other core flop takes core_rst_n as its synchronous reset"
 
 [[crossing]]
 scheme = "reset"
