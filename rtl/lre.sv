@@ -54,9 +54,23 @@ module lre #(
     .rst_out_n (core_rst_n)
   );
 
+  // The core reset falls at any instant. The divider flop, which makes cfg_clk,
+  // and the cfg_phase flop, which follows it, take its assertion one core_clk
+  // edge late through core_rst_q, so that it never changes their next state at
+  // the edge at which it falls. Its release, which is synchronous, they take
+  // with every other core flop.
+  logic core_rst_q;
+  logic phase_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst_n;
+  end
+
+  assign phase_rst_n = core_rst_n | core_rst_q;
+
   lre_clock_divider u_clock_divider (
     .core_clk  (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (phase_rst_n),
     .test_mode (test_mode),
     .cfg_clk   (cfg_clk)
   );
@@ -396,6 +410,7 @@ module lre #(
     .ind_valid              (ind_valid),
     .ind_write              (ind_write),
     .ind_addr               (ind_addr[9:0]),
+    .ind_key                (ind_wdata[32:0]),
     .rr_ind_sel             (rr_ind_sel),
     .rr_ind_done            (rr_ind_done),
     .rr_ind_rdata           (rr_ind_rdata),
@@ -488,6 +503,7 @@ module lre #(
   lre_registers u_registers (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
+    .phase_rst_n            (phase_rst_n),
     .req_valid              (req_valid),
     .req_write              (req_write),
     .req_addr               (req_addr),

@@ -36,9 +36,16 @@ module lre_axi_slave (
   // slave_up releases with rst_cfg_n. core_up falls at once with rst_core_n and
   // rises two cfg_clk edges after cfg_clk restarts, so the slave always sees at
   // least one edge of a core reset even though cfg_clk stops during it.
+  // Both fall at any instant, so no decision flop takes them as data. Each
+  // falls into slave_active or core_active only through a cfg_clk flop, one
+  // edge late, while its release, which is synchronous, passes at once. Every
+  // flop of the slave then sees one value of each at every edge.
   logic slave_up;
   logic core_up;
-  logic port_open;
+  logic slave_up_q;
+  logic core_up_q;
+  logic slave_active;
+  logic core_active;
 
   lre_reset_sync u_slave_reset_sync (
     .clk       (cfg_clk),
@@ -52,9 +59,13 @@ module lre_axi_slave (
     .rst_out_n (core_up)
   );
 
-  // The ready flops hold their value while cfg_clk is stopped, so the ready
-  // ports are also cut by the reset synchronizers themselves.
-  assign port_open = slave_up & core_up;
+  always_ff @(posedge cfg_clk) begin
+    slave_up_q <= slave_up;
+    core_up_q  <= core_up;
+  end
+
+  assign slave_active = slave_up | slave_up_q;
+  assign core_active = core_up | core_up_q;
 
   // CHANNEL STATE
   logic        awready_q;
@@ -75,6 +86,9 @@ module lre_axi_slave (
   logic [3:0]  wstrb_q;
   logic [31:0] rdata_q;
 
+  logic awready;
+  logic wready;
+  logic arready;
   logic aw_fire;
   logic w_fire;
   logic ar_fire;
@@ -90,9 +104,17 @@ module lre_axi_slave (
   logic resp_taken;
   logic abort;
 
-  assign s_axi_awready = awready_q & port_open;
-  assign s_axi_wready = wready_q & port_open;
-  assign s_axi_arready = arready_q & port_open;
+  // A ready output and the handshake that the slave sees are the same signal at
+  // every cfg_clk edge, so the master and the slave agree on each transfer. A
+  // core reset lowers the readies at the next cfg_clk edge, which the divider
+  // always makes. The raw slave_up lowers them at once at a cfg reset, which
+  // resets the master too, and keeps the outputs low before cfg_clk first runs.
+  assign awready = awready_q & slave_up & core_active;
+  assign wready = wready_q & slave_up & core_active;
+  assign arready = arready_q & slave_up & core_active;
+  assign s_axi_awready = awready;
+  assign s_axi_wready = wready;
+  assign s_axi_arready = arready;
   // Valid outputs are masked until the slave's reset has ended, since cfg_clk is
   // stopped while the core reset holds the divider and their flops keep their
   // power-up state until its first edge.
@@ -102,9 +124,9 @@ module lre_axi_slave (
   assign s_axi_rdata = rdata_q;
   assign s_axi_rresp = 2'b00;
 
-  assign aw_fire = s_axi_awvalid & s_axi_awready;
-  assign w_fire = s_axi_wvalid & s_axi_wready;
-  assign ar_fire = s_axi_arvalid & s_axi_arready;
+  assign aw_fire = s_axi_awvalid & awready_q & slave_active & core_active;
+  assign w_fire = s_axi_wvalid & wready_q & slave_active & core_active;
+  assign ar_fire = s_axi_arvalid & arready_q & slave_active & core_active;
   assign b_fire = bvalid_q & s_axi_bready;
   assign r_fire = rvalid_q & s_axi_rready;
 
@@ -113,20 +135,20 @@ module lre_axi_slave (
   assign w_held_next = (w_held_q | w_fire) & ~b_fire;
   assign ar_held_next = (ar_held_q | ar_fire) & ~r_fire;
 
-  assign accept_open = core_up & core_ready;
+  assign accept_open = core_active & core_ready;
 
   // REQUESTS TO THE CORE SIDE
   // One request is out at a time and writes go first. A request that is out when
   // the core domain is reset is answered here with OKAY and read data 0, since
   // the registers lost it. Held channels not yet sent wait for core_ready.
-  assign issue_open = ~req_valid_q & core_up & core_ready;
+  assign issue_open = ~req_valid_q & core_active & core_ready;
   assign issue_write = issue_open & aw_held_q & w_held_q & ~write_sent_q;
   assign issue_read = issue_open & ar_held_q & ~read_sent_q & ~issue_write;
   assign resp_taken = req_valid_q & resp_valid;
-  assign abort = req_valid_q & ~core_up;
+  assign abort = req_valid_q & ~core_active;
 
   always_ff @(posedge cfg_clk) begin
-    if (!slave_up) begin
+    if (!slave_active) begin
       awready_q    <= 1'b0;
       wready_q     <= 1'b0;
       arready_q    <= 1'b0;

@@ -1,7 +1,7 @@
 // Divide-by-two of core_clk that drives cfg_clk.
 module lre_clock_divider (
   input  logic core_clk,
-  input  logic rst_n,      // core reset, synchronized
+  input  logic rst_n,      // core reset, synchronized, asserted one edge late
   input  logic test_mode,
   output logic cfg_clk
 );

@@ -82,8 +82,12 @@ module lre_lane_fifo (
   );
 
   assign full = (write_gray_q == {~read_gray_rx[4:3], read_gray_rx[2:0]});
-  assign write_accept = write_valid & write_rst_n & ~full;
-  assign write_drop = write_valid & write_rst_n & full;
+  // write_rst_n falls at any instant, so it only clears flops asynchronously
+  // and is never taken as data: while it holds the pointers and the drop count
+  // at 0, a write can only load entry 0, which no read reaches before the
+  // pointer moves past it again.
+  assign write_accept = write_valid & ~full;
+  assign write_drop = write_valid & full;
   assign write_pointer_next = write_pointer_q + 5'd1;
 
   always_ff @(posedge rx_clk or negedge write_rst_n) begin

@@ -2,6 +2,7 @@
 module lre_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        phase_rst_n,   // the core reset as the divider takes it
 
   input  logic        req_valid,
   input  logic        req_write,
@@ -78,7 +79,7 @@ module lre_registers (
   logic between_edges;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!phase_rst_n) begin
       phase_q <= 1'b0;
     end
     else begin
@@ -125,14 +126,19 @@ module lre_registers (
   assign access = between_edges & req_valid & ~resp_valid_q & init_seen_q;
   assign write_access = access & req_write;
 
+  // The core reset acts on these flops, as on every other change, only at an
+  // edge between cfg_clk edges. At a cfg_clk edge in which the reset begins,
+  // the cfg_clk side still sees the response of an access already made.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      init_seen_q  <= 1'b0;
-      resp_valid_q <= 1'b0;
-    end
-    else if (between_edges) begin
-      init_seen_q  <= init_seen_q | engine_ready;
-      resp_valid_q <= access;
+    if (between_edges) begin
+      if (!rst_n) begin
+        init_seen_q  <= 1'b0;
+        resp_valid_q <= 1'b0;
+      end
+      else begin
+        init_seen_q  <= init_seen_q | engine_ready;
+        resp_valid_q <= access;
+      end
     end
   end
 

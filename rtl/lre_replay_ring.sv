@@ -17,6 +17,7 @@ module lre_replay_ring (
     input  logic             ind_valid,
     input  logic             ind_write,
     input  logic [9:0]       ind_addr,
+    input  logic [32:0]      ind_key,     // connection and PSN that a free names, as a tag read gives them
     input  logic             rr_ind_sel,
     output logic             rr_ind_done,
     output logic [63:0]      rr_ind_rdata,
@@ -209,6 +210,7 @@ module lre_replay_ring (
 
   logic                ind_write_q;
   logic [9:0]          ind_addr_q;
+  logic [32:0]         ind_key_q;
   logic                last_lane;
 
   logic [3:0]          ram_ce;
@@ -303,6 +305,7 @@ module lre_replay_ring (
   always_ff @(posedge clk) begin
     if (ind_go) begin
       st2_op <= OP_IND;
+      st2_key <= ind_key_q;
       st2_ind_write <= ind_write_q;
       st2_ind_bank <= ind_addr_q[9:8];
       for (int b = 0; b < 4; b++) begin
@@ -538,6 +541,9 @@ module lre_replay_ring (
   end
 
   // STAGE 5: SELECT, CLEAR, RELOCATION PLACES
+  // An indirect write frees its entry only while the entry holds the key that it names: st5_hit of the addressed
+  // bank, from the stage 4 compare of the entry's key with ind_key. A relocation may have put another descriptor
+  // into the entry since software read its tag, and that descriptor stays.
   logic         st5_pull;
   logic         st5_ack;
   logic         found;
@@ -554,7 +560,7 @@ module lre_replay_ring (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       st5_clear[b] = st5_valid & (((st5_op == OP_ACK) & st5_hit[b])
-          | ((st5_op == OP_IND) & st5_ind_write & (st5_ind_bank == b[1:0])));
+          | ((st5_op == OP_IND) & st5_ind_write & (st5_ind_bank == b[1:0]) & st5_hit[b]));
     end
     pick_bank[0] = st5_hit[0];
     pick_bank[1] = st5_hit[1] & !st5_hit[0];
@@ -700,6 +706,7 @@ module lre_replay_ring (
     if (ind_request) begin
       ind_write_q <= ind_write;
       ind_addr_q <= ind_addr;
+      ind_key_q <= ind_key;
     end
   end
 
