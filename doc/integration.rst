@@ -358,7 +358,7 @@ the chip sees.
    * - Reset
      - What the chip sees
    * - rst_core_n
-     - desc_ready and the AXI ready outputs fall. Both outbound lanes send idle beats, while tx_fclk0 and tx_fclk1 keep
+     - desc_ready falls, and the AXI ready outputs fall at the next cfg_clk edge. Both outbound lanes send idle beats, while tx_fclk0 and tx_fclk1 keep
        running. cfg_clk stops high. After the release the sweep runs, desc_ready rises at the 133rd core_clk edge and
        the AXI ready outputs at a cfg_clk edge a few core cycles later. Every counter and register reads its reset
        value. Records that arrive during the sweep fill the lane FIFOs, 16 each, and the rest are dropped and counted.

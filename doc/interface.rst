@@ -329,6 +329,7 @@ Descriptor
 Bits 127 to 119 hold the connection and bits 118 to 95 the PSN. Bits 94 to 0 are carried unchanged. A descriptor is
 accepted when desc_valid and desc_ready are both 1 at a rising edge of core_clk. Once the source raises desc_valid, it
 holds desc_valid and desc_data until the transfer. The port takes at most two descriptors every three core cycles.
+While no PULL or ACK comes, it takes two every three cycles, sustained.
 
 cfg_phase
 ---------
@@ -338,9 +339,14 @@ samples it on a core_clk rising edge therefore reads 1 exactly on the edges that
 cfg_clk edge comes from the divider flop on that same core_clk edge and reaches the block's cfg_clk flops about 70 ps
 after core_clk reaches its flops.
 
-cfg_phase is 0 while the core domain is in reset, and cfg_clk then stops high. After rst_core_n rises, cfg_phase first
-reads 1 after the third core_clk rising edge, and the fourth edge is the first cfg_clk rising edge. Both come one edge
-later when the release falls in the resolution window of the core reset synchronizer.
+cfg_phase is 0 while the core domain is in reset, and cfg_clk then stops high. When rst_core_n falls in a cycle in which
+cfg_phase is 1, that cycle still ends with a cfg_clk rising edge, at which cfg_phase reads 1. It reads 0 from the next
+edge on. When rst_core_n falls in a cycle in which cfg_phase is 0, cfg_phase is 1 in the next cycle, which also ends
+with a cfg_clk rising edge, and reads 0 from the edge after it. A fall within the setup time of an edge acts as a fall
+just after that edge. Every assertion of rst_core_n is therefore followed by one cfg_clk rising edge before cfg_clk
+stops. After rst_core_n rises, cfg_phase first reads 1 after the third core_clk rising edge, and the fourth edge is the
+first cfg_clk rising edge. Both come one edge later when the release falls in the resolution window of the core reset
+synchronizer.
 
 Registers
 =========
@@ -506,15 +512,19 @@ listed read 0 and ignore writes. Registers are reset by rst_core_n.
      - the access has not finished, the same as STATUS.IND_BUSY
 
 A disabled lane writes nothing into its FIFO and counts nothing. Records already in its FIFO are still read. A lane
-enable crosses into the lane's clock through a synchronizer, so it acts a few lane cycles after the write.
+enable crosses into the lane's clock through a synchronizer. A changed enable applies to the records captured from the
+second rising edge of rx_fclkN after the core_clk edge that makes the write, or from the third when the synchronizer
+resolves late.
 
 Indirect access
 ---------------
 
 Software writes IND_ADDR, then for a write or an adjust IND_DATA_LO and IND_DATA_HI, and then IND_CMD. BUSY rises with
-the command and falls when the unit has made the access. A read places the word in IND_DATA_LO and IND_DATA_HI as BUSY falls, and
-wins over a software write to them in the same cycle. The unit takes IND_ADDR and the data registers in the cycle after
-the command. Software must not change them while BUSY is 1.
+the command and falls when the unit has made the access. When no sweep runs, BUSY falls at the latest 5 core cycles
+after the access cycle of the IND_CMD write for the bitmap, 6 for the pacer, whatever the traffic, and 21 for the replay
+ring, which waits for the PULLs and ACKs queued at the request (7 with the ring idle). A read places the word in
+IND_DATA_LO and IND_DATA_HI as BUSY falls, and wins over a software write to them in the same cycle. The unit takes
+IND_ADDR and the data registers in the cycle after the command. Software must not change them while BUSY is 1.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +547,9 @@ the command. Software must not change them while BUSY is 1.
    * - 2 replay ring
      - [9:8] bank, [7:0] set, [11:10] ignored
      - a read gives [63] occupied, [32:24] the stored connection and [23:0] the stored PSN, other bits 0. The tag
-       bits mean something only when [63] is 1. A write of any value frees the entry. An adjust does nothing and BUSY
-       never rises, as for target 3.
+       bits mean something only when [63] is 1. A write frees the entry only if it is occupied and holds the
+       connection and PSN in data bits 32 to 24 and 23 to 0, the read's layout, and otherwise leaves it. The other
+       data bits are ignored. An adjust does nothing and BUSY never rises, as for target 3.
    * - 3
      - any
      - BUSY never rises, a read sets both data registers to 0 and a write or an adjust does nothing
@@ -681,7 +692,7 @@ The outcome at each point where a clear-on-read can meet something else:
      - ACKs that found no descriptor
    * - 0x164
      - DESC_READY_LOW_CYCLES
-     - core cycles with desc_ready low while the engine is ready
+     - core cycles with desc_ready low while the engine is ready, the cycle in which a sweep ends not counted
    * - 0x168
      - SET_FULL_WAITS
      - descriptors that waited for want of a free place or a one-step move, once per descriptor
@@ -699,20 +710,24 @@ AXI4-Lite
 The slave accepts the write address and write data channels independently, in either order or together. Each channel
 then stays closed until the write response has been taken. A read is accepted in the same way, one at a time, and a
 read and a write can be outstanding together. The slave hands one access at a time to the core side. When a write and a
-read both wait to be handed over, the write goes first. bresp and rresp are always 0 (OKAY).
+read both wait to be handed over, the write goes first. A register access is answered at the second cfg_clk edge after
+the later of its handshakes, when no other access is out. bresp and rresp are always 0 (OKAY).
 
-s_axi_awready, s_axi_wready and s_axi_arready fall at once when rst_cfg_n or rst_core_n is asserted, even while cfg_clk
-is stopped. They rise at the third cfg_clk edge after the later release, and not before the sweep after the core reset
-has ended. An access offered in the first cfg_clk cycle after they rise is accepted. A sweep started by CONTROL.REINIT
-does not lower them.
+s_axi_awready, s_axi_wready and s_axi_arready fall at once when rst_cfg_n is asserted, even while cfg_clk is stopped.
+When rst_core_n is asserted they fall at the cfg_clk edge that follows it (see cfg_phase), and the slave takes a
+transfer at that edge exactly when the master sees one. They rise at the third cfg_clk edge after the later release, and
+not before the sweep after the core reset has ended. An access offered in the first cfg_clk cycle after they rise is
+accepted. A sweep started by CONTROL.REINIT does not lower them.
 
 A core reset alone keeps the slave's state. An access that the slave had already handed to the core side is answered
-with OKAY (read data 0), and the master can take the response after the reset. Its write is lost or undone by the
-reset. An access accepted but not yet handed over waits and is made after the sweep, so no write lands before the sweep.
-A response already presented stays until it is taken.
+with the core side's response if that came before the cfg_clk edge that follows the assertion, and otherwise with OKAY
+(read data 0), which the master can take after the reset. Either way its write is lost or undone by the reset. An access
+accepted but not yet handed over waits and is made after the sweep, so no write lands before the sweep. A response
+already presented stays until it is taken.
 
-A cfg reset alone clears the slave, with any response it was presenting. An access that had reached the core side before
-the reset is made there.
+A cfg reset alone clears the slave, with any response it was presenting. The slave acts on it from the second cfg_clk
+edge after the assertion. An access that the slave hands to the core side up to the first one is made there, and the
+core side makes no access that the slave did not hand over.
 
 Meeting points
 ==============
@@ -757,9 +772,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - a pull of a connection that is deferred while a later pull of it is released
      - the later pull leaves first. Pulls of one connection otherwise leave in queue order.
    * - a PULL or ACK and a descriptor write on one replay set
-     - the lookup goes first and the write waits. The lookup sees every descriptor accepted before the cycle after its
-       issue, whether it is in the input buffer, being written or in the ring. A PULL accepted in the same cycle as its
-       descriptor finds it.
+     - the lookup goes first and the write waits. A PULL or ACK finds every descriptor accepted at or before the
+       core_clk edge at which the decoder pops it, whether it is in the input buffer, being written or in the ring.
+       Whether it finds one accepted later is free.
    * - an ACK for a descriptor still in the input buffer
      - the descriptor is deleted from the buffer and never written. The ACK counts as found, not stale.
    * - a PULL for a descriptor still in the input buffer
@@ -777,6 +792,12 @@ The table gives the outcome wherever two requests can meet on one address or res
      - outside the transport contract. Which one a lookup acts on is free.
    * - a descriptor offered while the input buffer is full
      - desc_ready is low and the descriptor waits. DESC_READY_LOW_CYCLES counts the cycles.
+   * - a descriptor write issued in the three cycles after the lookup of an ACK that frees one of its places
+     - the write still sees that place occupied. It takes a later free place in bank order, or with none turns into
+       a relocation read, which may move an occupant into the freed place or elsewhere (RELOCATIONS counts the move).
+       When the relocation finds no move, SET_FULL_WAITS counts the descriptor, and it is written into the freed place
+       at once. When the freed descriptor's stale copy comes first with a free place, the relocation is given up and
+       the descriptor is written into the freed place, with neither count.
    * - a descriptor whose four places are full with no one-step move
      - it waits in the input buffer, and SET_FULL_WAITS counts it once however long it waits. The other buffer entry
        goes on being written.
@@ -794,7 +815,8 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - an indirect access to the replay ring against traffic
      - desc_ready falls and descriptor writes stop; the access is made after the PULLs and ACKs queued at the request
        and any relocation in flight. The send-side queues stay open and later lookups go on, so the decoder keeps
-       reading both lanes. A tag read shows the frees of every lookup ahead of it.
+       reading both lanes. A tag read shows the frees of every lookup ahead of it. A relocation may move another
+       descriptor into the place between a tag read and a write, and the write then leaves that descriptor held.
    * - an indirect command while BUSY is 1
      - ignored
    * - an indirect command to the bitmap or the pacer during a sweep

@@ -361,22 +361,22 @@ never compete among themselves. With x = connection[7:0], shifts kept to 8 bits 
 
 A descriptor enters a two-entry input buffer. desc_ready comes from a flop that says the buffer has room, so no path
 runs from the descriptor port into the ring. That flop clears only at the first core_clk edge of a core reset, so the
-port gates it with the core reset synchronizer's output, which falls with rst_core_n, as the AXI ready outputs are
-gated. No descriptor is therefore taken at the edge that clears the buffer. An entry is loaded, written and freed in
-three cycles, so the port takes at most two descriptors every three cycles. The ring makes one operation per cycle, in
-this order of precedence: indirect access, relocation write, lookup, descriptor write. A write takes the first free
-entry, in bank order, among its four candidates.
+port gates it with the core reset synchronizer's output, which falls with rst_core_n. No descriptor is therefore taken
+at the edge that clears the buffer. An entry is loaded, written and freed in three cycles, so the port takes at most two
+descriptors every three cycles. The ring makes one operation per cycle, in this order of precedence: indirect access,
+relocation write, lookup, descriptor write. A write takes the first free entry, in bank order, among its four
+candidates. A write does not see the frees of lookups issued in the three cycles before it.
 
 When all four candidates are occupied, the write turns into a relocation read of the four occupants. Each occupant has
-three other places, one in each other bank, and the first occupant in bank order with a free place moves there, while
-the new descriptor takes its old place. Both banks are written in one cycle, about nine cycles after the write was
-issued. Descriptor writes wait meanwhile, and lookups go on. The moving entry stays in its old place until the
-relocation write. An ACK of the moving entry that is still ahead of that write cancels the relocation, and the
-descriptor is tried again. A descriptor waits in the buffer only when no one-step move exists, and SET_FULL_WAITS counts
-it once. It is tried again after any entry has been freed, and it never holds up the other buffer entry. Its retry
-becomes a relocation read that blocks descriptor writes for five cycles, so an entry that is not waiting is written
-first, and two re-armed waiting entries take turns. Otherwise a free every few cycles would re-arm the waiting entry
-before writes reopen, and the other entry would never be written.
+three other places, one in each other bank, and the first occupant in bank order with a free place moves to the
+lowest-numbered of its free places, while the new descriptor takes its old place. Both banks are written in one cycle,
+about nine cycles after the write was issued. Descriptor writes wait meanwhile, and lookups go on. The moving entry
+stays in its old place until the relocation write. An ACK of the moving entry that is still ahead of that write cancels
+the relocation, and the descriptor is tried again. A descriptor waits in the buffer only when no one-step move exists,
+and SET_FULL_WAITS counts it once. It is tried again after any entry has been freed, and it never holds up the other
+buffer entry. Its retry becomes a relocation read that blocks descriptor writes for five cycles, so an entry that is not
+waiting is written first, and two re-armed waiting entries take turns. Otherwise a free every few cycles would re-arm
+the waiting entry before writes reopen, and the other entry would never be written.
 
 The plan had one hash for all banks. Five descriptors of different connections on one set then filled its four ways
 while most of the ring was empty.
@@ -397,12 +397,14 @@ descriptors with its head, has room for every PULL in flight, and not in the cyc
 (nor in the second cycle when that write became a relocation read). When a lane's queue is full, the decoder stops
 reading that lane. The sustained rates are derived under Latency and rate.
 
-Software can read the tag of an entry and free it through the indirect access. The ring makes the access after the
-PULLs and ACKs that were queued at the request and after any relocation in flight, because a free between a
-relocation's read and its write would let the moving entry outlive the free. From the request until the access is
-made, descriptor writes stop and desc_ready is low, so no new relocation starts. The send-side queues stay open and
-later lookups go on, in either order with the access, so the decoder never stops reading a lane for it. A tag read
-shows the entry with the frees of every lookup ahead of it applied.
+Software can read the tag of an entry and free it through the indirect access. A free names the descriptor by its
+connection and PSN as well as its place, and the entry is freed only if it still holds that descriptor, because a
+relocation can move another descriptor into the place between the tag read and the free. The ring makes the access after
+the PULLs and ACKs that were queued at the request and after any relocation in flight, because a free between a
+relocation's read and its write would let the moving entry outlive the free. From the request until the access is made,
+descriptor writes stop and desc_ready is low, so no new relocation starts. The send-side queues stay open and later
+lookups go on, in either order with the access, so the decoder never stops reading a lane for it. A tag read shows the
+entry with the frees of every lookup ahead of it applied.
 
 The first RTL drained the send-side queues, the pipeline and the input buffer with the send-side queues closed. Two
 relocations and the access then took about 28 core cycles, and lanes loaded with PULLs and ACKs dropped records at
@@ -449,10 +451,10 @@ Configuration and counters
 The AXI4-Lite slave runs on cfg_clk with a 12-bit byte address and 32-bit data. Registers and counters live in the core
 domain. cfg_clk is core_clk divided by two with a known phase, so every transfer between the two domains is a timed
 synchronous path without a synchronizer. A phase flop in the core domain toggles with the divider. Every core flop that
-the cfg_clk side samples changes only on the core_clk edge between two cfg_clk edges, and the core side samples the
-slave's request only on those edges, so each value is stable across every cfg_clk edge. The same phase leaves the block
-as cfg_phase, a registered core_clk output at the north edge, so that an AXI master on the chip's core_clk launches and
-samples on the block's cfg_clk edges.
+the cfg_clk side samples changes only on the core_clk edge between two cfg_clk edges, at a core reset too, and the core
+side samples the slave's request only on those edges, so each value is stable across every cfg_clk edge. The same phase
+leaves the block as cfg_phase, a registered core_clk output at the north edge, so that an AXI master on the chip's
+core_clk launches and samples on the block's cfg_clk edges.
 
 The registers hold the lane enables, the default credit limit, status, the indirect access and 29 event counters. The
 counters are 32 bits wide and wrap. Indirect access reaches the bitmap words, the pacer state words and the replay ring
@@ -483,7 +485,10 @@ Clocks
    * - rx_fclk0, rx_fclk1
      - ports, forwarded with each inbound lane
      - 1.0 ns
-     - asynchronous to core_clk and to each other
+     - asynchronous to core_clk and to each other. Timing is closed at 1.0 ns. The logic supports any period of
+       0.444 ns (half of core_clk's, the limit of the two-bit drop count) or longer. A lane faster than core_clk fills
+       its FIFO and drops records, which are counted. The capacity run clocks the lanes at 550 and 600 ps in zero-delay
+       simulation to keep the FIFOs full.
    * - tx_fclk0, tx_fclk1
      - generated clocks on the output ports, from core_clk
      - 0.8889 ns
@@ -515,7 +520,10 @@ Resets
 Each clock domain has its own reset: rst_core_n, rst_cfg_n, rst_rx0_n and rst_rx1_n. Each is asserted asynchronously and
 released through a reset synchronizer in its domain. The kit has no scan flop with an asynchronous reset, so every other
 flop takes a synchronous reset from those synchronizers. The exceptions are the FIFO write pointers and their Gray
-copies, the drop counts and the reset synchronizers themselves, which must act while a lane clock is stopped.
+copies, the drop counts and the reset synchronizers themselves, which must act while a lane clock is stopped. A
+synchronizer's output falls at any instant, so flops that must all see a reset edge alike take the fall through a flop
+of their own, one edge late: the AXI slave through a cfg_clk copy of each of its two synchronizers' outputs, and the
+divider and cfg_phase flops through a core_clk copy of the core reset. Their releases pass at once.
 
 No port accepts a transfer while the logic behind it is in reset. The table gives the effect of each reset alone.
 
@@ -531,7 +539,8 @@ No port accepts a transfer while the logic behind it is in reset. The table give
        ring's occupied flags and queues, the outbound lanes (idle beats, sequence numbers 0), the FIFO read sides, and
        both FIFO write pointers and drop counts through their lane clears
      - the AXI slave and the rx capture logic. An access that the slave had handed to the core side is answered with
-       OKAY and read data 0, and its write is lost or undone by the reset. Accesses not yet handed over are made after
+       the core side's response if that came before the cfg_clk edge after the assertion, and otherwise with OKAY and
+       read data 0. Its write is lost or undone either way. Accesses not yet handed over are made after
        the sweep. After the release the sweep runs, and desc_ready and the AXI ready outputs stay low until it ends.
    * - rst_cfg_n
      - the AXI slave alone, with any response it was presenting
@@ -635,7 +644,8 @@ lane for two beats. With r PULLs, a ACKs and w descriptors per core cycle and p 
 send side keeps up while
 
 - w <= 2/3, the input buffer,
-- r + a + w <= 1 and r + 2w <= 1, counting a relocation as a further w, and
+- r + a + w <= 1 and r + 3w/2 <= 1, counting a relocation as a further w, since a PULL waits in the cycle after a
+  descriptor write and two writes share that cycle, and
 - 2r + p <= 2, the two outbound lanes.
 
 In steady state every descriptor is acknowledged once, so a = w and the highest sustained PULL rate is

@@ -138,9 +138,9 @@ module lre_axi_slave (
   assign accept_open = core_active & core_ready;
 
   // REQUESTS TO THE CORE SIDE
-  // One request is out at a time and writes go first. A request that is out when
-  // the core domain is reset is answered here with OKAY and read data 0, since
-  // the registers lost it. Held channels not yet sent wait for core_ready.
+  // One request is out at a time and writes go first. A request still out when
+  // the slave sees the core reset is answered here with OKAY and read data 0,
+  // since the registers lost it. Held channels not yet sent wait for core_ready.
   assign issue_open = ~req_valid_q & core_active & core_ready;
   assign issue_write = issue_open & aw_held_q & w_held_q & ~write_sent_q;
   assign issue_read = issue_open & ar_held_q & ~read_sent_q & ~issue_write;

@@ -166,7 +166,8 @@ module lre_lane_fifo (
 
   // DROP REPORT (core_clk)
   // The two-bit count is exact while fewer than four drops fall between two
-  // core_clk edges, which holds for lane clocks up to about 3 x core_clk.
+  // core_clk samples. A sample can come one edge late, so this holds for lane
+  // periods down to half the core_clk period.
   logic [1:0] drop_gray_core;
   logic [1:0] drop_count_core;
   logic [1:0] drop_seen_q;
