@@ -1301,6 +1301,36 @@ def gen_replay(directory, seed):
     case.settle()
     case.counters()
 
+    # A free through the indirect access names the descriptor in the data, as a
+    # tag read gives it, and leaves an entry that holds another one
+    case.note("entries freed by software, by tag")
+    keys = [(60, 0x700 + index) for index in range(4)]
+    for index, key in enumerate(keys):
+        case.desc(lm.make_descriptor(key[0], key[1], 0x5A5A_0000 + index))
+    case.emit("descwait")
+    case.wait(40)
+    bank, place = case.model.where[keys[0]]
+    address = bank << 8 | place
+    case.ind_read(lm.TARGET_REPLAY, address)
+    for named in (keys[1], (61, 0x700), (60, 0x700 + 4096)):
+        case.ind_write(lm.TARGET_REPLAY, address, 1 << 63 | named[0] << 24 | named[1])
+        case.ind_read(lm.TARGET_REPLAY, address)
+    for index, key in enumerate(keys):
+        case.record(index % 2, key[0], key[1], PULL, gap=2)
+    case.settle()
+    case.ind_write(lm.TARGET_REPLAY, address, keys[0][0] << 24 | keys[0][1])
+    case.ind_read(lm.TARGET_REPLAY, address)
+    case.ind_write(lm.TARGET_REPLAY, address, keys[0][0] << 24 | keys[0][1])
+    case.ind_read(lm.TARGET_REPLAY, address)
+    for index, key in enumerate(keys):
+        case.record(index % 2, key[0], key[1], PULL, gap=2)
+    case.settle()
+    for index, key in enumerate(keys[1:]):
+        case.record(index % 2, key[0], key[1], ACK, gap=2)
+    case.settle()
+    assert not case.model.replay
+    case.counters()
+
     case.note("ACK and PULL while the descriptor waits in the input buffer")
     case.counter_clear()
     case.model.clear_counters()
@@ -1532,8 +1562,18 @@ def gen_replay(directory, seed):
         case.model.count("pulls_served")
         case.settle()
 
-        # Freed: the PULL finds nothing and the group has one place again. The
-        # model cannot name the freed descriptor, so the bench's tag stands in.
+        # A free that names a PSN outside the run leaves the entry
+        case.emit("tagdata 4096")
+        case.emit(f"wr {lm.REG_IND_CMD:03x} 00000002 f")
+        case.ind_wait()
+        case.wr(lm.REG_IND_CMD, 1)
+        case.ind_wait()
+        case.emit(f"tagrd 1 {conn} {base:06x} 4096")
+
+        # Freed by its tag: the PULL finds nothing and the group has one place
+        # again. The model cannot name the freed descriptor, so the bench's tag
+        # stands in.
+        case.emit("tagdata 0")
         case.emit(f"wr {lm.REG_IND_CMD:03x} 00000002 f")
         case.ind_wait()
         case.wr(lm.REG_IND_CMD, 1)

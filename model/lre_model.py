@@ -481,9 +481,13 @@ class Engine:
             place = address & 0xFF
             key = self.places[bank][place]
             if write:
+                # A free acts only on an entry that holds the connection and PSN named in the data
+                named = ((self.ind_data >> 24) & 0x1FF, self.ind_data & PSN_MASK)
+                if named not in self.replay:
+                    return []
                 if not self.places_exact:
                     raise ValueError("the entry that a free names is not known")
-                if key is not None:
+                if key == named:
                     del self.replay[key]
                     self.free(key)
             else:

@@ -1484,6 +1484,13 @@ module lre_tb;
               $display("note: replay entry holds PSN %06x", tag_psn);
           end
         end
+        "tagdata": begin
+          // The tag read last, with its PSN moved by the given amount, as the data of a free
+          logic [63:0] word;
+          void'($sscanf(line, "%s %d", op, value_a));
+          word = {1'b1, 30'd0, tag_conn, tag_psn + 24'(value_a)};
+          for (int half = 0; half < 2; half++) axi_write(12'h014 + 12'(4 * half), word[32 * half +: 32], 4'hF, 1'b0);
+        end
         "tagrec": begin
           lane_item_t item;
           void'($sscanf(line, "%s %d %d %d %d", op, lane, value_a, value_b, gap));
@@ -1964,6 +1971,74 @@ module lre_tb;
     check_expected();
   endtask
 
+  // READ OF ID AT A CORE RESET
+  // The slave hands the read over at the cfg_clk edge after its address was
+  // taken, and the core side makes it at the next core_clk edge. With made set,
+  // rst_core_n falls in the cycle after that, so the edge at which the reset
+  // begins is a cfg_clk edge, and the response already made must be taken
+  // there. Otherwise it falls a cycle earlier, ahead of the access, and the
+  // read is answered with data 0 after the reset.
+  task automatic reset_read_edge(input bit made);
+    logic [31:0] data;
+    bit answered;
+    int guard = 0;
+    if (made) $display("note: section core reset at the cfg_clk edge after the core side made a read of ID");
+    else $display("note: section core reset ahead of the core side's access for a read of ID");
+    core_restart();
+    cfg_edge();
+    #(DRIVE_NS);
+    s_axi_araddr = 12'h000;
+    s_axi_arvalid = 1'b1;
+    do begin
+      cfg_edge();
+      guard++;
+    end while (s_axi_arready !== 1'b1 && guard < 100);
+    #(DRIVE_NS);
+    s_axi_arvalid = 1'b0;
+    if (guard >= 100) begin
+      fail("read of ID not accepted ahead of the core reset");
+      return;
+    end
+
+    // Handed over two core edges after the address, made at the third
+    wait_cycles(made ? 3 : 2);
+    #(core_ps * 1ps / 3);
+    rst_core_n = 1'b0;
+    tx_check = 1'b0;
+    flush_core_state();
+    repeat (8) @(posedge core_clk);
+    #(core_ps * 1ps / 3);
+    rst_core_n = 1'b1;
+    tx_sequence[0] = 0;
+    tx_sequence[1] = 0;
+    tx_first_pending[0] = 1'b0;
+    tx_first_pending[1] = 1'b0;
+    tx_check = 1'b1;
+
+    // cfg_clk stops in the core reset, so the response is taken once it runs
+    while (core_run_cycles <= 8) @(posedge core_clk);
+    cfg_edge();
+    #(DRIVE_NS);
+    s_axi_rready = 1'b1;
+    guard = 0;
+    do begin
+      cfg_edge();
+      answered = s_axi_rvalid === 1'b1;
+      guard++;
+    end while (!answered && guard < 2000);
+    data = s_axi_rdata;
+    #(DRIVE_NS);
+    s_axi_rready = 1'b0;
+    if (!answered) fail("no response to a read of ID out at rst_core_n");
+    else if (made && data !== ID_VALUE)
+      fail($sformatf("read of ID made before rst_core_n answered %08x, expected %08x", data, ID_VALUE));
+    else if (!made && data !== 32'h0)
+      fail($sformatf("read of ID not made before rst_core_n answered %08x, expected 0", data));
+    else
+      $display("note: read of ID out at rst_core_n answered %08x", data);
+    check_read(12'h000, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
   // REPLAY RING MODEL
   // The bench places descriptors itself, sending only those with a free
   // place, one at a time so that each is written before the next arrives.
@@ -2247,6 +2322,201 @@ module lre_tb;
     if (pacer_count(word) != 0 || pacer_limit(word) != int'(limit[7:0]))
       fail($sformatf("connection %0d: count %0d limit %0d after every pull was answered, expected 0 and %0d", conn,
                      pacer_count(word), pacer_limit(word), limit[7:0]));
+  endtask
+
+  // INDIRECT FREE AGAINST A RELOCATION
+  // D has its four places taken and no one-step move, so it waits in the input
+  // buffer. K holds D's place in bank b and X holds K's place in bank c, and no
+  // other occupant of D's places could move to X's place. Software reads K's
+  // tag at b and writes it back with a free of that entry, while the peer's
+  // ACK of X re-arms D. When D's retry moves K to X's place and writes D at b
+  // ahead of the free, the free finds D under K's name and leaves it, so K and
+  // D both stay held. When the free comes first, it frees K and D takes b.
+  // Each trial starts the free one cycle later after the ACK's capture.
+  localparam int FREE_TRIALS = 10;
+
+  logic [32:0] free_waiting;
+  logic [32:0] free_named;
+  logic [32:0] free_acked;
+  int free_bank;
+  int free_other;
+
+  // Bank of the first occupant of key's places that could move to the free
+  // place at bank, set, or -1
+  function automatic int ring_mover(input logic [32:0] key, input int bank, input logic [7:0] set);
+    for (int b = 0; b < 4; b++)
+      if (b != bank && ring_set(bank, ring_key[b][ring_set(b, key)]) == set) return b;
+    return -1;
+  endfunction
+
+  // The search starts at bank first, so that trials name every bank
+  function automatic bit ring_free_case(input int first);
+    for (int tries = 0; tries < 200000; tries++) begin
+      logic [32:0] key = ring_random_key();
+      if (ring_moves(key) != 0) continue;
+      for (int step = 0; step < 4; step++) begin
+        int b = (first + step) % 4;
+        logic [32:0] occupant = ring_key[b][ring_set(b, key)];
+        for (int c = 0; c < 4; c++) begin
+          logic [7:0] set = ring_set(c, occupant);
+          if (c != b && set != ring_set(c, key) && ring_mover(key, c, set) == b) begin
+            free_waiting = key;
+            free_named = occupant;
+            free_acked = ring_key[c][set];
+            free_bank = b;
+            free_other = c;
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic replay_free_trial(input int trial, output bit relocated);
+    logic [7:0] named_set = ring_set(free_bank, free_waiting);
+    logic [7:0] acked_set = ring_set(free_other, free_named);
+    logic [127:0] waiting_data = {free_waiting, 95'h0F_0000 + 95'(trial)};
+    logic [127:0] named_data = ring_data[free_bank][named_set];
+    logic [63:0] tag;
+    logic [63:0] word;
+    logic [31:0] waits [2];
+    logic [31:0] moves [2];
+    logic [31:0] stale [2];
+    logic [31:0] status;
+    int tries = 0;
+    relocated = 1'b0;
+    reg_read(12'h168, waits[0]);
+    reg_read(12'h16C, moves[0]);
+    reg_read(12'h15C, stale[0]);
+
+    // D waits in the input buffer
+    begin
+      desc_item_t item;
+      item.data = waiting_data;
+      item.gap = 0;
+      desc_queue.push_back(item);
+    end
+    wait_desc_taken("descriptor without a place");
+    wait_cycles(24);
+    reg_read(12'h168, waits[1]);
+    if (waits[1] != waits[0] + 1)
+      fail($sformatf("free trial %0d: SET_FULL_WAITS rose by %0d for D, expected 1", trial, waits[1] - waits[0]));
+
+    // Tag of K read and written back
+    indirect(2, (free_bank << 8) | named_set, 1'b0, tag);
+    if (tag[63] !== 1'b1 || tag[32:0] !== free_named) begin
+      fail($sformatf("free trial %0d: replay bank %0d set %0d reads %016x, expected K %09x", trial, free_bank,
+                     named_set, tag, free_named));
+      return;
+    end
+    reg_write(12'h010, 32'h0002_0000 | (free_bank << 8) | named_set);
+    reg_write(12'h014, tag[31:0]);
+    reg_write(12'h018, tag[63:32]);
+
+    // ACK of X, then the free
+    begin
+      lane_item_t item;
+      item.record = make_record(free_acked[32:24], free_acked[23:0], 3'd5);
+      item.gap = 0;
+      item.timed = 1'b1;
+      latency_capture_cycle = -1;
+      lane_queue[0].push_back(item);
+    end
+    wait (latency_capture_cycle >= 0);
+    wait_cycles(trial);
+    reg_write(12'h01C, 32'h2);
+    do begin
+      reg_read(12'h01C, status);
+      tries++;
+    end while (status[31] && tries < 200);
+    wait_quiet(48);
+
+    // Outcome at X's place, at b, and in the counters
+    indirect(2, (free_other << 8) | acked_set, 1'b0, word);
+    reg_read(12'h16C, moves[1]);
+    relocated = word[63] === 1'b1 && word[32:0] === free_named;
+    if (!relocated && word[63] !== 1'b0)
+      fail($sformatf("free trial %0d: X's place reads %016x after the ACK of X", trial, word));
+    if (moves[1] - moves[0] != (relocated ? 1 : 0))
+      fail($sformatf("free trial %0d: RELOCATIONS rose by %0d with K %s", trial, moves[1] - moves[0],
+                     relocated ? "at X's place" : "not at X's place"));
+    if (relocated) $display("note: free trial %0d, bank %0d, relocation ahead of the free", trial, free_bank);
+    else $display("note: free trial %0d, bank %0d, free ahead of the relocation", trial, free_bank);
+    indirect(2, (free_bank << 8) | named_set, 1'b0, word);
+    if (word[63] !== 1'b1 || word[32:0] !== free_waiting)
+      fail($sformatf("free trial %0d: replay bank %0d set %0d reads %016x after the free of K, expected D %09x",
+                     trial, free_bank, named_set, word, free_waiting));
+
+    // D held, K held only if it moved
+    expect_item(1, waiting_data, 1'b0);
+    if (relocated) expect_item(1, named_data, 1'b0);
+    send_records(1, free_waiting[32:24], free_waiting[23:0], 1, 3'd4, 2);
+    send_records(1, free_named[32:24], free_named[23:0], 1, 3'd4, 2);
+    wait_quiet(48);
+    check_expected();
+    reg_read(12'h15C, stale[1]);
+    if (stale[1] - stale[0] != (relocated ? 0 : 1))
+      fail($sformatf("free trial %0d: STALE_PULLS rose by %0d for PULLs of D and K, expected %0d", trial,
+                     stale[1] - stale[0], relocated ? 0 : 1));
+
+    ring_used[free_other][acked_set] = 1'b0;
+    ring_keys.delete(free_acked);
+    if (relocated) begin
+      ring_used[free_other][acked_set] = 1'b1;
+      ring_key[free_other][acked_set] = free_named;
+      ring_data[free_other][acked_set] = named_data;
+    end else begin
+      ring_keys.delete(free_named);
+    end
+    ring_key[free_bank][named_set] = free_waiting;
+    ring_data[free_bank][named_set] = waiting_data;
+    ring_keys[free_waiting] = 1'b1;
+  endtask
+
+  task automatic replay_free_relocation();
+    logic [63:0] word;
+    logic [31:0] stale [2];
+    logic [7:0] set;
+    int relocations = 0;
+    int frees = 0;
+    bit relocated;
+    $display("note: section indirect free against a relocation");
+    core_restart();
+    clear_counters();
+    ring_fill(1012);
+    for (int trial = 0; trial < FREE_TRIALS; trial++) begin
+      if (!ring_free_case(trial)) begin
+        fail("no descriptor without a place whose occupant can move after one ACK in the filled ring");
+        return;
+      end
+      replay_free_trial(trial, relocated);
+      if (relocated) relocations++;
+      else frees++;
+    end
+    $display("note: %0d trials with the relocation ahead of the free, %0d with the free first", relocations, frees);
+    if (relocations == 0) fail("no indirect free met a relocation");
+
+    // A free that names another key leaves the entry, and one that names its key frees it
+    set = ring_set(free_bank, free_waiting);
+    reg_read(12'h15C, stale[0]);
+    word = {31'd0, free_waiting[32:24], free_waiting[23:0] + 24'd1};
+    indirect(2, (free_bank << 8) | set, 1'b1, word);
+    indirect(2, (free_bank << 8) | set, 1'b0, word);
+    if (word[63] !== 1'b1 || word[32:0] !== free_waiting)
+      fail($sformatf("replay bank %0d set %0d reads %016x after a free that named PSN %06x, expected %09x", free_bank,
+                     set, word, free_waiting[23:0] + 24'd1, free_waiting));
+    word = {31'd0, free_waiting};
+    indirect(2, (free_bank << 8) | set, 1'b1, word);
+    indirect(2, (free_bank << 8) | set, 1'b0, word);
+    if (word[63] !== 1'b0)
+      fail($sformatf("replay bank %0d set %0d reads %016x after a free that named its key", free_bank, set, word));
+    send_records(0, free_waiting[32:24], free_waiting[23:0], 1, 3'd4, 0);
+    wait_quiet(48);
+    check_expected();
+    reg_read(12'h15C, stale[1]);
+    if (stale[1] != stale[0] + 1)
+      fail($sformatf("STALE_PULLS rose by %0d for a PULL of the freed descriptor, expected 1", stale[1] - stale[0]));
   endtask
 
   // RX0_PULL BIT 17
@@ -2745,13 +3015,16 @@ module lre_tb;
         credit_restored();
       end
       "replay": begin
-        arm_watchdog(60, "the replay sections");
+        arm_watchdog(90, "the replay sections");
         replay_waiting_entry();
         replay_tag_read_load();
+        replay_free_relocation();
       end
       "reset_core": begin
-        arm_watchdog(10, "the core reset handshake section");
+        arm_watchdog(20, "the core reset sections");
         reset_mid_handshake();
+        reset_read_edge(1'b1);
+        reset_read_edge(1'b0);
       end
       default: ;
     endcase
