@@ -12,7 +12,7 @@ BENCH_MODELS = $(filter-out $(BENCH_RTL),$(wildcard sim/*.v))
 # Flops, latches and memories take their power-up state from +verilator+rand+reset at run time, zero by default
 BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
-.PHONY: cases bench bench-random
+.PHONY: cases bench bench-random bench-reset-edge
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
@@ -71,3 +71,19 @@ bench-random: $(BENCH_DIR)/lre_tb
 	  printf 'power-up %-9s %2d of %2d runs pass %6d ms\n' "$$name" $$passed $(words $(BENCH_TESTS)) $$milliseconds; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-random failed:$$failed"; exit 1; fi
+
+# The AXI slave at a reset that falls inside the setup window of a cfg_clk edge. The bench sets flops inside the
+# design, which the sign-off bench may not do, so it is built and run on its own.
+RESET_EDGE_DIR := build/bench/reset_edge
+
+$(RESET_EDGE_DIR)/lre_reset_edge_tb: design.json tests/lre_reset_edge_tb.sv $(BENCH_RTL) $(BENCH_MODELS) \
+  $(BENCH_DIR)/kit_cells.v
+	mkdir -p $(RESET_EDGE_DIR)
+	verilator $(BENCH_FLAGS) --top-module lre_reset_edge_tb --Mdir $(RESET_EDGE_DIR)/obj -o ../lre_reset_edge_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) tests/lre_reset_edge_tb.sv $(BENCH_DIR)/kit_cells.v
+
+bench-reset-edge: $(RESET_EDGE_DIR)/lre_reset_edge_tb
+	@$(RESET_EDGE_DIR)/lre_reset_edge_tb +period_ns=$(BENCH_PERIOD_NS) > $(RESET_EDGE_DIR)/run.log 2>&1; \
+	grep -E '^(note|BENCH)' $(RESET_EDGE_DIR)/run.log; \
+	last=$$(grep -v '^- ' $(RESET_EDGE_DIR)/run.log | tail -n 1); \
+	test "$$last" = "BENCH PASS"
