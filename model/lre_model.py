@@ -481,15 +481,11 @@ class Engine:
             place = address & 0xFF
             key = self.places[bank][place]
             if write:
-                # A free acts only on an entry that holds the connection and PSN named in the data
+                # A free names a descriptor by connection and PSN and frees it wherever the ring holds it
                 named = ((self.ind_data >> 24) & 0x1FF, self.ind_data & PSN_MASK)
-                if named not in self.replay:
-                    return []
-                if not self.places_exact:
-                    raise ValueError("the entry that a free names is not known")
-                if key == named:
-                    del self.replay[key]
-                    self.free(key)
+                if named in self.replay and named in self.where:
+                    del self.replay[named]
+                    self.free(named)
             else:
                 self.ind_data, self.ind_data_mask = self.replay_entry(bank, place)
         elif not write:

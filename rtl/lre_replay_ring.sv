@@ -237,6 +237,7 @@ module lre_replay_ring (
   logic                write_go;
   logic [1:0][3:0][7:0] lane_idx;
   logic [3:0][7:0]     write_idx;
+  logic [3:0][7:0]     ind_idx;
   logic [32:0]         write_key;
 
   assign reloc_active = reloc_pending
@@ -287,6 +288,7 @@ module lre_replay_ring (
       lane_idx[0][b] = set_index(b[1:0], head_conn[0], head_psn[0][7:0]);
       lane_idx[1][b] = set_index(b[1:0], head_conn[1], head_psn[1][7:0]);
       write_idx[b] = set_index(b[1:0], write_key[32:24], write_key[7:0]);
+      ind_idx[b] = set_index(b[1:0], ind_key_q[32:24], ind_key_q[7:0]);
     end
   end
 
@@ -309,7 +311,7 @@ module lre_replay_ring (
       st2_ind_write <= ind_write_q;
       st2_ind_bank <= ind_addr_q[9:8];
       for (int b = 0; b < 4; b++) begin
-        st2_idx[b] <= ind_addr_q[7:0];
+        st2_idx[b] <= ind_write_q ? ind_idx[b] : ind_addr_q[7:0];
       end
     end else if (rw_go) begin
       st2_op <= OP_RELOC_WRITE;
@@ -422,7 +424,7 @@ module lre_replay_ring (
     end else begin
       for (int b = 0; b < 4; b++) begin
         ram_ce[b] <= is_lookup | write_reloc | (write_commit & way[b]) | (rw_ok & rw_banks[b])
-            | (is_ind & (st2_ind_bank == b[1:0]));
+            | (is_ind & (st2_ind_write | (st2_ind_bank == b[1:0])));
         ram_we[b] <= (write_commit & way[b]) | (rw_ok & rw_banks[b]);
       end
     end
@@ -541,9 +543,8 @@ module lre_replay_ring (
   end
 
   // STAGE 5: SELECT, CLEAR, RELOCATION PLACES
-  // An indirect write frees its entry only while the entry holds the key that it names: st5_hit of the addressed
-  // bank, from the stage 4 compare of the entry's key with ind_key. A relocation may have put another descriptor
-  // into the entry since software read its tag, and that descriptor stays.
+  // An indirect write frees the descriptor that it names by key, wherever it is held, as an ACK does: a relocation
+  // may have moved it since software read its tag, and the descriptor that took its old place stays.
   logic         st5_pull;
   logic         st5_ack;
   logic         found;
@@ -560,7 +561,7 @@ module lre_replay_ring (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       st5_clear[b] = st5_valid & (((st5_op == OP_ACK) & st5_hit[b])
-          | ((st5_op == OP_IND) & st5_ind_write & (st5_ind_bank == b[1:0]) & st5_hit[b]));
+          | ((st5_op == OP_IND) & st5_ind_write & st5_hit[b]));
     end
     pick_bank[0] = st5_hit[0];
     pick_bank[1] = st5_hit[1] & !st5_hit[0];
