@@ -545,11 +545,12 @@ IND_ADDR and the data registers in the cycle after the command. Software must no
        written. An adjust replaces the limit with data bits 18 to 11, adds the signed change in data bits 10 to 0 to
        the count and keeps the other counts.
    * - 2 replay ring
-     - [9:8] bank, [7:0] set, [11:10] ignored
+     - [9:8] bank, [7:0] set, [11:10] ignored, and the whole address by a write
      - a read gives [63] occupied, [32:24] the stored connection and [23:0] the stored PSN, other bits 0. The tag
-       bits mean something only when [63] is 1. A write frees the entry only if it is occupied and holds the
-       connection and PSN in data bits 32 to 24 and 23 to 0, the read's layout, and otherwise leaves it. The other
-       data bits are ignored. An adjust does nothing and BUSY never rises, as for target 3.
+       bits mean something only when [63] is 1. A write frees the descriptor whose connection and PSN are in data
+       bits 32 to 24 and 23 to 0, the read's layout, wherever the ring holds it, as its ACK would. It frees nothing
+       when the ring does not hold it, and the other data bits are ignored. An adjust does nothing and BUSY never
+       rises, as for target 3.
    * - 3
      - any
      - BUSY never rises, a read sets both data registers to 0 and a write or an adjust does nothing
@@ -815,8 +816,8 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - an indirect access to the replay ring against traffic
      - desc_ready falls and descriptor writes stop; the access is made after the PULLs and ACKs queued at the request
        and any relocation in flight. The send-side queues stay open and later lookups go on, so the decoder keeps
-       reading both lanes. A tag read shows the frees of every lookup ahead of it. A relocation may move another
-       descriptor into the place between a tag read and a write, and the write then leaves that descriptor held.
+       reading both lanes. A tag read shows the frees of every lookup ahead of it. A relocation may move the
+       descriptor between a tag read and a write, and the write frees it at its new place.
    * - an indirect command while BUSY is 1
      - ignored
    * - an indirect command to the bitmap or the pacer during a sweep

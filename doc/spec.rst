@@ -398,13 +398,13 @@ descriptors with its head, has room for every PULL in flight, and not in the cyc
 reading that lane. The sustained rates are derived under Latency and rate.
 
 Software can read the tag of an entry and free it through the indirect access. A free names the descriptor by its
-connection and PSN as well as its place, and the entry is freed only if it still holds that descriptor, because a
-relocation can move another descriptor into the place between the tag read and the free. The ring makes the access after
-the PULLs and ACKs that were queued at the request and after any relocation in flight, because a free between a
-relocation's read and its write would let the moving entry outlive the free. From the request until the access is made,
-descriptor writes stop and desc_ready is low, so no new relocation starts. The send-side queues stay open and later
-lookups go on, in either order with the access, so the decoder never stops reading a lane for it. A tag read shows the
-entry with the frees of every lookup ahead of it applied.
+connection and PSN and is looked up in its four places as an ACK is, because a relocation can move the descriptor, and
+put another in its place, between the tag read and the free. The ring makes the access after the PULLs and ACKs that
+were queued at the request and after any relocation in flight, because a free between a relocation's read and its write
+would let the moving entry outlive the free. From the request until the access is made, descriptor writes stop and
+desc_ready is low, so no new relocation starts. The send-side queues stay open and later lookups go on, in either order
+with the access, so the decoder never stops reading a lane for it. A tag read shows the entry with the frees of every
+lookup ahead of it applied.
 
 The first RTL drained the send-side queues, the pipeline and the input buffer with the send-side queues closed. Two
 relocations and the access then took about 28 core cycles, and lanes loaded with PULLs and ACKs dropped records at
