@@ -1302,7 +1302,9 @@ def gen_replay(directory, seed):
     case.counters()
 
     # A free through the indirect access names the descriptor in the data, as a
-    # tag read gives it, and leaves an entry that holds another one
+    # tag read gives it, and frees it wherever it is held. The address plays no
+    # part, so a free of another held descriptor leaves the addressed entry, and
+    # a key that the ring does not hold frees nothing.
     case.note("entries freed by software, by tag")
     keys = [(60, 0x700 + index) for index in range(4)]
     for index, key in enumerate(keys):
@@ -1311,10 +1313,12 @@ def gen_replay(directory, seed):
     case.wait(40)
     bank, place = case.model.where[keys[0]]
     address = bank << 8 | place
+    other_bank, other_place = case.model.where[keys[1]]
     case.ind_read(lm.TARGET_REPLAY, address)
     for named in (keys[1], (61, 0x700), (60, 0x700 + 4096)):
         case.ind_write(lm.TARGET_REPLAY, address, 1 << 63 | named[0] << 24 | named[1])
         case.ind_read(lm.TARGET_REPLAY, address)
+    case.ind_read(lm.TARGET_REPLAY, other_bank << 8 | other_place)
     for index, key in enumerate(keys):
         case.record(index % 2, key[0], key[1], PULL, gap=2)
     case.settle()
@@ -1562,7 +1566,7 @@ def gen_replay(directory, seed):
         case.model.count("pulls_served")
         case.settle()
 
-        # A free that names a PSN outside the run leaves the entry
+        # A free that names a PSN outside the run frees nothing
         case.emit("tagdata 4096")
         case.emit(f"wr {lm.REG_IND_CMD:03x} 00000002 f")
         case.ind_wait()

@@ -2328,11 +2328,11 @@ module lre_tb;
   // D has its four places taken and no one-step move, so it waits in the input
   // buffer. K holds D's place in bank b and X holds K's place in bank c, and no
   // other occupant of D's places could move to X's place. Software reads K's
-  // tag at b and writes it back with a free of that entry, while the peer's
-  // ACK of X re-arms D. When D's retry moves K to X's place and writes D at b
-  // ahead of the free, the free finds D under K's name and leaves it, so K and
-  // D both stay held. When the free comes first, it frees K and D takes b.
-  // Each trial starts the free one cycle later after the ACK's capture.
+  // tag at b and frees K by that tag, while the peer's ACK of X re-arms D.
+  // D's retry may move K to X's place and write D at b ahead of the free, or
+  // the free may come first and D take b. Either way K is freed and D stays
+  // held, and only RELOCATIONS tells the two orders apart. Each trial starts
+  // the free one cycle later after the ACK's capture.
   localparam int FREE_TRIALS = 10;
 
   logic [32:0] free_waiting;
@@ -2377,7 +2377,6 @@ module lre_tb;
     logic [7:0] named_set = ring_set(free_bank, free_waiting);
     logic [7:0] acked_set = ring_set(free_other, free_named);
     logic [127:0] waiting_data = {free_waiting, 95'h0F_0000 + 95'(trial)};
-    logic [127:0] named_data = ring_data[free_bank][named_set];
     logic [63:0] tag;
     logic [63:0] word;
     logic [31:0] waits [2];
@@ -2403,14 +2402,13 @@ module lre_tb;
     if (waits[1] != waits[0] + 1)
       fail($sformatf("free trial %0d: SET_FULL_WAITS rose by %0d for D, expected 1", trial, waits[1] - waits[0]));
 
-    // Tag of K read and written back
+    // Tag of K read and given as the free's data
     indirect(2, (free_bank << 8) | named_set, 1'b0, tag);
     if (tag[63] !== 1'b1 || tag[32:0] !== free_named) begin
       fail($sformatf("free trial %0d: replay bank %0d set %0d reads %016x, expected K %09x", trial, free_bank,
                      named_set, tag, free_named));
       return;
     end
-    reg_write(12'h010, 32'h0002_0000 | (free_bank << 8) | named_set);
     reg_write(12'h014, tag[31:0]);
     reg_write(12'h018, tag[63:32]);
 
@@ -2432,54 +2430,65 @@ module lre_tb;
     end while (status[31] && tries < 200);
     wait_quiet(48);
 
-    // Outcome at X's place, at b, and in the counters
-    indirect(2, (free_other << 8) | acked_set, 1'b0, word);
+    // Order from RELOCATIONS
     reg_read(12'h16C, moves[1]);
-    relocated = word[63] === 1'b1 && word[32:0] === free_named;
-    if (!relocated && word[63] !== 1'b0)
-      fail($sformatf("free trial %0d: X's place reads %016x after the ACK of X", trial, word));
-    if (moves[1] - moves[0] != (relocated ? 1 : 0))
-      fail($sformatf("free trial %0d: RELOCATIONS rose by %0d with K %s", trial, moves[1] - moves[0],
-                     relocated ? "at X's place" : "not at X's place"));
+    relocated = moves[1] - moves[0] == 1;
+    if (moves[1] - moves[0] > 1)
+      fail($sformatf("free trial %0d: RELOCATIONS rose by %0d, expected 0 or 1", trial, moves[1] - moves[0]));
     if (relocated) $display("note: free trial %0d, bank %0d, relocation ahead of the free", trial, free_bank);
     else $display("note: free trial %0d, bank %0d, free ahead of the relocation", trial, free_bank);
-    indirect(2, (free_bank << 8) | named_set, 1'b0, word);
-    if (word[63] !== 1'b1 || word[32:0] !== free_waiting)
-      fail($sformatf("free trial %0d: replay bank %0d set %0d reads %016x after the free of K, expected D %09x",
-                     trial, free_bank, named_set, word, free_waiting));
 
-    // D held, K held only if it moved
+    // D at b, X's place free, K in none of its places
+    ring_used[free_other][acked_set] = 1'b0;
+    ring_keys.delete(free_acked);
+    ring_keys.delete(free_named);
+    ring_key[free_bank][named_set] = free_waiting;
+    ring_data[free_bank][named_set] = waiting_data;
+    ring_keys[free_waiting] = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [7:0] set = ring_set(bank, free_named);
+      indirect(2, (bank << 8) | set, 1'b0, word);
+      if (word[63] === 1'b1 && word[32:0] === free_named)
+        fail($sformatf("free trial %0d: K %09x still held at replay bank %0d set %0d after its free", trial,
+                       free_named, bank, set));
+      else if (bank == free_bank && (word[63] !== 1'b1 || word[32:0] !== free_waiting))
+        fail($sformatf("free trial %0d: replay bank %0d set %0d reads %016x after the free of K, expected D %09x",
+                       trial, bank, set, word, free_waiting));
+      else if (bank == free_other && word[63] !== 1'b0)
+        fail($sformatf("free trial %0d: X's place, replay bank %0d set %0d, reads %016x after the free of K",
+                       trial, bank, set, word));
+      else if (word[63] !== ring_used[bank][set] || (ring_used[bank][set] && word[32:0] !== ring_key[bank][set]))
+        fail($sformatf("free trial %0d: replay bank %0d set %0d reads %016x, the bench placed %0b %09x", trial,
+                       bank, set, word, ring_used[bank][set], ring_key[bank][set]));
+    end
+
+    // PULL of D resent, PULL of K stale
     expect_item(1, waiting_data, 1'b0);
-    if (relocated) expect_item(1, named_data, 1'b0);
     send_records(1, free_waiting[32:24], free_waiting[23:0], 1, 3'd4, 2);
     send_records(1, free_named[32:24], free_named[23:0], 1, 3'd4, 2);
     wait_quiet(48);
     check_expected();
     reg_read(12'h15C, stale[1]);
-    if (stale[1] - stale[0] != (relocated ? 0 : 1))
-      fail($sformatf("free trial %0d: STALE_PULLS rose by %0d for PULLs of D and K, expected %0d", trial,
-                     stale[1] - stale[0], relocated ? 0 : 1));
-
-    ring_used[free_other][acked_set] = 1'b0;
-    ring_keys.delete(free_acked);
-    if (relocated) begin
-      ring_used[free_other][acked_set] = 1'b1;
-      ring_key[free_other][acked_set] = free_named;
-      ring_data[free_other][acked_set] = named_data;
-    end else begin
-      ring_keys.delete(free_named);
-    end
-    ring_key[free_bank][named_set] = free_waiting;
-    ring_data[free_bank][named_set] = waiting_data;
-    ring_keys[free_waiting] = 1'b1;
+    if (stale[1] - stale[0] != 1)
+      fail($sformatf("free trial %0d: STALE_PULLS rose by %0d for PULLs of D and K, expected 1", trial,
+                     stale[1] - stale[0]));
   endtask
 
   task automatic replay_free_relocation();
     logic [63:0] word;
     logic [31:0] stale [2];
+    logic [31:0] waits [2];
+    logic [31:0] moves [2];
+    logic [32:0] unheld;
+    logic [32:0] waiting;
+    logic [32:0] occupant;
+    logic [127:0] waiting_data;
     logic [7:0] set;
+    logic [7:0] other_set;
+    int other;
     int relocations = 0;
     int frees = 0;
+    int tries = 0;
     bit relocated;
     $display("note: section indirect free against a relocation");
     core_restart();
@@ -2497,26 +2506,97 @@ module lre_tb;
     $display("note: %0d trials with the relocation ahead of the free, %0d with the free first", relocations, frees);
     if (relocations == 0) fail("no indirect free met a relocation");
 
-    // A free that names another key leaves the entry, and one that names its key frees it
+    // A key that the ring does not hold frees nothing. D's own key frees D,
+    // with IND_ADDR on another descriptor's entry, which stays.
     set = ring_set(free_bank, free_waiting);
+    other = (free_bank + 1) % 4;
+    other_set = ring_set(other, free_waiting);
+    unheld = {free_waiting[32:24], free_waiting[23:0] + 24'd1};
+    while (ring_keys.exists(unheld)) unheld[23:0] += 24'd1;
     reg_read(12'h15C, stale[0]);
-    word = {31'd0, free_waiting[32:24], free_waiting[23:0] + 24'd1};
+    word = {31'd0, unheld};
     indirect(2, (free_bank << 8) | set, 1'b1, word);
     indirect(2, (free_bank << 8) | set, 1'b0, word);
     if (word[63] !== 1'b1 || word[32:0] !== free_waiting)
-      fail($sformatf("replay bank %0d set %0d reads %016x after a free that named PSN %06x, expected %09x", free_bank,
-                     set, word, free_waiting[23:0] + 24'd1, free_waiting));
+      fail($sformatf("replay bank %0d set %0d reads %016x after a free that named unheld %09x, expected %09x",
+                     free_bank, set, word, unheld, free_waiting));
     word = {31'd0, free_waiting};
-    indirect(2, (free_bank << 8) | set, 1'b1, word);
+    indirect(2, (other << 8) | other_set, 1'b1, word);
     indirect(2, (free_bank << 8) | set, 1'b0, word);
     if (word[63] !== 1'b0)
       fail($sformatf("replay bank %0d set %0d reads %016x after a free that named its key", free_bank, set, word));
-    send_records(0, free_waiting[32:24], free_waiting[23:0], 1, 3'd4, 0);
+    indirect(2, (other << 8) | other_set, 1'b0, word);
+    if (word[63] !== 1'b1 || word[32:0] !== ring_key[other][other_set])
+      fail($sformatf("replay bank %0d set %0d reads %016x after a free at that address named %09x, expected %09x",
+                     other, other_set, word, free_waiting, ring_key[other][other_set]));
+    ring_used[free_bank][set] = 1'b0;
+    ring_keys.delete(free_waiting);
+    expect_item(1, ring_data[other][other_set], 1'b0);
+    send_records(0, free_waiting[32:24], free_waiting[23:0], 1, 3'd4, 2);
+    send_records(0, ring_key[other][other_set][32:24], ring_key[other][other_set][23:0], 1, 3'd4, 2);
     wait_quiet(48);
     check_expected();
     reg_read(12'h15C, stale[1]);
     if (stale[1] != stale[0] + 1)
-      fail($sformatf("STALE_PULLS rose by %0d for a PULL of the freed descriptor, expected 1", stale[1] - stale[0]));
+      fail($sformatf("STALE_PULLS rose by %0d for PULLs of the freed descriptor and the addressed one, expected 1",
+                     stale[1] - stale[0]));
+
+    // A descriptor waiting in the input buffer is not freed by its key. A free
+    // of the occupant of one of its places lets it in.
+    do begin
+      waiting = ring_random_key();
+      tries++;
+    end while (ring_moves(waiting) != 0 && tries < 200000);
+    if (ring_moves(waiting) != 0) begin
+      fail("no descriptor without a free place or a one-step move in the filled ring");
+      return;
+    end
+    set = ring_set(0, waiting);
+    occupant = ring_key[0][set];
+    waiting_data = {waiting, 95'h0F_1000};
+    reg_read(12'h168, waits[0]);
+    reg_read(12'h16C, moves[0]);
+    reg_read(12'h15C, stale[0]);
+    begin
+      desc_item_t item;
+      item.data = waiting_data;
+      item.gap = 0;
+      desc_queue.push_back(item);
+    end
+    wait_desc_taken("descriptor without a place");
+    wait_cycles(24);
+    word = {31'd0, waiting};
+    indirect(2, set, 1'b1, word);
+    wait_cycles(24);
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [7:0] place = ring_set(bank, waiting);
+      indirect(2, (bank << 8) | place, 1'b0, word);
+      if (word[63] !== 1'b1 || word[32:0] !== ring_key[bank][place])
+        fail($sformatf("replay bank %0d set %0d reads %016x after a free that named waiting %09x, expected %09x",
+                       bank, place, word, waiting, ring_key[bank][place]));
+    end
+    word = {31'd0, occupant};
+    indirect(2, set, 1'b1, word);
+    wait_cycles(24);
+    indirect(2, set, 1'b0, word);
+    if (word[63] !== 1'b1 || word[32:0] !== waiting)
+      fail($sformatf("replay bank 0 set %0d reads %016x after the free of occupant %09x, expected waiting %09x", set,
+                     word, occupant, waiting));
+    ring_key[0][set] = waiting;
+    ring_data[0][set] = waiting_data;
+    ring_keys.delete(occupant);
+    ring_keys[waiting] = 1'b1;
+    expect_item(1, waiting_data, 1'b0);
+    send_records(1, waiting[32:24], waiting[23:0], 1, 3'd4, 2);
+    send_records(1, occupant[32:24], occupant[23:0], 1, 3'd4, 2);
+    wait_quiet(48);
+    check_expected();
+    reg_read(12'h168, waits[1]);
+    reg_read(12'h16C, moves[1]);
+    reg_read(12'h15C, stale[1]);
+    if (waits[1] != waits[0] + 1 || moves[1] != moves[0] || stale[1] != stale[0] + 1)
+      fail($sformatf("SET_FULL_WAITS, RELOCATIONS and STALE_PULLS rose by %0d, %0d and %0d, expected 1, 0 and 1",
+                     waits[1] - waits[0], moves[1] - moves[0], stale[1] - stale[0]));
   endtask
 
   // RX0_PULL BIT 17
