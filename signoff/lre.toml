@@ -10,7 +10,7 @@ gds = "build/flow/final/lre.gds"
 # FAULTS
 # Each patch plants a fault in rtl/ that a bench must catch.
 
-# an indirect free of a replay entry clears whatever descriptor the entry holds
+# an indirect free clears the replay entry at IND_ADDR whatever descriptor it holds, as in release 1.2
 [[fault]]
 patch = "tests/faults/replay_free_any.patch"
 fails = "bench"
