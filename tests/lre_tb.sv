@@ -2506,9 +2506,18 @@ module lre_tb;
     $display("note: %0d trials with the relocation ahead of the free, %0d with the free first", relocations, frees);
     if (relocations == 0) fail("no indirect free met a relocation");
 
+    // A tag read frees nothing. The second and third reads run with D's tag
+    // in IND_DATA, which a write would take as its key.
+    set = ring_set(free_bank, free_waiting);
+    for (int read = 0; read < 3; read++) begin
+      indirect(2, (free_bank << 8) | set, 1'b0, word);
+      if (word[63] !== 1'b1 || word[32:0] !== free_waiting)
+        fail($sformatf("replay bank %0d set %0d reads %016x at tag read %0d of D, expected %09x", free_bank, set,
+                       word, read, free_waiting));
+    end
+
     // A key that the ring does not hold frees nothing. D's own key frees D,
     // with IND_ADDR on another descriptor's entry, which stays.
-    set = ring_set(free_bank, free_waiting);
     other = (free_bank + 1) % 4;
     other_set = ring_set(other, free_waiting);
     unheld = {free_waiting[32:24], free_waiting[23:0] + 24'd1};
