@@ -9,11 +9,9 @@ place, connect and time it, and what the surrounding chip must provide. Ports, f
 Hand-off views
 ==============
 
-From release 1.2 the views are those of the ECO database (build/eco/flow/final/lre.odb), which carries the
-clear-on-read counters on the release 1.1 layout: same outline, pins, pin order, clock tree and placed cells, with the
-ECO's cells added (runs/029). ``make handoff`` writes the views from that database into ``build/handoff`` and reads each one back with the tool
-that uses it. ``make signoff`` builds them as its last step and names every view that fails. No view is kept in the
-repository.
+The views are those of the final database (build/flow/final/lre.odb). ``make handoff`` writes the views from that
+database into ``build/handoff`` and reads each one back with the tool that uses it. ``make signoff`` builds them as its
+last step and names every view that fails. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +429,7 @@ The block holds ten scan chains of SDFH flops, stitched by location after placem
    * - 0 to 7
      - scan_in[7:0], scan_out[7:0]
      - core_clk
-     - 1,123 flops from release 1.2, whose COUNTER_READ_CLEAR register joins chain 5 (1,122 or 1,123 in release
-       1.1), core_clk and cfg_clk flops together
+     - 1,127 or 1,128 flops, core_clk and cfg_clk flops together
    * - 8
      - scan_in[8], scan_out[8]
      - rx_fclk0
