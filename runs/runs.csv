@@ -82,3 +82,5 @@ eco-3,08067ce with the reset and name fixes,same,sign-off lre-eco 27 passed; equ
 eco-4,72d1a1c,72d1a1c,new nets at twice the minimum spacing; first routing iteration 14 min with 1286 markers against about 1 min and 769; stopped,,,,,,,,,029-release-1.2-eco.rst
 eco-5,88e6da7,88e6da7,held nets with close corners routed again in the next attempt: 49 then 17 then 19; stopped in the fourth attempt,,,,,,,,,029-release-1.2-eco.rst
 eco-6,9bf93a8,9bf93a8,release run: make signoff --record on final-18's base stages; lre SIGNOFF PASS 28; lre-eco SIGNOFF FAIL on 200 corner-spacing markers (routing) and 102 (drc) between ECO and held wires; equiv gatesim and size not built by the make (equiv gatesim and size pass on their own); 1180 cells added 0 moved 2238 nets; lane table unchanged; not signed off,18.7,0,2.6,,200,69918,9584.1,56.0,029-release-1.2-eco.rst
+final-19,57d18f6,57d18f6,flow from an empty build folder with the repairs and the first replay free (by place); stopped in global routing when the free by key replaced it; setup after the tree +0.5 ps at SS,,,,,,,,,031-repairs-and-new-layout.rst
+final-20,0751d64,0751d64,flow from an empty build folder with the repairs; global routing with no overflow and setup +27.9 ps at SS after repair; detailed routing stopped after 3 iterations with 1991 violations so that the work could land; ECO and sign-off not run,27.9,0,,0,1991,70170,9585.7,56.0,031-repairs-and-new-layout.rst
