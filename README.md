@@ -57,7 +57,8 @@ marked 1.1 are release 1.1's signed-off figures (runs/030), which the new layout
 | Utilization | 52% at RTL freeze | 51.9% placed, 56.0% after global routing | final-20, place and grt stages |
 | SLVT share of cells | at most 25% | 9.1% after global routing | final-20, grt stage |
 | Outline | 1.3 to 1, die at most 36,448 um2 | core 212.706 x 163.620 um, as release 1.1 | final-20, floorplan |
-| Detailed routing, timing after routing, DRC, LVS, IR drop, power, the outbound window, clocks, equivalence, gatesim, scan shift, four-state check, hand-off views | sign-off and own checks | not run on this layout | open |
+| Detailed routing | no marker | stopped after 3 iterations with 1,991 violations | final-20, route stage |
+| Timing after routing, DRC, LVS, IR drop, power, the outbound window, clocks, equivalence, gatesim, scan shift, four-state check, hand-off views | sign-off and own checks | not run on this layout | open |
 | 1.1: setup and hold, routed | 0 | +18.7 ps setup at SS, +2.0 ps hold at FF | final-18 |
 | 1.1: outbound window at the pins | data within -22 to +3.3 ps of tx_fclkN | every bit passes, worst +0.2 ps | final-14 |
 | 1.1: routing, DRC, LVS, IR drop, power | clean, 3% | clean, 1.95%, 195.3 mW at TT | final-14 |
