@@ -15,7 +15,9 @@ for {set round 0} {$round < 2} {incr round} {
     set launch_pin [get_property $path_end startpoint]
     set launch_cell [get_cells -quiet -of_objects $launch_pin]
     set end_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
-    if {$launch_cell eq ""} {
+    # A path from a port whose net has more than one cell (core_clk to tx_fclk1 in shift, run final-21) has no one
+    # launch cell, and is left to the clock chain stages.
+    if {[llength $launch_cell] != 1 || [llength $end_cell] > 1} {
       continue
     }
     set launch_name [get_full_name $launch_cell]

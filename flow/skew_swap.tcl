@@ -59,7 +59,10 @@ foreach path_end [find_timing_paths -path_delay [expr {$skew_swap_check eq "setu
     -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
   set launch_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
   set capture_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
-  if {$launch_cell eq "" || $capture_cell eq ""} {
+  # A port has no clock leaf. get_cells gives the cells on a port's net, two for core_clk, whose hold path to
+  # tx_fclk1 in shift at FF is the one that ends at a port (run final-21), so a path end is taken only when each end
+  # is one register's pin.
+  if {[llength $launch_cell] != 1 || [llength $capture_cell] != 1} {
     continue
   }
   lappend registers [sta::sta_to_db_inst $capture_cell] $capture_step [sta::sta_to_db_inst $launch_cell] \
