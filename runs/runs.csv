@@ -84,3 +84,4 @@ eco-5,88e6da7,88e6da7,held nets with close corners routed again in the next atte
 eco-6,9bf93a8,9bf93a8,release run: make signoff --record on final-18's base stages; lre SIGNOFF PASS 28; lre-eco SIGNOFF FAIL on 200 corner-spacing markers (routing) and 102 (drc) between ECO and held wires; equiv gatesim and size not built by the make (equiv gatesim and size pass on their own); 1180 cells added 0 moved 2238 nets; lane table unchanged; not signed off,18.7,0,2.6,,200,69918,9584.1,56.0,029-release-1.2-eco.rst
 final-19,57d18f6,57d18f6,flow from an empty build folder with the repairs and the first replay free (by place); stopped in global routing when the free by key replaced it; setup after the tree +0.5 ps at SS,,,,,,,,,031-repairs-and-new-layout.rst
 final-20,0751d64,0751d64,flow from an empty build folder with the repairs; global routing with no overflow and setup +27.9 ps at SS after repair; detailed routing stopped after 3 iterations with 1991 violations so that the work could land; ECO and sign-off not run,27.9,0,,0,1991,70170,9585.7,56.0,031-repairs-and-new-layout.rst
+final-21,0751d64,23758d7,detailed routing ECO final and make signoff --record from final-20's globally routed database; routing 10008 s with 0 violations after 7 iterations; ECO stopped once on a port path end in the shift hold session (fixed in 23758d7); SIGNOFF FAIL 27 passed: tx1 outbound window (-2.40 ps output hold at FF in shift) hold at FF in shift -4.99 ps (resp_valid to s_axi_rdata) core_clk port skew 62.6 ps at SS; own checks clock-report and lane-table fail; record not committed,22.2,0,-4.99,0,0,70170,9585.7,56.0,032-routed-layout-of-the-repairs.rst
