@@ -115,4 +115,5 @@ flops as well, the core_clk port registers are balanced like the rx ones, and th
 None of this was tried in this session. Starting from global routing means detailed routing again, about 2.8 hours on
 this machine.
 
-Also in this session: ``.ci/run`` passed 9 of 9 at 23758d7 from a fresh clone with an empty HOME, in 1,088 s.
+``.ci/run`` passed 9 of 9 from a fresh clone with an empty HOME at 23758d7 (1,088 s, beside the ECO stage) and at
+4f867f6 (874 s, alone).

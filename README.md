@@ -44,7 +44,7 @@ views all ran. Sign-off gives **SIGNOFF FAIL**, 27 checks passed and 2 failed:
 
 Of the own checks, clock-report (core_clk skew and insertion at SS, rx_fclk0 insertion by 0.4 ps) and lane-table (tx1)
 fail; xcheck, scan-check, area-report, lane-trace and the hand-off views pass. runs/032 gives the account and what
-limits each miss. `.ci/run` passed 9 of 9 at 23758d7 from a fresh clone with an empty HOME. The record check's figures of this failed run were not committed: runs/signoff.csv keeps release
+limits each miss. `.ci/run` passed 9 of 9 from a fresh clone with an empty HOME at 23758d7 and at 4f867f6. The record check's figures of this failed run were not committed: runs/signoff.csv keeps release
 1.1's. The release 1.2 ECO on the release 1.1 layout, which ended with corner-spacing markers in its routing
 (runs/029), is no longer part of the build.
 
