@@ -277,3 +277,124 @@ foreach clock {rx_fclk0 rx_fclk1} {
   }
 }
 puts "clock_swap: $rx_swaps rx tree cells one step slower for their early port registers"
+
+# CORE_CLK PORT REGISTERS
+# Sign-off holds every register on a core_clk port path within 5% of the period (44.4 ps) of the mean clock arrival
+# of all core_clk registers (the mean that the constraints' port budgets count from; clock gates, the divider and the
+# SRAMs are left out), at each corner. The port registers are those that launch to a core_clk-timed output (the
+# descriptor port's ready, cfg_phase, the scan outputs and both outbound lanes, whose launch flops share their leaf
+# with the forwarded clock) and those that capture from a core_clk-timed input (the descriptor port and the scan
+# inputs). In run final-21 the tx1 lane's launch flops sat 62.6 ps before that mean at SS, with the subtree above them
+# (the pull queue's prefetch entries, the pacer's release entries, the ring's movers), and in shift the tx1 outputs
+# missed hold against the mean by up to 2.4 ps at FF. A port register more than 36 ps before the mean (late arrivals,
+# which spread about 5% wider than the midway arrivals that sign-off takes) gets the tree cells above it one step
+# slower, from its leaf upwards. A cell is taken only while no port register below it would come more than 36 ps
+# after the mean and no sink below it after the latest core_clk sink, and each swap keeps the hold and setup guards of
+# the rx pass. A bound of 20 ps after the mean on every sink below stopped the pass at the tx1 subtree's delay buffer
+# in run eco-port-3 (tx1 49.4 ps before the mean at SS after the ECO). The earliest
+# registers go first. A cell above a whole outbound lane moves its launch flops and its forwarded clock alike, so the
+# lane's window stays, and tx_centre.tcl centres it afterwards. The lane's leaf buffer stays as it is: taken from L to
+# R in run eco-port-2 it moved tx1 by 15 ps but widened the spread of the lane's bits, and the lane window at SS fell
+# from -0.15 to -0.98 ps.
+set core_register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq $::divider_flop || [string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq {core_clk}} {
+    lappend core_register_pins $pin
+  }
+}
+proc core_mean {} {
+  global core_register_pins
+  set arrivals [lmap pin $core_register_pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+set port_inputs [get_ports {desc_valid desc_data[*] scan_in[*]}]
+set port_outputs [get_ports {desc_ready cfg_phase scan_out[*] tx0_data[*] tx1_data[*]}]
+set port_register_pins {}
+foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
+    [get_fanin -to $port_outputs -flat -startpoints_only]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || $inst eq $::divider_flop} {
+    continue
+  }
+  set clock_pin [get_pins "[$inst getName]/CLK"]
+  if {[lmap clock [get_property $clock_pin clocks] {get_name $clock}] ne {core_clk}} {
+    continue
+  }
+  dict set port_register_pins $clock_iterm 1
+}
+if {[dict size $port_register_pins] == 0 || [llength $core_register_pins] == 0} {
+  error "clock_swap: no core_clk port registers found"
+}
+proc port_spread {} {
+  global port_register_pins
+  set mean [core_mean]
+  set arrivals [lmap iterm [dict keys $port_register_pins] {pin_arrival $iterm}]
+  return [format "core_clk mean %.1f ps, port registers from %.1f ps before to %.1f ps after it" $mean \
+    [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+}
+set sinks_below {}
+foreach iterm $clock_sinks {
+  foreach inst [dict get $sink_cells $iterm] {
+    dict lappend sinks_below $inst $iterm
+  }
+}
+puts "clock_swap: [dict size $port_register_pins] core_clk port registers of [llength $core_register_pins] core_clk\
+  registers, at SS before: [port_spread]"
+set port_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set tried {}
+  set by_arrival {}
+  foreach iterm [dict keys $port_register_pins] {
+    lappend by_arrival [list $iterm [pin_arrival $iterm]]
+  }
+  foreach entry [lsort -real -index 1 $by_arrival] {
+    set iterm [lindex $entry 0]
+    foreach inst [dict get $sink_cells $iterm] {
+      set mean [core_mean]
+      if {$mean - [pin_arrival $iterm] <= 36.0} {
+        break
+      }
+      if {[dict exists $tried $inst]} {
+        continue
+      }
+      dict set tried $inst 1
+      set vt [slower_vt $inst]
+      if {$vt eq "" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set late [tcl::mathfunc::max {*}[dict values [sink_arrivals]]]
+      set old_vt [regsub {^.*_(L|R|SL)$} [[$inst getMaster] getName] {\1}]
+      set hold_start [hold_total]
+      set setup_start [setup_total]
+      swap_to $inst $vt
+      set mean [core_mean]
+      set below_late -1e9
+      foreach sink [dict get $sinks_below $inst] {
+        if {[dict exists $port_register_pins $sink]} {
+          set below_late [expr {max($below_late, [pin_arrival $sink])}]
+        }
+      }
+      set keep [expr {[hold_total] >= $hold_start - 0.05 && [setup_total] >= $setup_start - 0.05 && \
+        $below_late <= $mean + 36.0 && [tcl::mathfunc::max {*}[dict values [sink_arrivals]]] <= $late + 0.05}]
+      if {$keep} {
+        incr port_swaps
+        puts "clock_swap: [$inst getName] to $vt for [[$iterm getInst] getName]"
+      } else {
+        puts [format "clock_swap: %s kept at %s for %s: hold TNS %s to %s ps, setup TNS %s to %s ps, latest port\
+          register below %.1f ps after the mean" [$inst getName] $old_vt [[$iterm getInst] getName] $hold_start \
+          [hold_total] $setup_start [setup_total] [expr {$below_late - $mean}]]
+        swap_to $inst $old_vt
+      }
+    }
+  }
+}
+puts "clock_swap: $port_swaps tree cells one step slower for early core_clk port registers; at SS after: [port_spread]"

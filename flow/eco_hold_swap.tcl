@@ -3,7 +3,8 @@
 # the main session's swaps give. The main session loads SS and FF in func, where cfg_clk reads the slow latency at FF
 # and its hold paths are set aside, and shift is not loaded at all (run final-10: core_ready to
 # u_axi_slave.awready_q missed hold by 0.6 ps at FF in shift). This session mends hold by the clock leaf swaps of
-# skew_swap.tcl and the data path swaps of hold_swap.tcl, and writes the swaps it chose to HOLD_SWAPS. The main
+# skew_swap.tcl and the data path swaps of hold_swap.tcl, in shift also by the capture-side swaps of
+# capture_swap.tcl, and writes the swaps it chose to HOLD_SWAPS. The main
 # session keeps each only if setup and hold there lose nothing.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_common.tcl
@@ -22,6 +23,9 @@ report_slack "FF $::env(ECO_PASS) before"
 set skew_swap_check hold
 source [file dirname [info script]]/skew_swap.tcl
 source [file dirname [info script]]/hold_swap.tcl
+if {$::env(ECO_PASS) eq "shift"} {
+  source [file dirname [info script]]/capture_swap.tcl
+}
 report_slack "FF $::env(ECO_PASS) after"
 set handle [open $::env(HOLD_SWAPS) w]
 foreach inst [$block getInsts] {
