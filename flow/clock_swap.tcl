@@ -289,9 +289,11 @@ puts "clock_swap: $rx_swaps rx tree cells one step slower for their early port r
 # missed hold against the mean by up to 2.4 ps at FF. A port register more than 36 ps before the mean (late arrivals,
 # which spread about 5% wider than the midway arrivals that sign-off takes) gets the tree cells above it one step
 # slower, from its leaf upwards. A cell is taken only while no port register below it would come more than 36 ps
-# after the mean and no sink below it after the latest core_clk sink, and each swap keeps the hold and setup guards of
-# the rx pass. A bound of 20 ps after the mean on every sink below stopped the pass at the tx1 subtree's delay buffer
-# in run eco-port-3 (tx1 49.4 ps before the mean at SS after the ECO). The earliest
+# after the mean and the spread of the core_clk sinks stays within what it was when the pass began, and each swap keeps
+# the hold and setup guards of the rx pass. The subtree above tx1 also clocks some of the latest sinks, so a bound of
+# 20 ps after the mean on every sink below (run eco-port-3), then one on the latest sink (run eco-port-4) and then one
+# on the spread after each swap (run eco-port-5: 78.7 to 82.0 ps, where the pass had begun at 90.4 ps) stopped the pass
+# at that subtree's delay buffer, with tx1 49.4 ps before the mean at SS after the ECO. The earliest
 # registers go first. A cell above a whole outbound lane moves its launch flops and its forwarded clock alike, so the
 # lane's window stays, and tx_centre.tcl centres it afterwards. The lane's leaf buffer stays as it is: taken from L to
 # R in run eco-port-2 it moved tx1 by 15 ps but widened the spread of the lane's bits, and the lane window at SS fell
@@ -334,6 +336,10 @@ foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
 if {[dict size $port_register_pins] == 0 || [llength $core_register_pins] == 0} {
   error "clock_swap: no core_clk port registers found"
 }
+proc sink_spread {} {
+  set arrivals [dict values [sink_arrivals]]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
 proc port_spread {} {
   global port_register_pins
   set mean [core_mean]
@@ -350,6 +356,7 @@ foreach iterm $clock_sinks {
 puts "clock_swap: [dict size $port_register_pins] core_clk port registers of [llength $core_register_pins] core_clk\
   registers, at SS before: [port_spread]"
 set port_swaps 0
+set spread_start [sink_spread]
 for {set round 0} {$round < 2} {incr round} {
   set tried {}
   set by_arrival {}
@@ -371,7 +378,8 @@ for {set round 0} {$round < 2} {incr round} {
       if {$vt eq "" || [$inst isDoNotTouch]} {
         continue
       }
-      set late [tcl::mathfunc::max {*}[dict values [sink_arrivals]]]
+      set arrivals [dict values [sink_arrivals]]
+      set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
       set old_vt [regsub {^.*_(L|R|SL)$} [[$inst getMaster] getName] {\1}]
       set hold_start [hold_total]
       set setup_start [setup_total]
@@ -384,17 +392,19 @@ for {set round 0} {$round < 2} {incr round} {
         }
       }
       set keep [expr {[hold_total] >= $hold_start - 0.05 && [setup_total] >= $setup_start - 0.05 && \
-        $below_late <= $mean + 36.0 && [tcl::mathfunc::max {*}[dict values [sink_arrivals]]] <= $late + 0.05}]
+        $below_late <= $mean + 36.0 && [sink_spread] <= $spread_start + 0.05}]
       if {$keep} {
         incr port_swaps
         puts "clock_swap: [$inst getName] to $vt for [[$iterm getInst] getName]"
       } else {
         puts [format "clock_swap: %s kept at %s for %s: hold TNS %s to %s ps, setup TNS %s to %s ps, latest port\
-          register below %.1f ps after the mean" [$inst getName] $old_vt [[$iterm getInst] getName] $hold_start \
-          [hold_total] $setup_start [setup_total] [expr {$below_late - $mean}]]
+          register below %.1f ps after the mean, sink spread %.1f to %.1f ps" [$inst getName] $old_vt \
+          [[$iterm getInst] getName] $hold_start [hold_total] $setup_start [setup_total] [expr {$below_late - $mean}] \
+          $spread [sink_spread]]
         swap_to $inst $old_vt
       }
     }
   }
 }
-puts "clock_swap: $port_swaps tree cells one step slower for early core_clk port registers; at SS after: [port_spread]"
+puts [format "clock_swap: %d tree cells one step slower for early core_clk port registers; at SS after: %s; core_clk\
+  sink spread %.1f ps before the pass, %.1f ps after" $port_swaps [port_spread] $spread_start [sink_spread]]
