@@ -105,14 +105,19 @@ if {$eco_mode eq "swap"} {
   source [file dirname [info script]]/slew_swap.tcl
   report_slack "slew drivers swapped"
   # HOLD AT FF IN EACH MODE
-  # Sessions of FF alone, in func with cfg_clk included and in shift, choose hold swaps (eco_hold_swap.tcl), and this
-  # session keeps each only if its setup and hold TNS lose nothing.
-  write_db $stage_dir/hold_in.odb
-  foreach {pass sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
-    exec env STAGE_INPUT=$stage_dir/hold_in.odb FLOW_CORNERS=fast FUNC_SDC=$sdc ECO_PASS=$pass CLOCK_TREE_BUILT=1 \
-      ECO_SPEF=$stage_dir/routed.spef HOLD_SWAPS=$stage_dir/hold_swaps_$pass.txt \
-      openroad -no_init -exit -threads 8 [file dirname [info script]]/eco_hold_swap.tcl > $stage_dir/hold_$pass.log 2>@1
-    set handle [open $stage_dir/hold_swaps_$pass.txt]
+  # Sessions of FF alone, in func with cfg_clk included, in shift, and in func again, choose hold swaps
+  # (eco_hold_swap.tcl), each on the database that the sessions before it leave, and this session keeps each only if
+  # its setup and hold TNS lose nothing. This session sets cfg_clk hold aside, so it cannot judge what the shift
+  # session's capture-side swaps take from func paths launched by cfg_clk flops: in run final-22 they left
+  # s_axi_rdata[5] to the scan input of u_replay_ring.u_flags.occupied[277] at -2.21 ps at FF in func. The second func
+  # session mends that on the shift session's swaps.
+  foreach {label pass sdc} [list func func $::env(FUNC_SDC) shift shift $::env(SHIFT_SDC) \
+      func_after_shift func $::env(FUNC_SDC)] {
+    write_db $stage_dir/hold_in_$label.odb
+    exec env STAGE_INPUT=$stage_dir/hold_in_$label.odb FLOW_CORNERS=fast FUNC_SDC=$sdc ECO_PASS=$pass \
+      CLOCK_TREE_BUILT=1 ECO_SPEF=$stage_dir/routed.spef HOLD_SWAPS=$stage_dir/hold_swaps_$label.txt \
+      openroad -no_init -exit -threads 8 [file dirname [info script]]/eco_hold_swap.tcl > $stage_dir/hold_$label.log 2>@1
+    set handle [open $stage_dir/hold_swaps_$label.txt]
     set kept 0
     set chosen 0
     foreach line [lsearch -all -inline -not [split [read $handle] \n] {}] {
@@ -133,7 +138,7 @@ if {$eco_mode eq "swap"} {
       }
     }
     close $handle
-    puts "eco: hold at FF in $pass: $chosen swaps chosen, $kept kept, see hold_$pass.log"
+    puts "eco: hold at FF in $label: $chosen swaps chosen, $kept kept, see hold_$label.log"
   }
   report_slack "hold swapped at FF in each mode"
 
