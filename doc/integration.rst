@@ -509,8 +509,8 @@ PULL rate
 PULLs come from the peer's pacer, which releases at most one pull per core cycle. The ring makes one lookup or one write
 per cycle, and a resend takes two beats of one outbound lane. The sustained send-side load must therefore meet the
 bounds derived in *Sualocin-LRE specification*, section Latency and rate. With no new descriptors and no pulls of our own,
-the highest sustained rate is one PULL per core cycle. With descriptors arriving at w per cycle and acknowledged at the
-same rate, and our own pulls at p per cycle, it is min(1 - 2w, 1 - p/2).
+the highest sustained rate is one PULL per core cycle, and the specification gives it for descriptors arriving at w per
+cycle and acknowledged at the same rate, with our own pulls at p per cycle.
 
 Each lane has a four-entry send-side queue that absorbs short bursts above that rate. A lane whose queue is full stops
 being read. Its FIFO then fills within a few nanoseconds and drops records, including LANDED records whose credit is

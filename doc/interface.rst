@@ -723,8 +723,10 @@ accepted. A sweep started by CONTROL.REINIT does not lower them.
 A core reset alone keeps the slave's state. An access that the slave had already handed to the core side is answered
 with the core side's response if that came before the cfg_clk edge that follows the assertion, and otherwise with OKAY
 (read data 0), which the master can take after the reset. Either way its write is lost or undone by the reset. An access
-accepted but not yet handed over waits and is made after the sweep, so no write lands before the sweep. A response
-already presented stays until it is taken.
+accepted but not yet handed over waits and is made after the sweep, so no write lands before the sweep. When
+rst_core_n falls in the core cycle that ends with the cfg_clk edge at which an access is handed over, the slave still
+hands it over there; it is answered with OKAY (read data 0) and its write is lost. A response already presented stays
+until it is taken.
 
 A cfg reset alone clears the slave, with any response it was presenting. The slave acts on it from the second cfg_clk
 edge after the assertion. An access that the slave hands to the core side up to the first one is made there, and the

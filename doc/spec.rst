@@ -541,7 +541,8 @@ No port accepts a transfer while the logic behind it is in reset. The table give
      - the AXI slave and the rx capture logic. An access that the slave had handed to the core side is answered with
        the core side's response if that came before the cfg_clk edge after the assertion, and otherwise with OKAY and
        read data 0. Its write is lost or undone either way. Accesses not yet handed over are made after
-       the sweep. After the release the sweep runs, and desc_ready and the AXI ready outputs stay low until it ends.
+       the sweep, except one handed over at the cfg_clk edge that ends the core cycle of the assertion, which is
+       answered with OKAY and read data 0 and whose write is lost. After the release the sweep runs, and desc_ready and the AXI ready outputs stay low until it ends.
    * - rst_cfg_n
      - the AXI slave alone, with any response it was presenting
      - core state and traffic. An access that had reached the core side is made there, and the core side never waits
@@ -644,12 +645,13 @@ lane for two beats. With r PULLs, a ACKs and w descriptors per core cycle and p 
 send side keeps up while
 
 - w <= 2/3, the input buffer,
-- r + a + w <= 1 and r + 3w/2 <= 1, counting a relocation as a further w, since a PULL waits in the cycle after a
-  descriptor write and two writes share that cycle, and
+- r + a + 3w/2 <= 1, counting a relocation as a further w: no lookup is issued in the cycle after a descriptor write,
+  since a PULL waits there and each lane's lookups go in their order, and two writes from the input buffer share that
+  cycle, and
 - 2r + p <= 2, the two outbound lanes.
 
 In steady state every descriptor is acknowledged once, so a = w and the highest sustained PULL rate is
-min(1 - 2w, 1 - p/2) per core cycle. With no new descriptors and no pulls of our own it is one PULL per core cycle. Above
+min(1 - 5w/2, 1 - p/2) per core cycle. With no new descriptors and no pulls of our own it is one PULL per core cycle. Above
 that, the send-side queues fill, the decoder stops reading the lane, and records on that lane are dropped at its FIFO.
 
 A PULL reaches the pins as the first descriptor beat 7 cycles after its FIFO pop, with an idle ring and a free lane.

@@ -97,8 +97,6 @@ rests on their typical-only views and is an estimate. The rows marked 1.1 are re
   leave that one record written or counted as a drop; the core side never reads it (runs/031).
 - A descriptor write in the three cycles after an ACK that frees one of its places can count in SET_FULL_WAITS though it
   is written at once, and RELOCATIONS can count an unneeded move (interface, Meeting points).
-- With ACKs and descriptors interleaved, a measurement outside the bench gave sustained PULL rates up to 12% below the
-  specification's min(1 - 2w, 1 - p/2); its send-side conditions are not sufficient there (runs/031).
 - Mutants 9, 23, 99, 100 and 102 survive; runs/014 gives the argument for each.
 - The fast corner is timed with the slow corner's wire RC, since the kit has one extraction rule set, and hold at FF
   with 10% less R and C missed by 0.11 ps in release 1.1 (runs/028).
