@@ -292,7 +292,7 @@ puts "clock_swap: $rx_swaps rx tree cells one step slower for their early port r
 # after the mean and the spread of the core_clk sinks stays within what it was when the pass began, and each swap keeps
 # the hold and setup guards of the rx pass. The subtree above tx1 also clocks some of the latest sinks, so a bound of
 # 20 ps after the mean on every sink below (run eco-port-3), then one on the latest sink (run eco-port-4) and then one
-# on the spread after each swap (run eco-port-5: 78.7 to 82.0 ps, where the pass had begun at 90.4 ps) stopped the pass
+# on the spread after each swap (run eco-port-5: 78.7 to 82.0 ps, where the pass had begun at 93.3 ps) stopped the pass
 # at that subtree's delay buffer, with tx1 49.4 ps before the mean at SS after the ECO. The earliest
 # registers go first. A cell above a whole outbound lane moves its launch flops and its forwarded clock alike, so the
 # lane's window stays, and tx_centre.tcl centres it afterwards. The lane's leaf buffer stays as it is: taken from L to
