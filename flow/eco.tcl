@@ -42,12 +42,13 @@ report_slack "routed"
 #   ECO_REPAIR=0     passes the routed design on as it is, with its slack reported;
 #   ECO_REPAIR=swap  brings the core_clk tree's late sinks forward and its early port registers back towards the mean
 #                    of the core_clk registers, and then mends setup at SS, by threshold-voltage swaps alone
-#                    (clock_swap.tcl, then the data paths, then skew_swap.tcl at the failing registers' clock leaves). The L, R and SL variants of a cell have the same outline and pins
-#                    (the kit's cell abstracts differ only in their implant layers), so a swap leaves every wire as
-#                    routed and needs no routing; the stage fails if any cell was added or moved. Hold is mended
-#                    by the clock leaf swaps of skew_swap.tcl and then by data path cells one step slower
-#                    (hold_swap.tcl), each with setup guarded, then in sessions of FF alone in each mode
-#                    (eco_hold_swap.tcl, in shift with the capture-side swaps of capture_swap.tcl). Last, each outbound lane's clock chain takes the
+#                    (clock_swap.tcl, then the data paths, then skew_swap.tcl at the failing registers' clock
+#                    leaves). The L, R and SL variants of a cell have the same outline and pins (the kit's cell
+#                    abstracts differ only in their implant layers), so a swap leaves every wire as routed and needs
+#                    no routing; the stage fails if any cell was added or moved. Hold is mended by the clock leaf
+#                    swaps of skew_swap.tcl and then by data path cells one step slower (hold_swap.tcl), each with
+#                    setup guarded, then in sessions of FF alone in each mode (eco_hold_swap.tcl, in shift with the
+#                    capture-side swaps of capture_swap.tcl). Last, each outbound lane's clock chain takes the
 #                    thresholds that centre the lane at SS and FF on the routed parasitics (tx_centre.tcl);
 #   ECO_REPAIR=full  the repair sessions below with new cells, and the routing of the changes, which visits the whole
 #                    die like a full detailed routing (runs/020).

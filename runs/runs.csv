@@ -85,3 +85,9 @@ eco-6,9bf93a8,9bf93a8,release run: make signoff --record on final-18's base stag
 final-19,57d18f6,57d18f6,flow from an empty build folder with the repairs and the first replay free (by place); stopped in global routing when the free by key replaced it; setup after the tree +0.5 ps at SS,,,,,,,,,031-repairs-and-new-layout.rst
 final-20,0751d64,0751d64,flow from an empty build folder with the repairs; global routing with no overflow and setup +27.9 ps at SS after repair; detailed routing stopped after 3 iterations with 1991 violations so that the work could land; ECO and sign-off not run,27.9,0,,0,1991,70170,9585.7,56.0,031-repairs-and-new-layout.rst
 final-21,0751d64,23758d7,detailed routing ECO final and make signoff --record from final-20's globally routed database; routing 10008 s with 0 violations after 7 iterations; ECO stopped once on a port path end in the shift hold session (fixed in 23758d7); SIGNOFF FAIL 27 passed: tx1 outbound window (-2.40 ps output hold at FF in shift) hold at FF in shift -4.99 ps (resp_valid to s_axi_rdata) core_clk port skew 62.6 ps at SS; own checks clock-report and lane-table fail; record not committed,22.2,0,-4.99,0,0,70170,9585.7,56.0,032-routed-layout-of-the-repairs.rst
+eco-port-1,0751d64,d1b2585,ECO stage alone on final-21's routed database (uncommitted port pass against the port registers' own mean; capture-side hold swaps in shift); 5 port swaps; tx1 window +0.17 -0.32 -0.28 ps (SS late SS early FF late); sign-off stopped when the mean was found to be the wrong one,,,,,,70170,,,033-port-skew-and-shift-hold-by-swaps.rst
+eco-port-2,0751d64,d1b2585,ECO stage alone (uncommitted: mean of all core_clk registers; lane leaf buffers free); 18 port swaps; worst port register 38.9 ps before the mean at SS; shift hold at FF +2.1 ps; tx1 window -0.55 -0.43 -0.29 ps; not signed off,,,2.1,,,70170,,,033-port-skew-and-shift-hold-by-swaps.rst
+eco-port-3,0751d64,d1b2585,ECO stage alone (uncommitted: leaf buffers held; every sink below within 20 ps after the mean); 17 port swaps; tx1 49.4 ps before the mean at SS; tx1 window +0.22 -0.31 -0.28 ps; not signed off,,,,,,70170,,,033-port-skew-and-shift-hold-by-swaps.rst
+eco-port-4,0751d64,9f8c3ad,ECO stage alone; stopped in its port pass: the bound on the latest core_clk sink refused clock_delay_726329,,,,,,,,,033-port-skew-and-shift-hold-by-swaps.rst
+eco-port-5,0751d64,9f8c3ad,ECO stage alone (uncommitted bound on the sink spread after each swap); stopped in its port pass: clock_delay_726329 refused (spread 78.7 to 82.0 ps),,,,,,,,,033-port-skew-and-shift-hold-by-swaps.rst
+final-22,0751d64,36ffec6,ECO final and make signoff --record on final-21's routed database; 23 port swaps and 439 swaps in all; SIGNOFF FAIL 28 passed: tx1 outbound window in func (-0.57 ps at SS -0.14 ps at FF) and hold at FF in func -2.21 ps (s_axi_rdata[5] to a scan input; made by the shift session's capture-side swaps); clocks pass (port skew 36.0 ps at SS); own clock-report and lane-table fail; record not committed,20.2,0,-2.21,0,0,70170,9585.7,56.0,033-port-skew-and-shift-hold-by-swaps.rst

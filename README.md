@@ -9,8 +9,8 @@ it. Pulls and resends leave on two outbound lanes with forwarded clocks. It is o
 ![Layout: cells by unit, SRAM macros, pins by edge and the reserved M7 bands](doc/images/final.png)
 
 The picture is run final-21's final database, drawn by `make picture-final` (`flow/picture_dump.tcl`,
-`flow/picture_final.py`); it is the same as the picture of final-20's globally routed database, since the later
-stages move no cell. The standard cells are
+`flow/picture_final.py`); it is the same as the picture of final-20's globally routed database and of final-22's final
+database, since the later stages move no cell. The standard cells are
 coloured by unit, clock tree cells are black, the 18 SRAM macros dark grey, the pins of each edge are marked with their
 layer, and the grey marks above the north edge are the 20 bands of M7 tracks left to the top level. Two columns of
 bitmap banks stand on the west, the pacer banks back to back with the second column, the pull queue banks beyond the
@@ -31,65 +31,71 @@ clear-on-read counters and ID revision 02 together with three RTL repairs, which
 
 The function is checked at 2523efa: the bench passes every run (12 runs, and `make bench-reset-edge`), the new tests
 fail on the release 1.2 RTL, the six planted faults are caught, and the function sign-off (lock, design, bench, mutants,
-coverage) passes. The layout of these sources is run final-21, `make signoff SIGNOFF_FLAGS=--record` at 23758d7. It
-continued run final-20 (0751d64; the flow inputs before the ECO stage are unchanged since) from its globally routed
-database. Detailed routing ended clean, and the ECO stage, the final views, sign-off, the own checks and the hand-off
-views all ran. Sign-off gives **SIGNOFF FAIL**, 27 checks passed and 2 failed:
+coverage) passes. The layout of these sources is run final-21's routed database (runs/032), mended by the threshold-swap
+ECO of run final-22: `make signoff SIGNOFF_FLAGS=--record` at 36ffec6 in a checkout whose build folder held final-21's
+stages, so that only the ECO stage and what follows it ran. The ECO now brings the early core_clk port registers back
+towards the mean of the core_clk registers and mends hold in shift on the capture side (runs/033). Sign-off gives
+**SIGNOFF FAIL**, 28 checks passed and 1 failed:
 
-- slack: the outbound window (in func tx1 only: output hold -0.58 ps at SS, output setup -0.14 ps at FF; in shift
-  61 of 195 outputs at FF, worst tx1_data[36] at -2.40 ps) and one hold path at FF in shift, resp_valid to the D
-  input of s_axi_rdata[24] (-4.99 ps, 2 of 23,330 endpoints);
-- clocks: core_clk port skew 62.6 ps at SS against 44.4 ps (77 of 429 port registers, those of the descriptor port
-  the earliest) and 45.1 ps at TT.
+- slack: the outbound window of tx1 in func (output hold -0.57 ps at SS, 15 of 193 outputs; output setup -0.14 ps at
+  FF, 1 of 193), and one hold path at FF in func that the ECO made, s_axi_rdata[5] to the scan input of
+  u_replay_ring.u_flags.occupied[277] (-2.21 ps, 2 of 23,330 endpoints).
 
-Of the own checks, clock-report (core_clk skew and insertion at SS, rx_fclk0 insertion by 0.4 ps) and lane-table (tx1)
-fail; xcheck, scan-check, area-report, lane-trace and the hand-off views pass. runs/032 gives the account and what
-limits each miss. `.ci/run` passed 9 of 9 from a fresh clone with an empty HOME at 23758d7 and at 4f867f6. The record check's figures of this failed run were not committed: runs/signoff.csv keeps release
-1.1's. The release 1.2 ECO on the release 1.1 layout, which ended with corner-spacing markers in its routing
+clocks now passes (core_clk port skew 36.0 ps at SS against 44.4), and so do hold at FF in shift (+4.6 ps) and the
+tx1 outputs in shift (+5.0 ps at FF). 1f8a0f4 runs the ECO's hold sessions func, shift and func again, so that the
+last one judges what the shift session's swaps take from func; it has not been run to sign-off (runs/033). Of the own
+checks, clock-report (core_clk skew and insertion at SS, rx_fclk0 insertion by 0.4 ps) and lane-table (tx1) fail;
+xcheck, scan-check, area-report, lane-trace and the hand-off views pass. `.ci/run` passed 9 of 9 from a fresh clone
+with an empty HOME at e4e4aa1. The record check's figures of this failed run were not committed: runs/signoff.csv keeps
+release 1.1's. The release 1.2 ECO on the release 1.1 layout, which ended with corner-spacing markers in its routing
 (runs/029), is no longer part of the build.
 
-The rows below give run final-21 at 23758d7 and the function checks at 2523efa. Every figure that involves the SRAMs
+The rows below give run final-22 at 36ffec6 (final-21's routing) and the function checks at 2523efa. Every figure that involves the SRAMs
 rests on their typical-only views and is an estimate. The rows marked 1.1 are release 1.1's signed-off figures
 (runs/030).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, every run, and the reset-edge bench | pass | 12 of 12 runs, bench-random 11 of 11 from all-ones and 8 random starts, reset-edge pass | 2523efa, sign-off bench and own runs; sign-off bench again in final-21 |
+| Bench, every run, and the reset-edge bench | pass | 12 of 12 runs, bench-random 11 of 11 from all-ones and 8 random starts, reset-edge pass | 2523efa, sign-off bench and own runs; sign-off bench again in final-22 |
 | Repairs: tests that fail on release 1.2 and pass now | each repair | replay free against a relocation, ID read across a core reset, AXI slave at a reset edge | runs/031 |
-| Planted faults caught | every fault | 6 of 6 (three repairs, three clear-on-read) | final-21, sign-off faults |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | 2523efa and final-21, sign-off mutants |
-| RTL coverage over all bench runs | 90% of lines and of branches | 99.65% of lines, 98.37% of branches | 2523efa and final-21, sign-off coverage |
-| Spread records per core cycle, lanes at 550 and 600 ps, since two lanes at 1.0 GHz deliver at most 1.78 records per core cycle | at least 2.0 | 2.000 | final-21, sign-off bench |
-| Single-connection records per core cycle | at least 1.0 | 1.998 | final-21, sign-off bench |
-| Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-21, sign-off bench |
-| Setup, register to register, routed | 0 | +22.2 ps at SS in func | final-21, sign-off slack |
-| Hold, register to register, routed | 0 | +0.34 ps at FF in func; **-4.99 ps at FF in shift** (2 endpoints) | final-21, sign-off slack |
-| Outbound window at the pins | data within -22 to +3.3 ps of tx_fclkN | func: tx0 passes (+0.7 ps worst), **tx1 misses by up to 0.6 ps**; **shift: 38 and 61 of 195 outputs miss at TT and FF, worst tx1_data[36] at -2.40 ps** (whether tx0 bits are among them was not read) | final-21, sign-off slack and lane-table |
-| core_clk port registers | within 44.4 ps of their mean | **62.6 ps at SS, 45.1 ps at TT**, 35.5 ps at FF | final-21, sign-off clocks |
-| Clock trees (own check) | core_clk skew 80 ps, insertion 350 ps; rx insertion 150 ps | **SS: 95.9, 362.1, rx_fclk0 150.4 ps**; FF: 64.7, 231.3, 90.5 ps | final-21, clock-report |
-| Detailed routing | no violation | 0 after 7 iterations (10,008 s), 0 shorts, 0 opens | final-21, route stage and sign-off routing |
-| DRC, LVS | clean | pass (the deck samples 75 of 374 windows; LVS traces metal to pins) | final-21, sign-off drc and lvs |
-| IR drop | at most 3% | 1.96% (estimate) | final-21, sign-off ir |
-| Power at TT | reported | 196.1 mW (estimate) | final-21, sign-off power |
-| Equivalence, gate simulation, four-state check, scan shift | pass | pass | final-21, sign-off equiv, gatesim, rtl; own xcheck and scan-check |
-| Hand-off views | each read back | pass | final-21, handoff |
-| Instances | about 50,000 planned | 57,197 placed with 5,763 taps, 70,170 at the end | final-20 place stage, final-21 area-report |
-| Utilization | 52% at RTL freeze | 51.8% at the floorplan, 56.0% at the end | final-21, area-report |
-| SLVT share of cells | at most 25% | 9.6% | final-21, area-report |
-| Outline | 1.3 to 1, die at most 36,448 um2 | die 217.03 x 167.94 um (36,447 um2), 1.292 to 1 | final-21, area-report |
+| Planted faults caught | every fault | 6 of 6 (three repairs, three clear-on-read) | final-22, sign-off faults |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | 2523efa and final-22, sign-off mutants |
+| RTL coverage over all bench runs | 90% of lines and of branches | 99.65% of lines, 98.37% of branches | 2523efa and final-22, sign-off coverage |
+| Spread records per core cycle, lanes at 550 and 600 ps, since two lanes at 1.0 GHz deliver at most 1.78 records per core cycle | at least 2.0 | 2.000 | final-22, sign-off bench |
+| Single-connection records per core cycle | at least 1.0 | 1.998 | final-22, sign-off bench |
+| Trim to pull, core cycles | at most 12 | 10 (upper bound) | final-22, sign-off bench |
+| Setup, register to register, routed | 0 | +20.2 ps at SS in func | final-22, sign-off slack |
+| Hold, register to register, routed | 0 | +4.6 ps at FF in shift; **-2.21 ps at FF in func** (2 endpoints, s_axi_rdata[5] to a scan input) | final-22, sign-off slack |
+| Outbound window at the pins | data within -22 to +3.3 ps of tx_fclkN | func: tx0 passes (+0.7 ps worst), **tx1 misses by up to 0.6 ps** (output hold -0.57 ps at SS, output setup -0.14 ps at FF); shift: every output passes (+5.0 ps at FF) | final-22, sign-off slack and lane-table |
+| core_clk port registers | within 44.4 ps of the mean of the core_clk registers | 36.0 ps at SS, 30.4 ps at TT | final-22, sign-off clocks |
+| Clock trees (own check) | core_clk skew 80 ps, insertion 350 ps; rx insertion 150 ps | **SS: 88.1, 368.2, rx_fclk0 150.4 ps**; FF: 64.4, 231.3, 90.5 ps | final-22, clock-report |
+| Detailed routing | no violation | 0 after 7 iterations (10,008 s), 0 shorts, 0 opens | final-21 route stage; final-22 sign-off routing |
+| DRC, LVS | clean | pass (the deck samples 75 of 374 windows; LVS traces metal to pins) | final-22, sign-off drc and lvs |
+| IR drop | at most 3% | 1.96% (estimate) | final-22, sign-off ir |
+| Power at TT | reported | 196.1 mW (estimate) | final-22, sign-off power |
+| Equivalence, gate simulation, four-state check, scan shift | pass | pass | final-22, sign-off equiv, gatesim, rtl; own xcheck and scan-check |
+| Hand-off views | each read back | pass | final-22, handoff |
+| Instances | about 50,000 planned | 57,197 placed with 5,763 taps, 70,170 at the end | final-20 place stage, final-22 area-report |
+| Utilization | 52% at RTL freeze | 51.8% at the floorplan, 56.0% at the end | final-22, area-report |
+| SLVT share of cells | at most 25% | 9.6% | final-22, area-report |
+| Outline | 1.3 to 1, die at most 36,448 um2 | die 217.03 x 167.94 um (36,447 um2), 1.292 to 1 | final-22, area-report |
 | 1.1: setup and hold, routed | 0 | +18.7 ps setup at SS, +2.0 ps hold at FF | final-18 |
 | 1.1: outbound window at the pins | data within -22 to +3.3 ps of tx_fclkN | every bit passes, worst +0.2 ps | final-14 |
 
 ## Open
 
-- The layout of these sources is not signed off: the outbound window of tx1, one hold path at FF in shift and the
-  core_clk port skew fail sign-off, and the own clock report misses its SS targets (above, runs/032). The next run
-  starts from global routing. Its shift hold pass is to repair the D inputs of cfg_clk flops fed by core flops as
-  well, the core_clk port registers are to be balanced as the rx ones are, and tx1 is then to be judged again. It has
-  not been tried.
-- The outbound window is limited by the spread of a lane's bits on the routed design (runs/027, runs/028, runs/032).
-  It passed by 0.2 to 1.2 ps in release 1.1 and has missed with other routing around the lanes (final-11, final-13,
-  final-21).
+- The layout of these sources is not signed off. The outbound window of tx1 misses by 0.57 ps at SS and 0.14 ps at FF,
+  and one func hold path at FF, which the ECO's shift session made, misses by 2.21 ps (above, runs/033). The ECO of
+  1f8a0f4, which judges func hold again after the shift session, has not been run to sign-off.
+- The outbound window of tx1 stays pending. Each tx1 bit has only 2.6 to 3.6 ps between its late and early slack at
+  SS, the bits' centres lie about 3 ps apart, and the launch flop's two output edges differ by 8 ps at SS; the
+  threshold trims that the swap ECO has move a bit 4.4 ps or more (runs/033). The lane passed by 0.2 to 1.2 ps in
+  release 1.1 and has missed with other routing around the lanes (final-11, final-13, final-21, final-22). What is
+  left needs a layout change of the lane, a narrower spread of its bits' wires and loads or a launch cell with closer
+  edges, from placement at the latest.
+- The own clock report misses its SS targets: core_clk skew 88.1 ps against 80, insertion 368.2 ps against 350, rx_fclk0
+  insertion 150.4 ps against 150 (final-22). The swap ECO's tree pass stops at 359.7 ps from the clock pin, and the port
+  pass then slowed subtrees that hold some of the latest sinks, within the sink spread at which it began.
 - Detailed routing takes 2.5 times as long on this machine as on the machine of run final-16, with the same violation
   counts. Slower cores explain about 1.5 to 1.9 times of that; the rest has not been looked into (runs/032).
 - The rx capture path still takes capture_rst_n, which falls at any instant, as data, because the interface discards the
