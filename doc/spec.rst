@@ -540,9 +540,9 @@ No port accepts a transfer while the logic behind it is in reset. The table give
        both FIFO write pointers and drop counts through their lane clears
      - the AXI slave and the rx capture logic. An access that the slave had handed to the core side is answered with
        the core side's response if that came before the cfg_clk edge after the assertion, and otherwise with OKAY and
-       read data 0. Its write is lost or undone either way. Accesses not yet handed over are made after
-       the sweep, except one handed over at the cfg_clk edge that ends the core cycle of the assertion, which is
-       answered with OKAY and read data 0 and whose write is lost. After the release the sweep runs, and desc_ready and the AXI ready outputs stay low until it ends.
+       read data 0. Its write is lost or undone either way. One handed over at the cfg_clk edge that ends the core
+       cycle of the assertion is answered with OKAY and read data 0, and its write is lost; accesses not yet handed
+       over by then are made after the sweep. After the release the sweep runs, and desc_ready and the AXI ready outputs stay low until it ends.
    * - rst_cfg_n
      - the AXI slave alone, with any response it was presenting
      - core state and traffic. An access that had reached the core side is made there, and the core side never waits

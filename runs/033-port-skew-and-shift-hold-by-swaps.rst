@@ -1,5 +1,5 @@
-Port skew and shift hold by threshold swaps on final-21's routed database (runs eco-port-1 to eco-port-5, final-22)
-===================================================================================================================
+Port skew and shift hold by threshold swaps on final-21's routed database (runs eco-port-1 to eco-port-5, final-22, final-23)
+=============================================================================================================================
 
 Run final-21 (runs/032) left three sign-off misses on the routed layout of the repaired sources: core_clk port skew,
 one hold path at FF in shift, and the outbound window of tx1. This record covers ECO runs on final-21's routed
@@ -135,3 +135,30 @@ buffer threshold step moves a bit 4.4 to 4.8 ps at SS, the launch flop's 14 to 3
 other outlines. The tx1 leaf buffer's threshold (L, R or SL) changed the lane's sum of late and early slack at SS by
 0.2 ps at most. What is left needs a change to the layout of the lane: bits that leave within a narrower spread of
 wire and load, or a launch cell whose two edges are closer.
+
+Run final-23: func hold judged again after the shift session
+------------------------------------------------------------
+
+At 1f8a0f4 the ECO's hold sessions run func, shift and func again, each on the database that the ones before leave.
+The ECO took 2,414 s; the shift session kept 50 swaps (its capture-side swaps 10 of 51), and the second func session
+chose one: clkbuf_leaf_125_core_clk_regs to SL, with its own view at -6.3 ps worst hold against its 6 ps margin both
+before and after. The tree pass, the port pass and tx_centre gave what they gave in final-22. ``make signoff
+SIGNOFF_FLAGS=--record``: **SIGNOFF FAIL**, 28 passed; failed: slack.
+
+::
+
+    output_hold/func/SS    -0.57 ps  tx1_data[36], 15 of 193          (as final-22)
+    output_setup/func/FF   -0.14 ps  tx1_data[10],  1 of 193          (as final-22)
+    hold/func/FF           -0.32 ps  u_axi_slave.aw_addr_q[0] to u_pull_queue.g_bank[1].u_ram.wd_in[9] SI, 1 endpoint
+    hold/shift/FF          -2.86 ps  resp_valid to s_axi_rdata[24] D, 2 endpoints
+    port_skew/func/SS/core_clk  36.3 ps, pass     setup/func/SS  +22.2 ps     output_hold/shift/FF  +5.6 ps
+
+s_axi_rdata[5]'s func miss is gone, but the leaf that the second func session took to SLVT clocks resp_valid, whose
+earlier launch took shift hold at s_axi_rdata[24] back below zero. The shift session had run before it and nothing
+judged the swap in shift. The hold misses on the s_axi_rdata paths therefore move between the modes: their data cells
+are at R already, the cfg_clk branch that clocks s_axi_rdata serves both modes, and each hold session sees one mode
+while the main session sets cfg_clk hold aside. A swap kept in one mode's session would have to be timed in the
+other's before it stays, or the path needs a delay cell, which the swap ECO does not place; neither was tried.
+
+Own checks as in final-22: clock-report fails at SS (88.1, 368.2 and 150.4 ps), lane-table fails on tx1; xcheck,
+scan-check, area-report, lane-trace and handoff pass. The record check's figures were not committed.

@@ -91,3 +91,4 @@ eco-port-3,0751d64,d1b2585,ECO stage alone (uncommitted: leaf buffers held; ever
 eco-port-4,0751d64,9f8c3ad,ECO stage alone; stopped in its port pass: the bound on the latest core_clk sink refused clock_delay_726329,,,,,,,,,033-port-skew-and-shift-hold-by-swaps.rst
 eco-port-5,0751d64,9f8c3ad,ECO stage alone (uncommitted bound on the sink spread after each swap); stopped in its port pass: clock_delay_726329 refused (spread 78.7 to 82.0 ps),,,,,,,,,033-port-skew-and-shift-hold-by-swaps.rst
 final-22,0751d64,36ffec6,ECO final and make signoff --record on final-21's routed database; 23 port swaps and 439 swaps in all; SIGNOFF FAIL 28 passed: tx1 outbound window in func (-0.57 ps at SS -0.14 ps at FF) and hold at FF in func -2.21 ps (s_axi_rdata[5] to a scan input; made by the shift session's capture-side swaps); clocks pass (port skew 36.0 ps at SS); own clock-report and lane-table fail; record not committed,20.2,0,-2.21,0,0,70170,9585.7,56.0,033-port-skew-and-shift-hold-by-swaps.rst
+final-23,0751d64,1f8a0f4,ECO final and make signoff --record on final-21's routed database with hold sessions func shift func; SIGNOFF FAIL 28 passed: tx1 window in func (-0.57 ps at SS -0.14 ps at FF) hold at FF in shift -2.86 ps (resp_valid to s_axi_rdata[24]) and in func -0.32 ps; clocks pass (36.3 ps); own clock-report and lane-table fail; record not committed,22.2,0,-2.86,0,0,70170,9585.7,56.0,033-port-skew-and-shift-hold-by-swaps.rst
