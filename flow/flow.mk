@@ -22,6 +22,14 @@ PLACE_DENSITY := 0.65
 # cells (clock balance, slew, setup at SS, hold at FF in both modes) and routes the changes, and ECO_REPAIR=0 passes
 # the routed design through with its slack reported.
 ECO_REPAIR := swap
+# The lane stage (make lane, outside the build: the final stage reads the ECO stage's database) resizes the port
+# buffers of these outbound lanes, the clock pin's among them, where a size narrows the spread of their bits or
+# centres the lane (lane.tcl), choosing among each buffer's own size and these. tx0's window passes after the timing
+# ECO (+0.7 ps at SS in run final-26) and is left as it is. Its routing of the resized buffers' nets visits the whole
+# die in each of the router's iterations (about 40 minutes), and in run lane-1 it left 1,208 markers after the first
+# and was stopped (runs/035), so no layout carries it yet.
+LANE_LANES := 1
+LANE_SIZES := BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
 
 FLOW_ENV = DESIGN_TOP=$(DESIGN_TOP) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS=slow
 OPENROAD := openroad -no_init -exit
@@ -49,7 +57,13 @@ ECO_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(SHIFT_SDC) $
   $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/skew_swap.tcl $(FLOW_DIR)/hold_swap.tcl $(FLOW_DIR)/slew_swap.tcl $(FLOW_DIR)/eco_route.tcl \
   $(FLOW_DIR)/tx_centre.tcl $(FLOW_DIR)/tx_corner.tcl $(FLOW_DIR)/tx_chain.tcl $(FLOW_DIR)/eco_hold_swap.tcl \
   $(FLOW_DIR)/eco_hold_verify.tcl $(FLOW_DIR)/capture_swap.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/report.tcl
-FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
+LANE_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/eco_common.tcl \
+  $(FLOW_DIR)/tx_chain.tcl $(FLOW_DIR)/lane.tcl $(FLOW_DIR)/lane_corner.tcl $(FLOW_DIR)/lane_extract.tcl \
+  $(FLOW_DIR)/via_resistance.tcl \
+  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_swap.tcl
+LANE_SETTINGS = $(LANE_LANES) $(LANE_SIZES)
+FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/via_resistance.tcl \
+  $(FLOW_DIR)/stream_gds.py
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x34 fakeram_256x128,$(KIT_DIR)/lef/$(macro).lef)
@@ -73,7 +87,7 @@ define run_stage
 	@mv $(FLOW_BUILD)/$(1)/$(2).new $(FLOW_BUILD)/$(1)/$(2)
 endef
 
-.PHONY: synth floorplan place cts grt route eco final check-floorplan check-constraints check-constraints-func \
+.PHONY: synth floorplan place cts grt route eco lane final check-floorplan check-constraints check-constraints-func \
   check-constraints-shift FORCE
 FORCE:
 
@@ -84,6 +98,7 @@ cts: $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
 grt: $(FLOW_BUILD)/grt/$(DESIGN_TOP).odb
 route: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 eco: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
+lane: $(FLOW_BUILD)/lane/$(DESIGN_TOP).odb
 final: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 
 # SYNTHESIS
@@ -166,6 +181,15 @@ $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/inputs.sha256
 	$(call run_stage,eco,$(DESIGN_TOP).odb,$(FLOW_ENV) FLOW_CORNERS="slow fast" STAGE_DIR=$(FLOW_BUILD)/eco \
 	  CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FLOW_BUILD)/route/$(DESIGN_TOP).odb ECO_REPAIR=$(ECO_REPAIR) \
 	  STAGE_OUTPUT=$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb.new $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+# OUTBOUND LANE ECO: PORT BUFFER SIZES, THEIR ROUTING, AND THE LANE CENTRED AGAIN (outside the build, see above)
+$(FLOW_BUILD)/lane/inputs.sha256: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$(LANE_INPUTS),$(LANE_SETTINGS))
+
+$(FLOW_BUILD)/lane/$(DESIGN_TOP).odb: $(FLOW_BUILD)/lane/inputs.sha256
+	$(call run_stage,lane,$(DESIGN_TOP).odb,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/lane CLOCK_TREE_BUILT=1 \
+	  STAGE_INPUT=$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb LANE_LANES='$(LANE_LANES)' LANE_SIZES='$(LANE_SIZES)' \
+	  STAGE_OUTPUT=$(FLOW_BUILD)/lane/$(DESIGN_TOP).odb.new $(OPENROAD) $(FLOW_DIR)/lane.tcl)
 
 # FINAL VIEWS AND GDS
 $(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb FORCE
