@@ -1,4 +1,3 @@
-set ::corner_script_dir [file dirname [file normalize [info script]]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform_dir/lib/NLDM
 
@@ -48,8 +47,6 @@ proc annotate_parasitics {spef} {
     }
   }
   if {$routed} {
-    source [file join [file dirname $::corner_script_dir] flow via_resistance.tcl]
-    set_via_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef

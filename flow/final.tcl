@@ -55,7 +55,5 @@ foreach flavor {L R SL} {
 write_verilog -remove_cells $physical_cells $stage_dir/$top.v
 
 # PARASITICS
-source [file dirname [info script]]/via_resistance.tcl
-set_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/$top.spef

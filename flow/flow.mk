@@ -58,12 +58,10 @@ ECO_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(SHIFT_SDC) $
   $(FLOW_DIR)/tx_centre.tcl $(FLOW_DIR)/tx_corner.tcl $(FLOW_DIR)/tx_chain.tcl $(FLOW_DIR)/eco_hold_swap.tcl \
   $(FLOW_DIR)/eco_hold_verify.tcl $(FLOW_DIR)/capture_swap.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/report.tcl
 LANE_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/eco_common.tcl \
-  $(FLOW_DIR)/tx_chain.tcl $(FLOW_DIR)/lane.tcl $(FLOW_DIR)/lane_corner.tcl $(FLOW_DIR)/lane_extract.tcl \
-  $(FLOW_DIR)/via_resistance.tcl \
+  $(FLOW_DIR)/tx_chain.tcl $(FLOW_DIR)/lane.tcl $(FLOW_DIR)/lane_corner.tcl $(FLOW_DIR)/extract.tcl \
   $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_swap.tcl
 LANE_SETTINGS = $(LANE_LANES) $(LANE_SIZES)
-FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/via_resistance.tcl \
-  $(FLOW_DIR)/stream_gds.py
+FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x34 fakeram_256x128,$(KIT_DIR)/lef/$(macro).lef)

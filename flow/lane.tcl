@@ -10,10 +10,10 @@
 # legaliser, every other cell held, and their nets routed again in the existing layout. The clock chain's and each
 # bit's thresholds are then chosen again on the routed result.
 #
-# Every choice is made on parasitics extracted with the via resistance per cut that sign-off's extraction gives the
-# kit's cut layers, which the technology LEF leaves out (lane_extract.tcl): on run final-26 the flow's extraction
-# without them read the tx1 window 0.26 ps better at SS and 0.14 ps worse at FF than sign-off, and with sign-off's
-# parasitics the flow's timing gave sign-off's figures to 0.01 ps.
+# Every choice is made on parasitics extracted after the nets that share an instance's name are renamed (below), as
+# the final stage does for sign-off: on run final-26's database the timing ECO's parasitics, extracted before that,
+# read the tx1 window 0.26 ps better at SS and 0.14 ps worse at FF than sign-off, and these gave sign-off's figures to
+# 0.01 ps.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/eco_common.tcl
@@ -26,7 +26,7 @@ set script_dir [file dirname [info script]]
 proc lane_extract {db spef} {
   global script_dir stage_dir platform_dir
   exec env EXTRACT_DB=$db EXTRACT_RULES=$platform_dir/rcx_patterns.rules EXTRACT_SPEF=$spef \
-    openroad -no_init -exit -threads 14 $script_dir/lane_extract.tcl > [file rootname $spef]_extract.log 2>@1
+    openroad -no_init -exit -threads 14 $script_dir/extract.tcl > [file rootname $spef]_extract.log 2>@1
 }
 
 # Times the lanes in a session of each corner, side by side, and returns corner -> lines of lane_corner.tcl.
@@ -181,8 +181,9 @@ proc lane_report {handle label choices} {
 set report [open $stage_dir/lane.txt w]
 
 # NET NAMES
-# A net named like an instance (the lanes' delay buffers and their nets) reads in the SPEF as that instance's pin,
-# and its parasitics are then left out of the timing (STA-1652). Such a net takes a suffix, as in final.tcl.
+# A net named like an instance (each lane's first forwarded-clock net and its delay buffer) shares that name in the
+# SPEF's name map, so OpenSTA reads the net's nodes as pins of the instance and leaves its parasitics out (STA-1652).
+# Such a net takes a suffix, as in final.tcl.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {

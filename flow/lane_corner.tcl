@@ -97,8 +97,8 @@ foreach lane $::env(LANE_LANES) {
 
   # CLOCK CHAIN
   # Every threshold variant of the chain, and the clock pin's buffer (the chain's last cell) in each size of
-  # LANE_SIZES too: a threshold step of a chain cell moves the clock 4 to 5 times as far at SS as at FF, and a size
-  # step of the buffer 1.3 to 2 times, so that together they move the clock at the two corners apart.
+  # LANE_SIZES too: the chain's threshold variants move the clock several times as far at SS as at FF, and a size
+  # step of the buffer 1.3 to 2 times as far, so that together they move the clock at the two corners apart.
   set first [lindex $ports 0]
   set chain [tx_chain $lane]
   set choices {{}}

@@ -95,3 +95,5 @@ final-23,0751d64,1f8a0f4,ECO final and make signoff --record on final-21's route
 final-24,0751d64,531e220 without the tries and the real-miss rule (not committed),"ECO final and make signoff --record on final-21's routed database; each hold session's swaps timed in the other mode (margin rule); four hold sessions; SIGNOFF FAIL 28 passed: tx1 window in func (-0.57 ps at SS -0.14 ps at FF) and hold at FF in func -1.41 ps (s_axi_rdata[5] to a scan input); shift hold +4.7 ps",18.4,0,-1.41,0,0,70170,9585.7,56.0,034-hold-in-both-modes.rst
 final-25,0751d64,531e220 without the real-miss rule (not committed),ECO stage with the tries with held cells; stopped in the last hold session: every try of the second func session had its leaf and tree swaps refused in shift,,,,,,,,,034-hold-in-both-modes.rst
 final-26,0751d64,531e220,"ECO final and make signoff --record on final-21's routed database; tries with held cells and the real-miss rule; SIGNOFF FAIL 28 passed on the tx1 window alone (-0.57 ps at SS -0.14 ps at FF); hold at FF +1.47 ps in func and +1.67 ps in shift; port skew 38.8 ps",14.4,0,1.47,0,0,70170,9585.7,56.0,034-hold-in-both-modes.rst
+lane-1,0751d64,before ef92827 (the committed stage differs in comments and in its extraction script only),"lane stage on final-26's ECO database; 26 tx1 port buffers and the clock pin's buffer chosen as BUFx10 (window estimated at +0.50 ps from -0.57); detailed routing of their 54 nets left 1208 markers after the first iteration and was stopped in the second",,,,,1208,,,,035-lane-port-buffer-sizes.rst
+final-27,0751d64,ef92827,"final (SPEF with via resistances: unchanged) and make signoff --record on final-26's ECO database; SIGNOFF FAIL 28 passed on the tx1 window alone (-0.57 ps at SS -0.14 ps at FF) as final-26; own checks as final-26",14.4,0,1.47,0,0,70170,9585.7,56.0,035-lane-port-buffer-sizes.rst

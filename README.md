@@ -41,14 +41,15 @@ the 6 ps hold margin second (runs/034). Sign-off of final-26 gives **SIGNOFF FAI
 - slack, on the outbound window of tx1 in func alone: output hold -0.57 ps at SS (15 of 193 outputs), output setup
   -0.14 ps at FF (1 of 193).
 
-Hold passes in both modes at every corner (+1.47 ps in func and +1.67 ps in shift at FF). Runs final-22 to final-24
-each missed hold in one mode or both, by up to 2.9 ps, because one mode's swaps took slack from the other. clocks passes (core_clk port skew
-38.8 ps at SS against 44.4), and so do the tx1 outputs in shift. Of the own checks, clock-report (core_clk skew and
-insertion at SS, rx_fclk0 insertion by 0.4 ps) and lane-table (tx1) fail. xcheck, scan-check, area-report,
-lane-trace and the hand-off views pass. `.ci/run` passed 9 of 9 from a fresh clone with an empty
-HOME at 531e220 (1,225 s). The record check's figures of this failed run were not committed: runs/signoff.csv keeps
-release 1.1's. The release 1.2 ECO on the release 1.1 layout, which ended with corner-spacing markers in its routing
-(runs/029), is no longer part of the build.
+Hold passes in both modes at every corner (+1.47 ps in func and +1.67 ps in shift at FF). Runs final-22 to final-24 each
+missed hold in one mode or both, by up to 2.9 ps, because one mode's swaps took slack from the other. clocks passes
+(core_clk port skew 38.8 ps at SS against 44.4), and so do the tx1 outputs in shift. Of the own checks, clock-report
+(core_clk skew and insertion at SS, rx_fclk0 insertion by 0.4 ps) and lane-table (tx1) fail. xcheck, scan-check,
+area-report, lane-trace and the hand-off views pass. Run final-27 at ef92827 (runs/035) gave the same sign-off result
+and the same own-check figures. `.ci/run` passed 9 of 9 from a fresh clone with an empty HOME at ef92827 (1,390 s). The
+record check's figures of these failed runs were not committed: runs/signoff.csv keeps release 1.1's. The release 1.2
+ECO on the release 1.1 layout, which ended with corner-spacing markers in its routing (runs/029), is no longer part of
+the build.
 
 The rows below give run final-26 (final-21's routing; a row names an earlier run where its check has not changed
 since) and the function checks at 2523efa. Every figure that involves the SRAMs rests on their typical-only views and
@@ -86,21 +87,31 @@ is an estimate. The rows marked 1.1 are release 1.1's signed-off figures
 ## Open
 
 - The layout of these sources is not signed off: the outbound window of tx1 misses by 0.57 ps at SS and 0.14 ps at FF
-  (final-26, runs/034).
+  (final-26 and final-27, runs/034 and runs/035).
 - Hold at FF passes in both modes by 1.5 to 1.7 ps where the sessions aim for 6 ps. Two paths share one clock leaf
   and the cfg_clk tree, in opposite directions: resp_valid to s_axi_rdata[24] in shift, and s_axi_rdata[5] to a scan
   input of u_replay_ring.u_flags.occupied[277] in func. Their data cells are at the slowest threshold, so about 3 ps
   is split between the modes. More margin there needs a delay cell, which the swap ECO does not place (runs/034).
   The verify rule calls a swap a mend of a real miss only from 0.5 ps of such gain; a smaller threshold was not
   tried.
-- The outbound window of tx1 stays pending. Each tx1 bit has only 2.6 to 3.6 ps between its late and early slack at
-  SS, the bits' centres lie about 3 ps apart, and the launch flop's two output edges differ by 8 ps at SS; the
-  threshold trims that the swap ECO has move a bit 4.4 ps or more (runs/033). A faster forwarded-clock chain widens
-  the lane's window at SS (+0.93 ps of late plus early slack with every chain buffer at SLVT, against -0.09 ps as
-  chosen), but puts the clock 4.4 ps before the data, whose cells are at SLVT already (runs/034). The lane passed by
-  0.2 to 1.2 ps in release 1.1 and has missed with other routing around the lanes (final-11, final-13, final-21 to
-  final-26). What is left needs a layout change of the lane from placement at the latest: a shorter leaf wire to the
-  launch flops, a narrower spread of the bits' wires and loads, or a launch cell with closer edges.
+- The outbound window of tx1 stays pending, at -0.57 ps at SS and -0.14 ps at FF (final-26 and final-27). Each tx1 bit
+  has only 2.6 to 3.6 ps between its late and early slack at SS, and the bits' centres lie about 3 ps apart, mostly
+  because the clock reaches the mirrored east flop of each row about 2 ps later at SS than the west one (runs/035).
+  The swap ECO's threshold trims move a bit 4.4 ps or more (runs/033), and a faster forwarded-clock chain puts the
+  clock before the data, whose cells are at SLVT already (runs/034). Port buffer sizes trim a bit by 1.6 to 6 ps: the
+  lane stage (`make lane`, outside the build) estimated the window at +0.50 ps with 26 west port buffers and the
+  clock pin's buffer as BUFx10 and a chain threshold variant, but its routing of their 54 nets visits the whole die
+  at about 40 minutes an iteration, and after the first it left 1,208 markers, mostly away from the lane, whose cause
+  was not found. Run lane-1 was stopped, and no layout carries the sizes (runs/035). What is left: route those nets
+  in a cut-down copy of the design and copy their wires in, or change the lane's layout from placement (a shorter
+  leaf wire to the east flops' clock pins). The lane passed by 0.2 to 1.2 ps in release 1.1 and has missed with other
+  routing around the lanes (final-11, final-13, final-21 to final-27).
+- The timing ECO extracts before the final stage renames each lane's first forwarded-clock net away from its delay
+  buffer's name, so its timing leaves that net's parasitics out (STA-1652), and its lane centring and the swaps on
+  those paths were chosen without them. On final-26 that read the tx1 window 0.26 ps better at SS and 0.14 ps worse at
+  FF than sign-off; the lane stage renames first and gives sign-off's figures (runs/035). The ECO stage (about 90
+  minutes) has not been mended and run again. With the renaming, the lane stage's centring by thresholds alone kept
+  final-26's chain and buffers, so the mend alone does not close the tx1 window.
 - The own clock report misses its SS targets: core_clk skew 88.1 ps against 80, insertion 368.2 ps against 350, rx_fclk0
   insertion 150.4 ps against 150 (final-22 to final-26). The swap ECO's tree pass stops at 359.7 ps from the clock pin, and the port
   pass then slowed subtrees that hold some of the latest sinks, within the sink spread at which it began.
