@@ -107,9 +107,18 @@ A study (not committed) cut the design down to 28 by 40 um around the lane (ever
 wires of nets whose guides lie outside) and routed the same 54 nets: the first iteration took 6 minutes on 6 threads.
 Besides 2,793 minimum-area markers on wires that the cut left open, it found the same 17 shorts, 3 end-of-line and 1
 cut-spacing markers as the whole-die run, and 32 metal spacing markers. So the shorts are the new nets' own, in the
-lane's surroundings, and the spacing markers of the whole-die run lie mostly elsewhere; their cause was not found. The routing
-of the resized buffers therefore needs either a clean routing of the 54 nets in such a cut-down copy, whose wires are
-then copied into the design, or the cause of those markers first. Neither was done.
+lane's surroundings, and the spacing markers of the whole-die run lie mostly elsewhere.
+
+Two probes (not committed) then routed final-26's ECO database unchanged in the same way, every net keeping its wires
+and losing its guides, with only tx1_data[36]'s port net to route (the router refuses a database without guides,
+DRT-0626), on 7 threads each, one with the fillers as routed and one with them removed and placed again as the lane
+stage does. Both counted 469 markers at 30% of the first iteration (lane-1: 470), and the second 714 at 70% (lane-1:
+732); they were stopped there. So nearly all of lane-1's markers come with this way of routing on the unchanged
+layout, which the route stage had left without a marker, and not from the resized buffers or the fillers; the rest,
+about 20, are the new nets' own (the shorts above). Why the router marks the kept wires was not found. The routing
+of the resized buffers therefore needs either a routing of the 54 nets that judges only their own markers (in a
+cut-down copy whose wires are then copied into the design: OpenROAD's Tcl wire decoder cannot read the router's
+patches, so the copy needs another way), or the cause of those markers first. Neither was done.
 
 Run final-27: sign-off of ef92827
 ---------------------------------

@@ -32,7 +32,8 @@ clear-on-read counters and ID revision 02 together with three RTL repairs, which
 The function is checked at 2523efa: the bench passes every run (12 runs, and `make bench-reset-edge`), the new tests
 fail on the release 1.2 RTL, the six planted faults are caught, and the function sign-off (lock, design, bench, mutants,
 coverage) passes. The layout of these sources is run final-21's routed database (runs/032), mended by the threshold-swap
-ECO. The figures below come from run final-26, made at 531e220 (later commits change only documents and records) by `make signoff
+ECO. The figures below come from run final-26, made at 531e220 (the stages that it ran have the same inputs at abcf702,
+whose later changes are the lane stage outside the build, documents and records) by `make signoff
 SIGNOFF_FLAGS=--record` in a checkout whose build folder held final-21's stages, so that only the ECO stage and what
 follows it ran. The ECO brings the early core_clk port registers back towards the mean of the core_clk registers
 (runs/033). Each hold session's swaps are now timed in the other mode before they are kept, with real misses first and
@@ -46,7 +47,7 @@ missed hold in one mode or both, by up to 2.9 ps, because one mode's swaps took 
 (core_clk port skew 38.8 ps at SS against 44.4), and so do the tx1 outputs in shift. Of the own checks, clock-report
 (core_clk skew and insertion at SS, rx_fclk0 insertion by 0.4 ps) and lane-table (tx1) fail. xcheck, scan-check,
 area-report, lane-trace and the hand-off views pass. Run final-27 at ef92827 (runs/035) gave the same sign-off result
-and the same own-check figures. `.ci/run` passed 9 of 9 from a fresh clone with an empty HOME at ef92827 (1,390 s). The
+and the same own-check figures. `.ci/run` passed 9 of 9 from a fresh clone with an empty HOME at abcf702 (1,162 s). The
 record check's figures of these failed runs were not committed: runs/signoff.csv keeps release 1.1's. The release 1.2
 ECO on the release 1.1 layout, which ended with corner-spacing markers in its routing (runs/029), is no longer part of
 the build.
@@ -99,13 +100,14 @@ is an estimate. The rows marked 1.1 are release 1.1's signed-off figures
   because the clock reaches the mirrored east flop of each row about 2 ps later at SS than the west one (runs/035).
   The swap ECO's threshold trims move a bit 4.4 ps or more (runs/033), and a faster forwarded-clock chain puts the
   clock before the data, whose cells are at SLVT already (runs/034). Port buffer sizes trim a bit by 1.6 to 6 ps: the
-  lane stage (`make lane`, outside the build) estimated the window at +0.50 ps with 26 west port buffers and the
-  clock pin's buffer as BUFx10 and a chain threshold variant, but its routing of their 54 nets visits the whole die
-  at about 40 minutes an iteration, and after the first it left 1,208 markers, mostly away from the lane, whose cause
-  was not found. Run lane-1 was stopped, and no layout carries the sizes (runs/035). What is left: route those nets
-  in a cut-down copy of the design and copy their wires in, or change the lane's layout from placement (a shorter
-  leaf wire to the east flops' clock pins). The lane passed by 0.2 to 1.2 ps in release 1.1 and has missed with other
-  routing around the lanes (final-11, final-13, final-21 to final-27).
+  lane stage (`make lane`, outside the build) estimated the window at +0.50 ps with 26 west port buffers and the clock
+  pin's buffer as BUFx10 and a chain threshold variant, but its routing of their 54 nets visits the whole die at about
+  40 minutes an iteration, and after the first it left 1,208 markers, mostly away from the lane: the same way of
+  routing marks about as many on the unchanged layout, for a cause not found. Run lane-1 was stopped, and no layout
+  carries the sizes (runs/035). What is left: route those nets in a cut-down copy of the design and copy their wires
+  in, or change the lane's layout from placement (a shorter leaf wire to the east flops' clock pins). The lane passed
+  by 0.2 to 1.2 ps in release 1.1 and has missed with other routing around the lanes (final-11, final-13, final-21 to
+  final-27).
 - The timing ECO extracts before the final stage renames each lane's first forwarded-clock net away from its delay
   buffer's name, so its timing leaves that net's parasitics out (STA-1652), and its lane centring and the swaps on
   those paths were chosen without them. On final-26 that read the tx1 window 0.26 ps better at SS and 0.14 ps worse at
