@@ -250,7 +250,22 @@ foreach lane {0 1} {
   $leaf_net setSigType CLOCK
   [$leaf_buffer findITerm A] connect $feed
   [$leaf_buffer findITerm Y] connect $leaf_net
-  $leaf_buffer setLocation [expr {$sum_x / [llength $flops] - [$leaf_master getWidth] / 2}] \
+  # The leaf's output pin, not its outline, stands at the mean of the clock pins. Each row's east flop is mirrored
+  # (tx_launch.tcl), so its clock pin lies at the row's east end and the west flop's at the west end; with the
+  # outline centred, the output pin stood 0.6 um west of their mean and the east flops were clocked about 2 ps later
+  # at SS than the west ones (runs/035).
+  set pin_sum 0
+  set pin_count 0
+  foreach mpin [[$leaf_master findMTerm Y] getMPins] {
+    foreach box [$mpin getGeometry] {
+      incr pin_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr pin_count
+    }
+  }
+  if {$pin_count == 0} {
+    error "balance_tx: no geometry for the output pin of [$leaf_master getName]"
+  }
+  $leaf_buffer setLocation [expr {$sum_x / [llength $flops] - $pin_sum / $pin_count}] \
     [expr {$sum_y / [llength $flops] - [$leaf_master getHeight] / 2}]
   $leaf_buffer setPlacementStatus PLACED
   set old_leaves {}
@@ -286,7 +301,9 @@ foreach lane {0 1} {
       lappend masters [[$inst getMaster] getName]
     }
     set delay [odb::dbInst_create $block $delay_master tx${lane}_fclk_delay[llength $added]]
-    set delay_net [odb::dbNet_create $block tx${lane}_fclk_delay[llength $added]]
+    # The net's name differs from its buffer's: a SPEF whose name map holds one name for both loses the net's
+    # parasitics in OpenSTA (STA-1652), which left it out of the timing ECO's choices on the lane (runs/035).
+    set delay_net [odb::dbNet_create $block tx${lane}_fclk_delay[llength $added]_clk]
     $delay_net setSigType CLOCK
     set chain_input [$chain_head findITerm A]
     $chain_input disconnect

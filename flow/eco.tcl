@@ -18,6 +18,21 @@ set stage_dir $::env(STAGE_DIR)
 # their wires; eco_finish.tcl then routes those nets in the existing layout and reports the slack after the ECO.
 source [file dirname [info script]]/eco_common.tcl
 
+# NET NAMES
+# A net named like an instance shares that name in the SPEF's name map, so OpenSTA reads the net's nodes as pins of
+# the instance and leaves its parasitics out (STA-1652). Such a net takes a suffix before extraction, as in final.tcl.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    puts "eco: net $name renamed $new_name"
+  }
+}
+
 # PARASITICS
 # Extraction drops the router's patches from the database, so it runs in a session of its own on a copy (without
 # patches the sign-off routing check found 26,000 minimum-area markers). The platform has one extraction model, so
