@@ -59,7 +59,8 @@ ECO_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(SHIFT_SDC) $
   $(FLOW_DIR)/eco_hold_verify.tcl $(FLOW_DIR)/capture_swap.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/report.tcl
 LANE_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/eco_common.tcl \
   $(FLOW_DIR)/tx_chain.tcl $(FLOW_DIR)/lane.tcl $(FLOW_DIR)/lane_corner.tcl $(FLOW_DIR)/extract.tcl \
-  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_swap.tcl
+  $(FLOW_DIR)/lane_scratch.py $(FLOW_DIR)/lane_route.tcl $(FLOW_DIR)/lane_copy.py $(FLOW_DIR)/lane_check.tcl \
+  $(FLOW_DIR)/eco_swap.tcl
 LANE_SETTINGS = $(LANE_LANES) $(LANE_SIZES)
 FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
 KIT_DIR = $(FLOW_HOME)/platforms/asap7

@@ -7,7 +7,7 @@
 # their own, that narrows the spread: a smaller or larger buffer than the BUFx6f delays its bit by 1.6 to 6 ps at SS.
 # The clock pin's buffer may take one of those sizes too, since a size step moves the clock at SS and at FF in
 # another ratio than the chain's threshold steps (lane_corner.tcl). The resized buffers are placed again by the
-# legaliser, every other cell held, and their nets routed again in the existing layout. The clock chain's and each
+# legaliser, every other cell held, and their nets routed again in a scratch copy of the layout. The clock chain's and each
 # bit's thresholds are then chosen again on the routed result.
 #
 # Every choice is made on parasitics extracted after the nets that share an instance's name are renamed (below), as
@@ -27,6 +27,33 @@ proc lane_extract {db spef} {
   global script_dir stage_dir platform_dir
   exec env EXTRACT_DB=$db EXTRACT_RULES=$platform_dir/rcx_patterns.rules EXTRACT_SPEF=$spef \
     openroad -no_init -exit -threads 14 $script_dir/extract.tcl > [file rootname $spef]_extract.log 2>@1
+}
+
+# Markers of a design rule report, each as one line
+proc lane_markers {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  foreach block [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
+    lappend markers [string trim [regsub -all {\s+} $block " "]]
+  }
+  return $markers
+}
+proc lane_new_markers {before after} {
+  set old {}
+  foreach marker [lane_markers $before] {
+    dict incr old $marker
+  }
+  set new {}
+  foreach marker [lane_markers $after] {
+    if {[dict exists $old $marker] && [dict get $old $marker] > 0} {
+      dict incr old $marker -1
+    } else {
+      lappend new $marker
+    }
+  }
+  return $new
 }
 
 # Times the lanes in a session of each corner, side by side, and returns corner -> lines of lane_corner.tcl.
@@ -213,11 +240,10 @@ close $handle
 
 # PLACEMENT AND ROUTING OF THE RESIZED BUFFERS
 # Only the resized buffers move: every other cell is locked around the legaliser (eco_legalise). The nets of a moved
-# or resized cell lose their wires and are routed again, every other net keeping its wires (eco_route.tcl).
+# or resized cell lose their wires and are routed again, every other net keeping its wires.
 set before_insts [eco_instances]
 set resized {}
 remove_fillers
-global_route -start_incremental
 # A cell of a size other than its own takes the chosen master; thresholds are chosen again after routing.
 dict for {lane entry} $sized {
   set pairs {}
@@ -280,48 +306,37 @@ if {[llength $resized]} {
   global_connect
   write_db $stage_dir/placed.odb
 
-  # The router can stop on a pin without an access point beside the kept wires; the nets at that pin then lose their
-  # wires too, up to four times (as in eco_finish.tcl).
-  set extra_nets {}
-  for {set attempt 1} {1} {incr attempt} {
-    set handle [open $stage_dir/extra_nets.txt w]
-    puts -nonewline $handle [join $extra_nets \n]
-    close $handle
-    set log $stage_dir/route_$attempt.log
-    if {![catch {exec env ECO_PLACED=$stage_dir/placed.odb ECO_EXTRA_NETS=$stage_dir/extra_nets.txt \
-          ECO_DRC=$stage_dir/drc.rpt STAGE_OUTPUT=$stage_dir/routed.odb \
-          openroad -no_init -exit -threads 14 $script_dir/eco_route.tcl > $log 2>@1}]} {
-      break
-    }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set found 0
-    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "lane: DRT-1231 names $pin, which the design does not have"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getName] ni $extra_nets} {
-          lappend extra_nets [$net getName]
-          incr found
-        }
-      }
-    }
-    if {$found == 0 || $attempt >= 4} {
-      error "lane: detailed routing attempt $attempt failed, see $log"
-    }
-  }
-  set handle [open $stage_dir/drc.rpt]
+  # The resized buffers' nets are routed in a scratch copy that holds every other wire as an obstruction
+  # (lane_scratch.py, lane_route.tcl), and their wires copied in (lane_copy.py). The whole layout is then checked
+  # against the design rules before and after, and no marker may be new.
+  set handle [open $stage_dir/route_nets.txt w]
+  puts $handle [join $rerouted \n]
+  close $handle
+  exec env SCRATCH_INPUT=$stage_dir/placed.odb SCRATCH_NETS=$stage_dir/route_nets.txt \
+    SCRATCH_OUTPUT=$stage_dir/scratch.odb SCRATCH_WINDOW=$stage_dir/window.txt \
+    openroad -python -no_init -exit $script_dir/lane_scratch.py > $stage_dir/scratch.log 2>@1
+  exec env SCRATCH_OUTPUT=$stage_dir/scratch.odb SCRATCH_DRC=$stage_dir/scratch_drc.rpt \
+    SCRATCH_ROUTED=$stage_dir/scratch_routed.odb \
+    openroad -no_init -exit -threads 14 $script_dir/lane_route.tcl > $stage_dir/scratch_route.log 2>@1
+  set handle [open $stage_dir/scratch_drc.rpt]
   set markers [regexp -all {violation type} [read $handle]]
   close $handle
-  puts $report "routing: attempt $attempt, [llength $extra_nets] nets routed again for pin access, $markers markers left"
-  flush $report
   if {$markers > 0} {
-    error "lane: $markers routing markers left, see $stage_dir/drc.rpt"
+    error "lane: $markers routing markers in the scratch design, see $stage_dir/scratch_drc.rpt"
+  }
+  exec env COPY_INPUT=$stage_dir/placed.odb COPY_SCRATCH=$stage_dir/scratch_routed.odb \
+    COPY_NETS=$stage_dir/route_nets.txt COPY_OUTPUT=$stage_dir/routed.odb \
+    openroad -python -no_init -exit $script_dir/lane_copy.py > $stage_dir/copy.log 2>@1
+  exec bash -c "env CHECK_DB=$stage_dir/lane_in.odb CHECK_DRC=$stage_dir/drc_before.rpt \
+      openroad -no_init -exit -threads 7 $script_dir/lane_check.tcl > $stage_dir/drc_before.log 2>&1 & before=\$!;\
+    env CHECK_DB=$stage_dir/routed.odb CHECK_DRC=$stage_dir/drc_after.rpt \
+      openroad -no_init -exit -threads 7 $script_dir/lane_check.tcl > $stage_dir/drc_after.log 2>&1 & after=\$!;\
+    wait \$before && wait \$after"
+  set new_markers [lane_new_markers $stage_dir/drc_before.rpt $stage_dir/drc_after.rpt]
+  puts $report "routing: [llength $rerouted] nets in the scratch design, [llength $new_markers] new markers in the layout"
+  flush $report
+  if {[llength $new_markers]} {
+    error "lane: new routing markers, first: [lindex $new_markers 0]"
   }
   set routed_db $stage_dir/routed.odb
 }
