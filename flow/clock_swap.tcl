@@ -278,6 +278,62 @@ foreach clock {rx_fclk0 rx_fclk1} {
 }
 puts "clock_swap: $rx_swaps rx tree cells one step slower for their early port registers"
 
+# RX TREE INSERTION
+# The own clock report holds each lane's tree within 150 ps of its clock pin at SS, and rx_fclk0 came to 153.6 ps in
+# run final-28, at the FIFO entries behind their clock gates. While the latest register is more than 144 ps after the
+# earliest load of the clock pin, the deepest cell above it that is not SL goes to SL, one at a time, with the hold
+# and setup guards of the pass above. Arrivals here carry the constraints' 5% late derate, which the report leaves out.
+set rx_late_aim 144.0
+set rx_fast 0
+foreach clock {rx_fclk0 rx_fclk1} {
+  set loads {}
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set taken {}
+  for {set step 0} {$step < 100} {incr step} {
+    set origin [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin arrival_max_rise}]]
+    set late -1e9
+    dict for {iterm arrival} [register_arrivals $clock] {
+      if {($arrival - $origin) / 1.05 > $late} {
+        set late [expr {($arrival - $origin) / 1.05}]
+        set late_iterm $iterm
+      }
+    }
+    if {$step == 0} {
+      set late_before $late
+    }
+    if {$late <= $rx_late_aim} {
+      break
+    }
+    set chosen ""
+    foreach inst [clock_path_cells $late_iterm] {
+      if {![dict exists $taken $inst] && ![$inst isDoNotTouch] && ![string match *_SL [[$inst getMaster] getName]]
+          && [vt_variant [$inst getMaster] SL] ne "NULL"} {
+        set chosen $inst
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "clock_swap: no cell left above [[$late_iterm getInst] getName]"
+      break
+    }
+    dict set taken $chosen 1
+    set old_vt [regsub {^.*_(L|R|SL)$} [[$chosen getMaster] getName] {\1}]
+    set hold_start [hold_total]
+    set setup_start [setup_total]
+    swap_to $chosen SL
+    if {[hold_total] < $hold_start - 0.05 || [setup_total] < $setup_start - 0.05} {
+      swap_to $chosen $old_vt
+    } else {
+      incr rx_fast
+    }
+  }
+  puts [format "clock_swap: %s latest register %.1f ps from the clock pin's first load before, %.1f ps after" $clock \
+    $late_before $late]
+}
+puts "clock_swap: $rx_fast rx tree cells to SL for insertion"
+
 # CORE_CLK PORT REGISTERS
 # Sign-off holds every register on a core_clk port path within 5% of the period (44.4 ps) of the mean clock arrival
 # of all core_clk registers (the mean that the constraints' port budgets count from; clock gates, the divider and the

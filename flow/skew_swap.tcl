@@ -22,8 +22,33 @@ proc leaf_driver {register} {
   return $inst
 }
 
+# Launch flops of the outbound lanes keep their threshold. Repair sets the lane pins aside, and tx_centre.tcl alone
+# centres the lane, so a hold swap at a launch flop's scan input moved its bit unseen (run final-28: tx0_data[65],
+# 14 ps later at SS as SDFHx4 L).
+proc lane_launch_flops {} {
+  global lane_launch_cache
+  if {![info exists lane_launch_cache]} {
+    set lane_launch_cache {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {![string match {tx[01]_data*} [$bterm getName]]} {
+        continue
+      }
+      set buffer [[[$bterm getNet] getFirstOutput] getInst]
+      set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "vt_step: no launch flop behind [$bterm getName]"
+      }
+      dict set lane_launch_cache [[$driver getInst] getName] 1
+    }
+  }
+  return $lane_launch_cache
+}
+
 proc vt_step {inst step} {
   global vt_order
+  if {[dict exists [lane_launch_flops] [$inst getName]]} {
+    return ""
+  }
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_(L|R|SL)$} $name -> base vt]} {
     return ""
