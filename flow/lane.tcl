@@ -244,6 +244,7 @@ close $handle
 set before_insts [eco_instances]
 set resized {}
 remove_fillers
+global_route -start_incremental
 # A cell of a size other than its own takes the chosen master; thresholds are chosen again after routing.
 dict for {lane entry} $sized {
   set pairs {}
