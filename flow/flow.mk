@@ -22,12 +22,12 @@ PLACE_DENSITY := 0.65
 # cells (clock balance, slew, setup at SS, hold at FF in both modes) and routes the changes, and ECO_REPAIR=0 passes
 # the routed design through with its slack reported.
 ECO_REPAIR := swap
-# The lane stage (make lane, outside the build: the final stage reads the ECO stage's database) resizes the port
-# buffers of these outbound lanes, the clock pin's among them, where a size narrows the spread of their bits or
-# centres the lane (lane.tcl), choosing among each buffer's own size and these. tx0's window passes after the timing
-# ECO (+0.7 ps at SS in run final-26) and is left as it is. Its routing of the resized buffers' nets visits the whole
-# die in each of the router's iterations (about 40 minutes), and in run lane-1 it left 1,208 markers after the first
-# and was stopped (runs/035), so no layout carries it yet.
+# The lane stage (make lane, outside the build: the final stage reads the ECO stage's database) routes the leaf nets
+# of the lanes in LANE_LEAVES again (lane_leaf.tcl), then resizes the port buffers of the lanes in LANE_LANES, the clock
+# pin's among them, where a size narrows the spread of their bits or centres the lane (lane.tcl), choosing among each
+# buffer's own size and these. Both route their nets in a scratch copy of the layout (lane_nets.tcl). On run final-28's
+# ECO database it estimated tx1 at -0.19 ps late and -0.29 ps early at SS (runs/036), so no layout carries it.
+LANE_LEAVES := 1
 LANE_LANES := 1
 LANE_SIZES := BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
 
@@ -60,8 +60,9 @@ ECO_INPUTS = $(FLOW_BUILD)/route/$(DESIGN_TOP).odb $(FLOW_COMMON) $(SHIFT_SDC) $
 LANE_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/eco_common.tcl \
   $(FLOW_DIR)/tx_chain.tcl $(FLOW_DIR)/lane.tcl $(FLOW_DIR)/lane_corner.tcl $(FLOW_DIR)/extract.tcl \
   $(FLOW_DIR)/lane_scratch.py $(FLOW_DIR)/lane_route.tcl $(FLOW_DIR)/lane_copy.py $(FLOW_DIR)/lane_check.tcl \
+  $(FLOW_DIR)/lane_nets.tcl $(FLOW_DIR)/lane_markers.tcl $(FLOW_DIR)/lane_leaf.tcl \
   $(FLOW_DIR)/eco_swap.tcl
-LANE_SETTINGS = $(LANE_LANES) $(LANE_SIZES)
+LANE_SETTINGS = $(LANE_LEAVES) $(LANE_LANES) $(LANE_SIZES)
 FINAL_INPUTS = $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stream_gds.py
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -186,9 +187,12 @@ $(FLOW_BUILD)/lane/inputs.sha256: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb FORCE
 	$(call content_stamp,$(LANE_INPUTS),$(LANE_SETTINGS))
 
 $(FLOW_BUILD)/lane/$(DESIGN_TOP).odb: $(FLOW_BUILD)/lane/inputs.sha256
-	$(call run_stage,lane,$(DESIGN_TOP).odb,$(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/lane CLOCK_TREE_BUILT=1 \
-	  STAGE_INPUT=$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb LANE_LANES='$(LANE_LANES)' LANE_SIZES='$(LANE_SIZES)' \
-	  STAGE_OUTPUT=$(FLOW_BUILD)/lane/$(DESIGN_TOP).odb.new $(OPENROAD) $(FLOW_DIR)/lane.tcl)
+	$(call run_stage,lane,$(DESIGN_TOP).odb,\
+	  STAGE_DIR=$(FLOW_BUILD)/lane STAGE_INPUT=$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb LANE_LEAVES='$(LANE_LEAVES)' \
+	    STAGE_OUTPUT=$(FLOW_BUILD)/lane/leaf.odb $(OPENROAD) $(FLOW_DIR)/lane_leaf.tcl && \
+	  $(FLOW_ENV) STAGE_DIR=$(FLOW_BUILD)/lane CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FLOW_BUILD)/lane/leaf.odb \
+	    LANE_LANES='$(LANE_LANES)' LANE_SIZES='$(LANE_SIZES)' STAGE_OUTPUT=$(FLOW_BUILD)/lane/$(DESIGN_TOP).odb.new \
+	    $(OPENROAD) $(FLOW_DIR)/lane.tcl)
 
 # FINAL VIEWS AND GDS
 $(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb FORCE

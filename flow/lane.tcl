@@ -1,14 +1,11 @@
 # OUTBOUND LANE ECO ON THE ROUTED DATABASE
 # The timing ECO centres each lane by thresholds alone (tx_centre.tcl), and a threshold step of a port buffer moves a
-# bit 4.4 ps or more at SS, more than the spread of the bits. In a lane whose window still misses after it, the bits'
-# centres spread by about 3 ps at SS, since the east flop of each row is mirrored so that both QN pins meet at the
-# row's junction, and its clock pin then stands at the row's east end, 2.2 um across from the leaf buffer's output
-# against 1.0 um for the west flop's (the clock reaches the east flops about 2.3 ps later at SS). This stage gives such a lane's port buffers the size, from LANE_SIZES or
-# their own, that narrows the spread: a smaller or larger buffer than the BUFx6f delays its bit by 1.6 to 6 ps at SS.
-# The clock pin's buffer may take one of those sizes too, since a size step moves the clock at SS and at FF in
-# another ratio than the chain's threshold steps (lane_corner.tcl). The resized buffers are placed again by the
-# legaliser, every other cell held, and their nets routed again in a scratch copy of the layout. The clock chain's and each
-# bit's thresholds are then chosen again on the routed result.
+# bit 4.4 ps or more at SS, more than the spread of the bits. This stage gives a lane's port buffers the size, from
+# LANE_SIZES or their own, that narrows the spread: a smaller or larger buffer than the BUFx6f delays its bit by 1.6
+# to 6 ps at SS. The clock pin's buffer may take one of those sizes too, since a size step moves the clock at SS and
+# at FF in another ratio than the chain's threshold steps (lane_corner.tcl). The resized buffers are placed again by
+# the legaliser, every other cell held, and their nets routed again in a scratch copy of the layout (lane_nets.tcl).
+# The clock chain's and each bit's thresholds are then chosen again on the routed result.
 #
 # Every choice is made on parasitics extracted after the nets that share an instance's name are renamed (below), as
 # the final stage does for sign-off: on run final-26's database the timing ECO's parasitics, extracted before that,
@@ -27,33 +24,6 @@ proc lane_extract {db spef} {
   global script_dir stage_dir platform_dir
   exec env EXTRACT_DB=$db EXTRACT_RULES=$platform_dir/rcx_patterns.rules EXTRACT_SPEF=$spef \
     openroad -no_init -exit -threads 14 $script_dir/extract.tcl > [file rootname $spef]_extract.log 2>@1
-}
-
-# Markers of a design rule report, each as one line
-proc lane_markers {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set markers {}
-  foreach block [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
-    lappend markers [string trim [regsub -all {\s+} $block " "]]
-  }
-  return $markers
-}
-proc lane_new_markers {before after} {
-  set old {}
-  foreach marker [lane_markers $before] {
-    dict incr old $marker
-  }
-  set new {}
-  foreach marker [lane_markers $after] {
-    if {[dict exists $old $marker] && [dict get $old $marker] > 0} {
-      dict incr old $marker -1
-    } else {
-      lappend new $marker
-    }
-  }
-  return $new
 }
 
 # Times the lanes in a session of each corner, side by side, and returns corner -> lines of lane_corner.tcl.
@@ -289,10 +259,14 @@ if {[llength $resized]} {
   foreach name [dict keys $moved] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend rerouted [$net getName]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getName] in $rerouted} {
+        continue
       }
+      # The global router's incremental end has taken the wires of nets whose pins moved already.
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted [$net getName]
     }
   }
   puts $report "placement: [dict size $moved] cells moved or resized ([join [lsort [dict keys $moved]] {, }]);\
@@ -307,38 +281,15 @@ if {[llength $resized]} {
   global_connect
   write_db $stage_dir/placed.odb
 
-  # The resized buffers' nets are routed in a scratch copy that holds every other wire as an obstruction
-  # (lane_scratch.py, lane_route.tcl), and their wires copied in (lane_copy.py). The whole layout is then checked
-  # against the design rules before and after, and no marker may be new.
+  # The resized buffers' nets are routed in a scratch copy of the layout (lane_nets.tcl).
   set handle [open $stage_dir/route_nets.txt w]
   puts $handle [join $rerouted \n]
   close $handle
-  exec env SCRATCH_INPUT=$stage_dir/placed.odb SCRATCH_NETS=$stage_dir/route_nets.txt \
-    SCRATCH_OUTPUT=$stage_dir/scratch.odb SCRATCH_WINDOW=$stage_dir/window.txt \
-    openroad -python -no_init -exit $script_dir/lane_scratch.py > $stage_dir/scratch.log 2>@1
-  exec env SCRATCH_OUTPUT=$stage_dir/scratch.odb SCRATCH_DRC=$stage_dir/scratch_drc.rpt \
-    SCRATCH_ROUTED=$stage_dir/scratch_routed.odb \
-    openroad -no_init -exit -threads 14 $script_dir/lane_route.tcl > $stage_dir/scratch_route.log 2>@1
-  set handle [open $stage_dir/scratch_drc.rpt]
-  set markers [regexp -all {violation type} [read $handle]]
-  close $handle
-  if {$markers > 0} {
-    error "lane: $markers routing markers in the scratch design, see $stage_dir/scratch_drc.rpt"
-  }
-  exec env COPY_INPUT=$stage_dir/placed.odb COPY_SCRATCH=$stage_dir/scratch_routed.odb \
-    COPY_NETS=$stage_dir/route_nets.txt COPY_OUTPUT=$stage_dir/routed.odb \
-    openroad -python -no_init -exit $script_dir/lane_copy.py > $stage_dir/copy.log 2>@1
-  exec bash -c "env CHECK_DB=$stage_dir/lane_in.odb CHECK_DRC=$stage_dir/drc_before.rpt \
-      openroad -no_init -exit -threads 7 $script_dir/lane_check.tcl > $stage_dir/drc_before.log 2>&1 & before=\$!;\
-    env CHECK_DB=$stage_dir/routed.odb CHECK_DRC=$stage_dir/drc_after.rpt \
-      openroad -no_init -exit -threads 7 $script_dir/lane_check.tcl > $stage_dir/drc_after.log 2>&1 & after=\$!;\
-    wait \$before && wait \$after"
-  set new_markers [lane_new_markers $stage_dir/drc_before.rpt $stage_dir/drc_after.rpt]
-  puts $report "routing: [llength $rerouted] nets in the scratch design, [llength $new_markers] new markers in the layout"
+  exec env ROUTE_PLACED=$stage_dir/placed.odb ROUTE_NETS=$stage_dir/route_nets.txt \
+    ROUTE_BEFORE=$stage_dir/lane_in.odb ROUTE_OUTPUT=$stage_dir/routed.odb ROUTE_DIR=$stage_dir ROUTE_TAG=sizes \
+    openroad -no_init -exit $script_dir/lane_nets.tcl > $stage_dir/sizes_route.log 2>@1
+  puts $report [exec tail -n 1 $stage_dir/sizes_route.log]
   flush $report
-  if {[llength $new_markers]} {
-    error "lane: new routing markers, first: [lindex $new_markers 0]"
-  }
   set routed_db $stage_dir/routed.odb
 }
 

@@ -99,6 +99,11 @@ def wire_shapes(wire):
 
 
 # HELD NETS AS OBSTRUCTIONS
+# The copy is scratch, so the holds that keep repair off the lanes are cleared in it.
+for inst in block.getInsts():
+    inst.setDoNotTouch(False)
+for net in block.getNets():
+    net.setDoNotTouch(False)
 keep = {net.getName() for net in nets}
 obstructions = 0
 removed_nets = 0
