@@ -97,3 +97,6 @@ final-25,0751d64,531e220 without the real-miss rule (not committed),ECO stage wi
 final-26,0751d64,531e220,"ECO final and make signoff --record on final-21's routed database; tries with held cells and the real-miss rule; SIGNOFF FAIL 28 passed on the tx1 window alone (-0.57 ps at SS -0.14 ps at FF); hold at FF +1.47 ps in func and +1.67 ps in shift; port skew 38.8 ps",14.4,0,1.47,0,0,70170,9585.7,56.0,034-hold-in-both-modes.rst
 lane-1,0751d64,before ef92827 (the committed stage differs in comments and in its extraction script only),"lane stage on final-26's ECO database; 26 tx1 port buffers and the clock pin's buffer chosen as BUFx10 (window estimated at +0.50 ps from -0.57); detailed routing of their 54 nets left 1208 markers after the first iteration and was stopped in the second",,,,,1208,,,,035-lane-port-buffer-sizes.rst
 final-27,0751d64,ef92827,"final (SPEF with via resistances: unchanged) and make signoff --record on final-26's ECO database; SIGNOFF FAIL 28 passed on the tx1 window alone (-0.57 ps at SS -0.14 ps at FF) as final-26; own checks as final-26",14.4,0,1.47,0,0,70170,9585.7,56.0,035-lane-port-buffer-sizes.rst
+final-28,0751d64,e4af8f6 (fbdc757),"make signoff --record from an empty build folder on a new machine (lane leaf placed by its output pin; delay nets named apart); route 4248 s with 0 violations after 7 iterations; SIGNOFF FAIL 28 passed on the outbound windows alone (tx1 output setup -1.53 ps at SS and -1.55 ps at FF; tx0 output hold -1.36 ps at SS after a hold swap of its launch flop tx_data_n[65]); hold +5.9 ps func +5.7 ps shift at FF; own clock report fails rx_fclk0 insertion alone (153.6 ps); record not committed",19.9,0,5.65,0,0,69913,9559.1,55.9,036-full-rebuild-and-lane-launch-flops.rst
+lane-3,0751d64,0c68064 (by hand),"lane stage steps on final-28's ECO database: tx1 leaf net routed again in a scratch copy (east flops' clock 1.5 ps after the west instead of 3.5 at SS); sizes estimated at -0.19 -0.29 ps at SS; 74 nets routed in the scratch copy with no marker and no new check_drc marker (792 before and after); thresholds on the routed result -0.90 -0.67 ps at SS",,,,,0,,,,036-full-rebuild-and-lane-launch-flops.rst
+final-29,0751d64,5114544,"ECO final and make signoff --record on final-28's routed database; launch flops kept from hold swaps; 37 rx tree cells to SL; SIGNOFF FAIL 28 passed on the tx1 window alone (output setup -1.53 ps at SS -0.79 ps at TT -1.55 ps at FF; output hold -0.64 ps at SS); tx0 passes; hold +5.9 ps func +5.7 ps shift at FF; every own check but the lane table passes; record not committed",19.9,0,5.65,0,0,69913,9559.1,55.9,036-full-rebuild-and-lane-launch-flops.rst
