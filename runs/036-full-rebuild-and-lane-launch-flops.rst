@@ -141,3 +141,11 @@ corners (SS: core_clk skew 58.2 ps, insertion 336.4 ps, rx_fclk0 146.2 ps, rx_fc
 
 The run failed, so its record check figures are not committed. signoff/pending now lists the four slack items and the
 lane table's two tx1 rows with final-29's figures.
+
+The marker comparison seen to fail
+----------------------------------
+
+lane_nets.tcl refuses a routing that adds a design-rule marker (lane_markers.tcl). On the 792-marker report of
+final-28's ECO database, by hand: the report against itself gives 0 new markers; with one marker appended (a copy of
+the first, moved by 90 um) it gives 1 new; the moved copy alone against the original gives 1; and a missing report
+stops with an error.
