@@ -140,7 +140,8 @@ corners (SS: core_clk skew 58.2 ps, insertion 336.4 ps, rx_fclk0 146.2 ps, rx_fc
     tx1   FF        -2.7        -6.6      7.6      -1.5        7.9  miss
 
 The run failed, so its record check figures are not committed. signoff/pending now lists the four slack items and the
-lane table's two tx1 rows with final-29's figures.
+lane table's two tx1 rows with final-29's figures; ``signoff run signoff/lre.toml --only slack`` on final-29's results
+with that list gives ``open: slack``, every failed item matched by its row.
 
 The marker comparison seen to fail
 ----------------------------------
