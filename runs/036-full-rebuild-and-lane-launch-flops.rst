@@ -150,3 +150,12 @@ lane_nets.tcl refuses a routing that adds a design-rule marker (lane_markers.tcl
 final-28's ECO database, by hand: the report against itself gives 0 new markers; with one marker appended (a copy of
 the first, moved by 90 um) it gives 1 new; the moved copy alone against the original gives 1; and a missing report
 stops with an error.
+
+Run final-30 (98ca3fd), from the tree stage
+-------------------------------------------
+
+``make route`` at 98ca3fd in a checkout whose build folder held final-28's synthesis, floorplan and placement. The
+tree stage fixed each lane leaf with its output pin 0.015 um (tx0) and 0.005 um (tx1) from the mean of its clock
+pins; the rest of the tree stage reported as in final-28 (core_clk sinks 307.9 to 384.6 ps on placement estimates,
+lane setup and hold slack as before). Tree stage 777 s, global routing 1,803 s with no overflow and the same figures as
+final-28 (setup +13.5 ps at SS after repair, 636,933 um of global routes).
