@@ -250,12 +250,10 @@ foreach lane {0 1} {
   $leaf_net setSigType CLOCK
   [$leaf_buffer findITerm A] connect $feed
   [$leaf_buffer findITerm Y] connect $leaf_net
-  # The leaf's output pin, not its outline, stands at the mean of the clock pins, and the leaf is fixed there so that
-  # legalisation moves its neighbours rather than the leaf. Each row's east flop is mirrored (tx_launch.tcl), so the
-  # clock pins form two columns 3.2 um apart, and the leaf net joins them with an M2 bridge at the leaf's row. With
-  # the outline centred the pin stood 0.6 um west of the mean (runs/035), and with the pin centred but the leaf left
-  # to legalisation it stood 0.34 um west, beside the scan enable buffer; tx1's bridge to its east column then took
-  # two jogs, and the east flops were clocked 3.5 ps after the west ones at SS (run final-28, runs/036).
+  # The leaf's output pin, not its outline, stands at the mean of the clock pins. Each row's east flop is mirrored
+  # (tx_launch.tcl), so its clock pin lies at the row's east end and the west flop's at the west end; with the
+  # outline centred, the output pin stood 0.6 um west of their mean and the east flops were clocked about 2 ps later
+  # at SS than the west ones (runs/035).
   set pin_sum 0
   set pin_count 0
   foreach mpin [[$leaf_master findMTerm Y] getMPins] {
@@ -267,16 +265,9 @@ foreach lane {0 1} {
   if {$pin_count == 0} {
     error "balance_tx: no geometry for the output pin of [$leaf_master getName]"
   }
-  set core [$block getCoreArea]
-  set row_height [$leaf_master getHeight]
-  set pin_x [expr {$sum_x / [llength $flops]}]
-  set leaf_x [expr {[$core xMin] + round(double($pin_x - $pin_sum / $pin_count - [$core xMin]) / $site) * $site}]
-  set leaf_y [expr {[$core yMin] + round(double($sum_y / [llength $flops] - $row_height / 2 - [$core yMin]) \
-    / $row_height) * $row_height}]
-  fix_at $leaf_buffer $leaf_x $leaf_y
-  lassign [$leaf_buffer getLocation] placed_x placed_y
-  puts [format "balance_tx: lane %d leaf output pin %.3f um from the mean of its clock pins" $lane \
-    [expr {double($placed_x + $pin_sum / $pin_count - $pin_x) / $dbu}]]
+  $leaf_buffer setLocation [expr {$sum_x / [llength $flops] - $pin_sum / $pin_count}] \
+    [expr {$sum_y / [llength $flops] - [$leaf_master getHeight] / 2}]
+  $leaf_buffer setPlacementStatus PLACED
   set old_leaves {}
   foreach flop $flops {
     set clock_pin [$flop findITerm CLK]
