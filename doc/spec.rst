@@ -424,9 +424,8 @@ drives the bit's port buffer (BUFx6f, SLVT) with no inverter between them. The s
 own, so every flop drives the same load. A row holds at most two bits, in the row of their pins or the nearest row with
 room. The two flops of a row meet at one junction common to every bit row, with the east flop mirrored so that both QN
 pins stand at the junction, and both port buffers follow the east flop, so that every bit has the same wires. The
-launch flops and the forwarded clock hang on one leaf buffer per lane (BUFx24). The flops' clock pins form two columns,
-one at each end of the flop pairs, and the leaf is fixed with its output pin midway between them, so that the leaf
-net's bridge from one column to the other is as long on each side. The forwarded clock tx_fclkN passes lre_clock_forward (one BUFx2 and u_fclk_buf) and a port buffer equal to the data's,
+launch flops and the forwarded clock hang on one leaf buffer per lane (BUFx24), centred on the flops' clock pins. The
+forwarded clock tx_fclkN passes lre_clock_forward (one BUFx2 and u_fclk_buf) and a port buffer equal to the data's,
 alone in the row of its clock pin.
 
 Both paths are derated from the leaf net on, so the unshared delay is kept as short as the cells allow and the lanes
