@@ -159,3 +159,11 @@ tree stage fixed each lane leaf with its output pin 0.015 um (tx0) and 0.005 um 
 pins; the rest of the tree stage reported as in final-28 (core_clk sinks 307.9 to 384.6 ps on placement estimates,
 lane setup and hold slack as before). Tree stage 777 s, global routing 1,803 s with no overflow and the same figures as
 final-28 (setup +13.5 ps at SS after repair, 636,933 um of global routes).
+
+The run was stopped in its first minutes of detailed routing, since it could not have finished before this record had
+to close. A study (not committed) on final-29's ECO database then moved tx1's leaf 0.324 um east, with the scan
+enable buffer beside it, so that the leaf's output pin stood at x = 211.016 um (0.016 um from the columns' mean), and
+routed its nets again in the scratch copy with no marker. At SS without derates the west flops were then clocked 5.6
+to 6.7 ps after the leaf's output and the east flops 3.1 to 4.0 ps: the bridge reached the west column the long way.
+A centred pin does not make the bridge symmetric, so e1eae14 takes the change out again, and the flow builds final-29's
+layout.

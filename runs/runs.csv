@@ -100,3 +100,4 @@ final-27,0751d64,ef92827,"final (SPEF with via resistances: unchanged) and make 
 final-28,0751d64,e4af8f6 (fbdc757),"make signoff --record from an empty build folder on a new machine (lane leaf placed by its output pin; delay nets named apart); route 4248 s with 0 violations after 7 iterations; SIGNOFF FAIL 28 passed on the outbound windows alone (tx1 output setup -1.53 ps at SS and -1.55 ps at FF; tx0 output hold -1.36 ps at SS after a hold swap of its launch flop tx_data_n[65]); hold +5.9 ps func +5.7 ps shift at FF; own clock report fails rx_fclk0 insertion alone (153.6 ps); record not committed",19.9,0,5.65,0,0,69913,9559.1,55.9,036-full-rebuild-and-lane-launch-flops.rst
 lane-3,0751d64,0c68064 (by hand),"lane stage steps on final-28's ECO database: tx1 leaf net routed again in a scratch copy (east flops' clock 1.5 ps after the west instead of 3.5 at SS); sizes estimated at -0.19 -0.29 ps at SS; 74 nets routed in the scratch copy with no marker and no new check_drc marker (792 before and after); thresholds on the routed result -0.90 -0.67 ps at SS",,,,,0,,,,036-full-rebuild-and-lane-launch-flops.rst
 final-29,0751d64,5114544,"ECO final and make signoff --record on final-28's routed database; launch flops kept from hold swaps; 37 rx tree cells to SL; SIGNOFF FAIL 28 passed on the tx1 window alone (output setup -1.53 ps at SS -0.79 ps at TT -1.55 ps at FF; output hold -0.64 ps at SS); tx0 passes; hold +5.9 ps func +5.7 ps shift at FF; every own check but the lane table passes; record not committed",19.9,0,5.65,0,0,69913,9559.1,55.9,036-full-rebuild-and-lane-launch-flops.rst
+final-30,0751d64,98ca3fd,"make route from final-28's placement with the lane leaf fixed at the mean of its clock pins; tree 777 s; global routing 1803 s with the figures of final-28; stopped at the start of detailed routing so that the work could land; the change was then taken out (e1eae14) after a study routed tx1's leaf with a centred pin and found the west flops 2.6 ps late",13.5,0,,0,,69913,,55.9,036-full-rebuild-and-lane-launch-flops.rst

@@ -33,8 +33,7 @@ fail on the release 1.2 RTL, the six planted faults are caught, and the function
 coverage) passes, again in runs final-28 and final-29. The last layout that finished is run final-29, made at 5114544 by
 `make signoff SIGNOFF_FLAGS=--record` in a checkout whose build folder held run final-28's stages up to detailed
 routing; final-28 had built every stage from an empty build folder at e4af8f6 (runs/036). Later commits change the lane
-stage outside the build, the records, the documents and, from 98ca3fd, the tree stage's placement of the lane leaf,
-which no finished layout carries yet. Sign-off of final-29 gives **SIGNOFF FAIL**, 28 checks passed
+stage outside the build, the records and the documents; the build's stages have the inputs that final-29 ran. Sign-off of final-29 gives **SIGNOFF FAIL**, 28 checks passed
 and 1 failed:
 
 - slack, on the outbound window of tx1 in func alone: output setup -1.53 ps at SS (35 of 193 outputs), -0.79 ps at TT
@@ -45,7 +44,7 @@ window passes (+0.3 ps at SS), hold passes in both modes (+5.9 ps in func and +5
 check but the lane table passes, the clock report included (core_clk skew 58.2 ps and insertion 336.4 ps at SS). The
 record check's figures of these failed runs were not committed: runs/signoff.csv keeps release 1.1's. `.ci/run` passed
 9 of 9 from a fresh clone with an empty HOME at 0c68064 (827 s); the later commits change documents, records and the
-tree stage, which CI does not run.
+lane stage, which CI does not run.
 
 The rows below give run final-29 (a row names another run where its check has not changed since) and the function
 checks at 2523efa. Every figure that involves the SRAMs rests on their typical-only views and is an estimate. The rows
@@ -90,9 +89,10 @@ marked 1.1 are release 1.1's signed-off figures (runs/030).
   limits it is the width of each bit's window at SS, 0.7 to 2.1 ps on this layout, against the spread of the bits'
   centres. The leaf net of tx1 joins its two trunks of clock pins through a bridge with two jogs, and the east flops
   are clocked 3.5 ps after the west ones at SS (tx0's bridge is straight, and tx0 passes). The leaf buffer's output
-  pin stands 0.34 um west of the columns' mean, where legalisation put it beside the scan enable buffer. Since 98ca3fd
-  the tree stage fixes the leaf with its output pin at the columns' mean (0.015 and 0.005 um from it), so that
-  legalisation moves its neighbours instead; no layout with it has been routed and signed off yet. The lane stage (`make lane`, outside the build) keeps the
+  pin stands 0.34 um west of the columns' mean, where legalisation put it beside the scan enable buffer. A study that
+  moved tx1's leaf so that its pin stood at the columns' mean and routed the net again found the bridge the other way
+  round (the west flops 2.6 ps late), so centring the leaf does not make the bridge symmetric; a fix needs a
+  structure without the bridge, such as both clock pins of each flop pair at the junction, from the floorplan on. The lane stage (`make lane`, outside the build) keeps the
   leaf routing and the sizes, and now routes its nets in a scratch copy of the layout with no new design-rule marker.
 - OpenROAD's check_drc marks 792 places on the ECO database (533 end-of-line keep-out, 136 metal spacing, 68 corner
   spacing, 43 end-of-line spacing, 11 minimum width, 1 short), which the router's last iteration counted clean and
