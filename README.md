@@ -33,8 +33,8 @@ fail on the release 1.2 RTL, the six planted faults are caught, and the function
 coverage) passes, again in runs final-28 and final-29. The last layout that finished is run final-29, made at 5114544 by
 `make signoff SIGNOFF_FLAGS=--record` in a checkout whose build folder held run final-28's stages up to detailed
 routing; final-28 had built every stage from an empty build folder at e4af8f6 (runs/036). Later commits change the lane
-stage outside the build, the records and the documents; the build's stages have the inputs that final-29 ran. Sign-off of final-29 gives **SIGNOFF FAIL**, 28 checks passed
-and 1 failed:
+stage outside the build, the records and the documents; the build's stages have the inputs that final-29 ran. Sign-off
+of final-29 gives **SIGNOFF FAIL**, 28 checks passed and 1 failed:
 
 - slack, on the outbound window of tx1 in func alone: output setup -1.53 ps at SS (35 of 193 outputs), -0.79 ps at TT
   and -1.55 ps at FF, output hold -0.64 ps at SS (2 of 193).
@@ -87,13 +87,14 @@ marked 1.1 are release 1.1's signed-off figures (runs/030).
   variants (runs/034), port buffer sizes (runs/035) and, on final-28's layout, the lane leaf's bridge routed again
   together with the sizes (run lane-3, runs/036), which left -0.90 ps late and -0.67 ps early at SS once routed. What
   limits it is the width of each bit's window at SS, 0.7 to 2.1 ps on this layout, against the spread of the bits'
-  centres. The leaf net of tx1 joins its two trunks of clock pins through a bridge with two jogs, and the east flops
-  are clocked 3.5 ps after the west ones at SS (tx0's bridge is straight, and tx0 passes). The leaf buffer's output
-  pin stands 0.34 um west of the columns' mean, where legalisation put it beside the scan enable buffer. A study that
-  moved tx1's leaf so that its pin stood at the columns' mean and routed the net again found the bridge the other way
-  round (the west flops 2.6 ps late), so centring the leaf does not make the bridge symmetric; a fix needs a
-  structure without the bridge, such as both clock pins of each flop pair at the junction, from the floorplan on. The lane stage (`make lane`, outside the build) keeps the
-  leaf routing and the sizes, and now routes its nets in a scratch copy of the layout with no new design-rule marker.
+  centres. The leaf net of tx1 joins its two trunks of clock pins through a bridge with two jogs, and the east flops are
+  clocked 3.5 ps after the west ones at SS (tx0's bridge is straight, and tx0 passes). The leaf buffer's output pin
+  stands 0.34 um west of the columns' mean, where legalisation put it beside the scan enable buffer. A study that moved
+  tx1's leaf so that its pin stood at the columns' mean and routed the net again found the bridge the other way round
+  (the west flops 2.6 ps late), so centring the leaf does not make the bridge symmetric; a fix needs a structure without
+  the bridge, such as both clock pins of each flop pair at the junction, from the floorplan on. The lane stage (`make lane`,
+  outside the build) keeps the leaf routing and the sizes, and now routes its nets in a scratch copy of the
+  layout with no new design-rule marker.
 - OpenROAD's check_drc marks 792 places on the ECO database (533 end-of-line keep-out, 136 metal spacing, 68 corner
   spacing, 43 end-of-line spacing, 11 minimum width, 1 short), which the router's last iteration counted clean and
   sign-off's routing and DRC checks pass; they were not looked into (runs/036).
