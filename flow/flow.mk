@@ -26,7 +26,8 @@ ECO_REPAIR := swap
 # of the lanes in LANE_LEAVES again (lane_leaf.tcl), then resizes the port buffers of the lanes in LANE_LANES, the clock
 # pin's among them, where a size narrows the spread of their bits or centres the lane (lane.tcl), choosing among each
 # buffer's own size and these. Both route their nets in a scratch copy of the layout (lane_nets.tcl). On run final-28's
-# ECO database it estimated tx1 at -0.19 ps late and -0.29 ps early at SS (runs/036), so no layout carries it.
+# ECO database it estimated tx1 at -0.19 ps late and -0.29 ps early at SS, and once routed gave -0.90 and -0.67 ps
+# (run lane-3, runs/036), so no layout carries it.
 LANE_LEAVES := 1
 LANE_LANES := 1
 LANE_SIZES := BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
