@@ -43,8 +43,8 @@ These four items stand in `signoff/pending` with their figures, and so do the ow
 window passes (+0.3 ps at SS), hold passes in both modes (+5.9 ps in func and +5.7 ps in shift at FF), and every own
 check but the lane table passes, the clock report included (core_clk skew 58.2 ps and insertion 336.4 ps at SS). The
 record check's figures of these failed runs were not committed: runs/signoff.csv keeps release 1.1's. `.ci/run` passed
-9 of 9 from a fresh clone with an empty HOME at 0c68064 (827 s); the later commits change documents, records and the
-lane stage, which CI does not run.
+9 of 9 from a fresh clone with an empty HOME at a31a89a (628 s); the later commits change only documents and
+comments.
 
 The rows below give run final-29 (a row names another run where its check has not changed since) and the function
 checks at 2523efa. Every figure that involves the SRAMs rests on their typical-only views and is an estimate. The rows
